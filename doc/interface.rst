@@ -1,0 +1,400 @@
+Slider-DECAP interface
+======================
+
+This document gives everything that can be seen at the ports and registers of
+``slider_decap``. The behaviour behind it is in the Slider-DECAP specification.
+Where two requests can meet on one address or resource, the outcome is stated,
+or the order is stated to be free.
+
+Ports
+-----
+
+All data ports are registered at the pins. Byte 0 of a beat is in bits 7:0 of
+its data bus, byte 63 in bits 511:504.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 68
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - core_clk
+     - Core clock, 1.35 GHz in A0 and 1.41 GHz in B0.
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low. Asserted asynchronously, released through a
+       reset synchronizer.
+   * - ``in_valid``
+     - in
+     - core_clk
+     - A beat is offered.
+   * - ``in_ready``
+     - out
+     - core_clk
+     - The block takes the offered beat at this edge. A beat moves when
+       ``in_valid`` and ``in_ready`` are both high at a rising edge.
+   * - ``in_sop``
+     - in
+     - core_clk
+     - First beat of a packet.
+   * - ``in_eop``
+     - in
+     - core_clk
+     - Last beat of a packet. ``in_sop`` and ``in_eop`` may both be high.
+   * - ``in_bytes[6:0]``
+     - in
+     - core_clk
+     - Valid bytes in the last beat, 1 to 64 (0 is read as 64). Ignored on
+       other beats, which are always full.
+   * - ``in_data[511:0]``
+     - in
+     - core_clk
+     - Beat data.
+   * - ``out_valid``
+     - out
+     - core_clk
+     - A beat is on the egress bus. Each beat spends one credit.
+   * - ``out_sop``, ``out_eop``
+     - out
+     - core_clk
+     - First and last beat of a copy.
+   * - ``out_bytes[6:0]``
+     - out
+     - core_clk
+     - Valid bytes in the beat: 64 on every beat but the last, 1 to 64 on the
+       last. Bytes above ``out_bytes`` are zero.
+   * - ``out_data[511:0]``
+     - out
+     - core_clk
+     - Beat data.
+   * - ``out_port[7:0]``
+     - out
+     - core_clk
+     - Egress port of the copy, the same on every beat.
+   * - ``out_circuit[7:0]``
+     - out
+     - core_clk
+     - Attachment circuit of a DX2 or DT2M copy. For a pass-through packet it
+       carries the pass-through reason code.
+   * - ``out_kind[1:0]``
+     - out
+     - core_clk
+     - 0 End.DX2 copy, 1 End.DT2M copy, 2 pass-through packet. 3 is not used.
+   * - ``out_error``
+     - out
+     - core_clk
+     - High on the last beat of every copy of a packet that was capped,
+       shortened or closed by a start beat.
+   * - ``out_restart``
+     - out
+     - core_clk
+     - The block is in reset or has just left it. See Credits and restart.
+   * - ``out_credit``
+     - in
+     - core_clk
+     - One credit (one beat of receiver space) for each cycle it is high.
+   * - ``ahb_hclk``
+     - in
+     - fabric_clk
+     - AHB-Lite clock, 250 MHz, asynchronous to ``clk``.
+   * - ``ahb_hresetn``
+     - in
+     - fabric_clk
+     - AHB-Lite reset, active low, released synchronously to ``ahb_hclk``.
+       Taken as a synchronous reset.
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - fabric_clk
+     - AHB-Lite slave inputs. ``ahb_hburst`` and ``ahb_hprot`` are not used.
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - fabric_clk
+     - AHB-Lite slave outputs, driven from registers.
+   * - ``scan_clk``
+     - in
+     - scan_clk
+     - Scan shift clock, 100 MHz.
+   * - ``scan_mode``
+     - in
+     - static
+     - Selects ``scan_clk`` for both domains and holds every reset inactive.
+   * - ``scan_en``
+     - in
+     - scan_clk
+     - Shift enable, also the test enable of every clock gate.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - scan_clk
+     - Scan chains 0 to 15. Chains 0 to 14 hold core flops, chain 15 the
+       fabric flops.
+
+Packets
+-------
+
+A packet arrives as beats from a start beat to an end beat, and starts with its
+outer IPv6 header. The ingress bus takes one beat a cycle. ``in_ready`` falls
+when the replication buffer or the header engines have no room, and is low while
+the core is in reset. Beats that arrive outside a packet (with no start beat
+since the last end beat, or since reset) are discarded.
+
+Each copy leaves on the egress bus as consecutive beats, one per cycle while
+credits last, and copies never interleave. Packets leave in arrival order, and
+the copies of one packet leave in ascending circuit order.
+
+While ``out_valid`` is low, ``out_sop``, ``out_eop``, ``out_bytes``,
+``out_data``, ``out_port``, ``out_circuit``, ``out_kind`` and ``out_error`` are
+all zero. ``ahb_hrdata`` is zero except in the cycle that completes a read.
+
+Pass-through reason codes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass-through packet leaves unchanged, whole, with ``out_kind`` 2, the port in
+``CONTROL.PASS_PORT`` and one of these codes in ``out_circuit``. Where several
+apply, the first in the table is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - code
+     - reason
+   * - 8
+     - The IP version in byte 0 is not 6.
+   * - 1
+     - The destination address matches no valid locator.
+   * - 4
+     - The walk meets a seventh extension header.
+   * - 5
+     - A header, or the inner frame's first 16 bytes, lies beyond the 256-byte
+       window or beyond the end of the packet as capped.
+   * - 6
+     - The chain meets a next header other than 0, 43, 60 or 143, or a routing
+       header whose routing type is not 4.
+   * - 7
+     - An SRH has Segments Left other than zero.
+   * - 2
+     - The SID misses in all four ways.
+   * - 3
+     - The SID entry's behavior is neither End.DX2 nor End.DT2M.
+
+Credits and restart
+-------------------
+
+The egress holds a credit count from 0 to 32. It starts at 0 after reset, rises
+by one in each cycle that ``out_credit`` was high (credits beyond 32 are lost)
+and falls by one for each beat sent. A beat is sent only when the count is above
+zero.
+
+``out_restart`` rises within three cycles of ``rst_n`` falling and stays high
+until 64 cycles after the core leaves reset. While it is high, no beat is sent,
+the credit count is held at zero and ``out_credit`` is ignored. The receiver
+drops any open frame when ``out_restart`` rises, sends no credit while it is
+high, and returns all of its free space (up to 32 beats) as credits after it
+falls. The credit round trip must be under 60 cycles, so that a credit sent
+before the receiver saw ``out_restart`` rise arrives while it is still high and
+is not counted.
+
+Registers
+---------
+
+The registers and tables sit in the core domain and are reached from AHB-Lite
+through a request and acknowledge handshake, so every access to them has wait
+states. Only 32-bit transfers at word addresses are allowed. Any other size, a
+non-zero ``ahb_haddr[1:0]`` or a table number over 8 gets an ERROR response and
+has no effect. Reads of unused addresses return zero, and writes to them or to
+read-only registers are ignored with an OKAY response. IDLE and BUSY transfers
+get a zero-wait OKAY response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 60
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5344_0001.
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - [7:0] ``PASS_PORT``, the egress port of pass-through packets. Reset 0.
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - [5:0] credit count, [8] ``out_restart``.
+   * - 0x0010
+     - ``PKT_IN``
+     - RO
+     - Packets admitted (with a start beat and not dropped at beat 0).
+   * - 0x0014
+     - ``PKT_PASS``
+     - RO
+     - Packets passed through.
+   * - 0x0018
+     - ``DROP_EMPTY``
+     - RO
+     - End.DT2M packets dropped because the pruned bitmap was empty.
+   * - 0x001C
+     - ``DROP_LENGTH``
+     - RO
+     - Packets dropped at beat 0 because the payload length is over 9,560.
+   * - 0x0020
+     - ``PKT_ERROR``
+     - RO
+     - Packets that were capped, shortened or closed by a start beat.
+   * - 0x0024
+     - ``COPIES``
+     - RO
+     - Copies sent (pass-through packets included).
+   * - 0x0028
+     - ``COPY_SKIP``
+     - RO
+     - Copies skipped because the circuit's rewrite entry is not valid.
+   * - 0x0100 + 0x20 L
+     - ``LOC_PREFIX0`` of locator L (0 to 7)
+     - RW
+     - Address bytes 0 to 3 of the locator, byte 0 in [31:24].
+   * - 0x0104 + 0x20 L
+     - ``LOC_PREFIX1``
+     - RW
+     - Address bytes 4 to 7.
+   * - 0x0108 + 0x20 L
+     - ``LOC_PREFIX2``
+     - RW
+     - Address bytes 8 to 11.
+   * - 0x010C + 0x20 L
+     - ``LOC_PREFIX3``
+     - RW
+     - Address bytes 12 to 15.
+   * - 0x0110 + 0x20 L
+     - ``LOC_CONTROL``
+     - RW
+     - [0] ``VALID``, [15:8] ``PREFIX_LEN`` in bits, 0 to 128. A larger value
+       is stored as 128.
+   * - 0x0114 + 0x20 L
+     - ``LOC_FIELDS``
+     - RW
+     - [6:0] ``FUNC_OFFSET``, [13:8] ``FUNC_LEN`` (0 to 32, a larger value is
+       stored as 32), [22:16] ``ARG_OFFSET``, [27:24] ``ARG_LEN`` (0 to 8, a
+       larger value is stored as 8).
+   * - 0x0200 to 0x020C
+     - ``TBL_DATA0`` to ``TBL_DATA3``
+     - RW
+     - Table entry staging, bits [31:0] to [127:96].
+   * - 0x0210
+     - ``TBL_COMMAND``
+     - RW
+     - [7:0] ``INDEX``, [11:8] ``TABLE``, [31] ``WRITE``. Writing it performs
+       one table access, and the transfer completes when the access is done.
+
+Counters are 32 bits wide, wrap, and are cleared by a core reset only. Unused
+register bits read as zero.
+
+Locators
+~~~~~~~~
+
+Address bits are numbered from 0 (the most significant bit of destination
+address byte 0) to 127. A destination address matches locator L when L is valid
+and its first ``PREFIX_LEN`` bits equal those of ``LOC_PREFIX``. The lowest
+matching L is taken. The function is the ``FUNC_LEN`` address bits from bit
+``FUNC_OFFSET``, and the argument the ``ARG_LEN`` bits from bit
+``ARG_OFFSET``, each right-aligned with zeros above. Bits past bit 127 read as
+zero. A length of 0 gives 0.
+
+Tables
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 20 45
+
+   * - ``TABLE``
+     - table
+     - indexed by
+     - entry
+   * - 0 to 3
+     - SID way 0 to 3
+     - hash of way
+     - [63] ``VALID``, [62:60] ``LOCATOR``, [59:28] ``FUNCTION``, [27:26]
+       ``BEHAVIOR`` (0 End.DX2, 1 End.DT2M, 2 and 3 other), [25:18]
+       ``TARGET`` (circuit for End.DX2, bridge domain for End.DT2M). Bits
+       [17:0] are stored and not used.
+   * - 4, 5
+     - flood bitmap, circuits 0 to 127 and 128 to 255
+     - bridge domain
+     - Bit i is circuit i (table 4) or 128 + i (table 5).
+   * - 6, 7
+     - split-horizon mask, the same halves
+     - argument
+     - Bit i is circuit i or 128 + i.
+   * - 8
+     - rewrite
+     - circuit
+     - [63] ``VALID``, [47:40] ``PORT``, [33:32] ``OP`` (0 none, 1 push,
+       2 pop, 3 translate), [31:0] ``TAG``. Bits [127:64] and the rest are
+       stored and not used.
+
+SID ways use the low 64 bits of ``TBL_DATA``. A read returns the whole stored
+entry in ``TBL_DATA0`` to ``TBL_DATA3`` (the upper 64 bits read as zero for a
+SID way).
+
+The index of a SID entry in way w (0 to 3) is computed from its locator L and
+function F, with the function bytes B0 = F[7:0] to B3 = F[31:24] and rotl the
+left rotation of a byte, all amounts taken modulo 8:
+
+    index(w) = rotl(B0, w) ^ rotl(B1, 3w+1) ^ rotl(B2, 5w+2) ^ rotl(B3, 7w+3) ^ rotl({5'b0, L}, w)
+
+Software places each entry in one of its four candidate slots. An entry whose
+locator and function appear in more than one way is found in the lowest way.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - A table write and a lookup of the same entry
+     - The lookup sees the whole old entry or the whole new one. Which one is
+       free, within 24 core cycles of the write's completion.
+   * - The two halves of a flood bitmap or split-horizon mask
+     - They are written by separate accesses, so a lookup between them may see
+       one half old and one half new.
+   * - A locator write and a packet in flight
+     - A packet whose beat 0 is taken after the write's completion uses the new
+       value. An earlier one may use either.
+   * - AHB-Lite table access and the data path
+     - An access waits for a cycle in which the data path leaves that SRAM
+       free. After 16 cycles of waiting it takes the SRAM and stalls the data
+       path for one cycle. Traffic is never corrupted.
+   * - Core reset and traffic
+     - Every packet in the block is dropped, a copy in mid-frame included (the
+       receiver sees ``out_restart``). Locators, ``CONTROL``, counters and the
+       credit count are cleared. SRAM contents are kept.
+   * - Core reset and an AHB-Lite access
+     - An access to registers or tables that waits while the core is, or has
+       just been, in reset gets an ERROR response. A write that ends so may or
+       may not have taken effect. A new access in that time gets ERROR at once.
+       After ``rst_n`` rises the core side is available again within 24
+       ``ahb_hclk`` cycles.
+   * - Fabric reset and traffic
+     - Traffic is not affected.
+   * - Fabric reset and an AHB-Lite access
+     - The slave idles. A write whose request was already raised completes in
+       the core or is abandoned, but the core never performs it with another
+       access's address or data. The first access after the reset is
+       performed once and correctly.
+   * - Credits and core reset
+     - See Credits and restart.
