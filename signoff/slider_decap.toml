@@ -1,0 +1,28 @@
+# Sign-off of revision A0
+include = "signoff/slider_decap.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/slider_decap.synth.v"
+def = "build/a0/final.def"
+gds = "build/a0/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
