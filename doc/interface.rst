@@ -140,8 +140,9 @@ Packets
 
 A packet arrives as beats from a start beat to an end beat, and starts with its
 outer IPv6 header. The ingress bus takes one beat a cycle. ``in_ready`` falls
-when the replication buffer or the header engines have no room, and is low while
-the core is in reset. Beats that arrive outside a packet (with no start beat
+when the replication buffer has fewer than 4 free beats, when the next header
+engine in turn is still busy at a start beat, or when 14 packets are already in
+the block, and it is low while the core is in reset. Beats that arrive outside a packet (with no start beat
 since the last end beat, or since reset) are discarded.
 
 Each copy leaves on the egress bus as consecutive beats, one per cycle while
@@ -228,6 +229,9 @@ get a zero-wait OKAY response.
      - ``CONTROL``
      - RW
      - [7:0] ``PASS_PORT``, the egress port of pass-through packets. Reset 0.
+       [16] ``CLEAR``: writing 1 starts writing zero to every entry of the
+       nine tables. It reads as 1 until the last entry is written (about
+       2,400 core cycles), then as 0. Writing 0 has no effect.
    * - 0x0008
      - ``STATUS``
      - RO
@@ -299,6 +303,12 @@ get a zero-wait OKAY response.
 
 Counters are 32 bits wide, wrap, and are cleared by a core reset only. Unused
 register bits read as zero.
+
+The SRAMs hold unknown data after power-up and are not cleared by any reset.
+Software clears them with ``CONTROL.CLEAR`` before traffic is admitted, and a
+core reset alone keeps them. A ``TBL_COMMAND`` access that arrives while a
+clear runs completes after it. Lookups during a clear may see an entry's old
+value or zero.
 
 Locators
 ~~~~~~~~

@@ -245,9 +245,9 @@ its edges reach the core logic synchronously and timed. A second synchronizer
 with its own two plain flops carries it into the fabric domain, where it tells
 the AHB-Lite slave that the core is, or has just been, in reset.
 ``ahb_hresetn`` is released synchronously, so the fabric domain takes it as a
-synchronous reset and leaves reset on the first edge. The synchronizers' flops
-are the only ones with an asynchronous reset and the only ones off the scan
-chains. All other flops reset synchronously. ``scan_mode`` holds every reset
+synchronous reset and leaves reset on the first edge. The reset
+synchronizers' flops are the only ones with an asynchronous reset and the only
+ones off the scan chains. All other flops reset synchronously. ``scan_mode`` holds every reset
 inactive.
 
 Configuration crosses by a four-phase request and acknowledge, each line
@@ -324,3 +324,357 @@ output lanes 0 to 2 of the first beat come from the unmodified shift. The
 sequencer gives each output beat its pair address and lane shift (0 to 15);
 strip and rewrite shifts by 0, 4, 8 or 12 lanes, then by 0 to 3, and applies
 the edit to lanes 0 to 3 of a first beat.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle, long side on the south edge, sized so that
+standard cells and macros fill 60% of the core. The cell area is counted from
+synthesis with scan flops, and the outline is fixed from that count at RTL
+freeze. Until then the figures below rest on the estimate of about 80,000
+cells at 0.15 um2 each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - size
+     - area (um2)
+   * - standard cells with scan flops (estimate)
+     - 80,000 cells
+     - 12,000
+   * - SID ways, 4 x ``fakeram_256x64``
+     - 16.72 x 42 um
+     - 2,809
+   * - flood, split-horizon and rewrite tables, 5 x ``fakeram_256x128``
+     - 16.72 x 84 um
+     - 7,022
+   * - replication buffer, 16 x ``fakeregfile_128x64``
+     - 8.36 x 33.6 um
+     - 4,494
+   * - total
+     -
+     - 26,326
+
+At 60% this gives 43,880 um2, a core of 296 x 148 um once rounded to whole
+rows (0.27 um) and sites (0.054 um). Hold repair later adds about 7,000
+buffers (estimate, about 600 um2), which raises the utilization by about 1.4
+points and is not counted in the outline.
+
+Bands
+~~~~~
+
+The core is built in bands that follow the data from the pins northwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - band
+     - depth
+     - contents
+   * - pin band
+     - 22 um
+     - Ingress and egress pin registers byte lane by byte lane under their
+       pins, fine
+       shift and VLAN edit, the control group in the middle, and the AHB-Lite
+       slave with its synchronizers in the south-east corner.
+   * - strip band
+     - 18 um
+     - Beat-pair register and coarse shift, free of macros.
+   * - macro band
+     - 108 um
+     - Tables at the west end, the buffer row east of them, the SID ways
+       north of the buffer row, the header engines in the north-east.
+
+The strip band exists for the coarse shift, which needs at least 512
+east-west nets across every cut between byte lanes 16 and 59. The band gives
+375 M4 tracks (48 nm pitch) and 281 M6 tracks (64 nm pitch). The buffer macros
+block only M1 to M4, so M6 also crosses the buffer row with 525 tracks, about
+457 of them left with stock straps and more with the sparse M6 straps used
+there.
+
+The south edge carries 1,165 pins in 296 um, one every 0.25 um on average,
+which is about every fifth M5 track.
+
+Macros
+~~~~~~
+
+The five tables stand in a row at the west end along the north edge, with the
+rewrite table at the west edge, then the split-horizon pair, then the flood
+pair. The pruner and the copy sequencer fill the rows between them and
+the strip band, so the rewrite entry reaches the VLAN lanes (bytes 12 to 15,
+near the west end of the pin row) in a short hop. The group is
+16.72 + 5 + 2 x (2 x 16.72 + 5) = 98.6 um wide, about 100 um.
+
+The sixteen buffer macros stand east of the tables, directly behind the strip
+band, as eight facing bank pairs. A pair is 8.36 + 5 + 8.36 = 21.7 um wide,
+and the pairs stand back to back, so the row is 8 x 21.7 = 174 um wide, 178 um
+with its end halos. That leaves about 20 um at the east end. The beats for the
+header engines cross the row over the macros on M5 and M7 and through the pin
+channels.
+
+The four SID ways stand as two facing pairs, 77 um wide, along the north
+edge above the west end of the buffer row, next to the flood pair. The SID
+lookup fills the rows below them, so the SID-to-flood chain stays short. The
+header engines fill the rest of the north-east.
+
+Both macro columns fit the 148 um core with room for logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - column
+     - stack, south to north (um)
+     - rows left
+   * - table
+     - pin band 22, strip band 18, halo 2, table 84, edge gap 2
+     - 20 um
+   * - buffer and SID way
+     - pin band 22, strip band 18, buffer 33.6 with halos 37.6, halo 2,
+       SID way 42, edge gap 2
+     - 24.4 um
+
+The macros with their halos and channels take about 18,900 um2, which leaves
+about 25,000 um2 of rows for about 12,000 um2 of cells. The most crowded
+region is the north-east, about 9,000 um2 including the strip east of the
+buffer row, for the header engines' 4,800 to 7,800 um2 (estimate). That is 53%
+to 86%, so five engines at the top of the cell range would crowd it, and the
+first trial placement reports its density.
+
+Every macro is placed in R0 or MY. The SRAMs have their pins on M4 along one
+vertical edge (the west edge in R0), so the left macro of a pair is MY and the
+right one R0, and the two face a shared pin channel of at least 5 um. Other
+edges keep a 2 um halo, except the back edges of pairs, which carry no pins
+and stand together. R90 is avoided because it would turn the pin edge
+horizontal, with M4 pins at 48 nm spacing that only M5 could reach, one track
+per pin, which this flow has not tried. The macro and pin placement, regions
+and keep-outs are scripts that find instances and ports by query.
+
+Grid
+~~~~
+
+M1 and M2 rails follow the rows. M5 and M7 straps run north and south over the
+whole core and M6 straps east and west. Over the buffer row the M5 and M7
+straps are denser and the M6 straps sparse, to leave M6 tracks for the coarse
+shift. The chip's M8 and M9 straps run over the block, and the block's supply
+pins are on M9. Signals route on M1 to M7 only.
+
+The buffer row needs the denser straps because it draws about 200 mA of the
+block's 360 mA per rail (estimate, from the figures under Power) in 6,700 um2,
+about 30 mA per 1,000 um2 against 8 mA per 1,000 um2 for the block as a whole.
+The strap pitches are set in the grid script and confirmed by the static IR
+analysis.
+
+Timing budgets
+--------------
+
+At B0's 709.2 ps, less the 3% setup uncertainty (21.3 ps), a path between
+registers has 687.9 ps. A0 is built against 740.7 - 22.2 - 15 = 703.5 ps, with
+the 15 ps of extra margin explained below.
+
+The SRAM views are typical only and are derated by 10%, so the clock-to-output
+delay of 218 ps becomes 240 ps and the 50 ps setup becomes 55 ps. The SRAM
+clock pins are tapped about 40 ps ahead of their input registers, which saves
+many of the hold buffers at the SRAM inputs (about 3,300 by estimate). It
+costs 40 ps of setup on every path into an SRAM and gives 40 ps to every path
+out of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 20 34
+
+   * - path
+     - cycle
+     - estimate
+     - effect of the early SRAM clock
+   * - SID way output, 36-bit compare, way select, flood address setup
+     - 5
+     - 470 to 635 ps
+     - none, both ends are SRAMs
+   * - pruned bitmap, 256-bit find and clear, rewrite address
+     - 7
+     - about 580 ps
+     - 40 ps more, about 620 ps
+   * - beat-pair register, coarse shift across the row, register
+     - 10
+     - about 430 ps
+     - none (wires up to about 250 um)
+
+All three fit 687.9 ps by estimate, and the first trial placement records
+their wire lengths.
+
+Ports
+~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports
+     - outside
+     - inside at A0
+     - inside at B0
+   * - ingress and ``out_credit`` inputs
+     - 40%
+     - 444 ps
+     - 426 ps
+   * - egress and ``in_ready`` outputs
+     - 45%
+     - 407 ps
+     - 390 ps
+   * - AHB-Lite inputs and outputs
+     - 2.0 ns
+     - 2.0 ns
+     - 2.0 ns
+
+Every ingress and egress port is registered at its pin, so the inside path is
+a buffer and a short wire, and what these budgets really hold is the skew at
+the port registers, which sign-off checks. The AHB-Lite slave has 2.0 ns less
+120 ps uncertainty for its address-phase decode.
+
+Crossings
+~~~~~~~~~
+
+The only paths between ``core_clk`` and ``fabric_clk`` are the handshake lines
+and the held address, data, read data and error. The core acts on the held
+lines no earlier than the second core edge after its synchronizer first
+samples the request, so they must settle within two core periods of the
+request, 1,418 ps at B0. The limit of 1.4 ns stays under that, and the constraints use 700 ps, under one B0 period, to keep a whole
+cycle for setup, skew and variation. The lines back to the fabric have two
+fabric cycles (8 ns) and take the same bound. The ``rst_n`` wiring to the two
+reset synchronizers is bounded by 700 ps as well.
+
+Margin for the B0 ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+From A0 to B0 the period shrinks by 31.5 ps and the usable period by 30.6 ps
+(718.5 to 687.9 ps). With A0 built against 703.5 ps, a path that just meets
+A0's target is 15.6 ps short at B0. An LVT to SLVT swap gains only 4 to 8 ps
+per cell at the slow corner, so such a path needs two to four swaps, and a
+path whose cells are already SLVT needs sizing or buffering. A0 therefore
+keeps SLVT under 15% of cells. That also leaves 13 points below the 28% cap,
+about 11,000 cells, three times the whole ECO budget, so the cap does not
+bind B0.
+
+The ECO may change 4% of about 90,000 instances (synthesized cells, hold
+buffers and clock tree, estimate), about 3,600. Every A0 layout records the
+number of instances on paths that fail at 709.2 ps, and that figure must stay
+under about 2,500. That keeps about 1,100 changes, nearly a third of the
+budget, for hold repair after the swaps and for paths that a round uncovers.
+
+Power
+-----
+
+Sign-off counts each SRAM at its Liberty power plus an allowance of 1.5 mW. The Liberty charges 2.69 pJ a cycle on each clock pin and 0.13 mW of
+leakage, and the views are typical only, so the figures below are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 14 14 14 12 12
+
+   * - macro
+     - count
+     - clock at 1.35 GHz
+     - leakage
+     - allowance
+     - each
+     - total
+   * - table, one clock pin
+     - 9
+     - 3.63 mW
+     - 0.13 mW
+     - 1.5 mW
+     - 5.3 mW
+     - 47 mW
+   * - buffer, two clock pins
+     - 16
+     - 7.26 mW
+     - 0.13 mW
+     - 1.5 mW
+     - 8.9 mW
+     - 142 mW
+
+With every SRAM clock running, the macros take about 190 mW. The table SRAM
+clocks are gated by their enables, so this is a bound. With about 60 mW of
+logic (estimate) the grid is sized for about 250 mW, about 360 mA a rail at
+0.7 V. The static drop must stay within 3% per rail, 21 mV at the typical
+corner, counted from the block's M9 supply pins. The chip's drop to those pins
+adds to it and is budgeted by the chip.
+
+The grid is frozen for B0, so A0 must already meet 3% with its power scaled to
+1.41 GHz plus an allowance for the ECO. Everything but the 37.5 mW of SRAM
+allowances scales with the clock, 212.5 mW x 1.41 / 1.35 = 221.9 mW, which
+adds 9.4 mW (3.8%). The ECO adds up to 1,500 cells (1.7% of the instances)
+and changes up to 4%. If every changed cell doubled its power, the logic's
+63 mW at 1.41 GHz would grow by about 6%, 4 mW (estimate). A0's static drop is
+therefore checked at about 263 mW, which is the same as holding it to about
+20 mV at 250 mW. The project's own IR check scales A0's power this way and runs the
+static analysis on A0's routed database.
+
+Test
+----
+
+Every flop is a scan flop except those of the two reset synchronizers, which
+have an asynchronous clear that ASAP7's scan flops lack. The two plain flops
+after each reset synchronizer are on the chains, and ``scan_mode`` holds their
+output inactive. There are 16 chains, stitched by placement to keep the scan
+wires and their hold repair short. Core flops take chains 0 to 14 and fabric
+flops chain 15, so no chain crosses a domain. With about 14,000 scan flops
+(estimate), a core chain holds about 930 flops and takes about 9.3 us to load
+at 100 MHz. Chain 15 is much shorter.
+
+No chain ends on the first stage of a synchronizer, because a value that this
+stage captures from the other domain must pass one more flop before it
+reaches a scan output. In shift mode the clock muxes give both domains
+``scan_clk``, and every clock gate's test enable takes ``scan_en``, so every
+chain shifts on one clock.
+
+Two simulations are the project's own scripts, outside the sign-off command:
+
+* a shift simulation of the routed netlist that loads a pattern into every
+  chain and checks it at every scan output after the chain's length,
+* a short four-state simulation, starting with every flop and SRAM output
+  unknown, which applies both resets and checks that no control output
+  (``in_ready``, ``out_valid``, ``out_sop``, ``out_eop``, ``out_error``,
+  ``out_restart``, ``ahb_hreadyout``, ``ahb_hresp``) is unknown after reset.
+
+Timing ECO for B0
+-----------------
+
+B0 starts from A0's routed database. A0's RTL and scripts stay as they are,
+so make still rebuilds that database, and the ECO is a script that works on a
+copy of it. B0 changes no RTL, because it only repairs timing.
+
+The ECO runs at most three rounds. Each round repairs setup at 709.2 ps and
+hold at the fast corner, first by swapping cells to a faster threshold
+voltage, then by resizing, and last by moving cells and adding buffers. It
+then legalizes, routes the changed nets, extracts and times the result.
+
+The outline, macros, pins, clock tree and grid stay frozen. The changes are
+counted against A0 over all rounds together:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - count
+     - limit
+   * - instances whose cell or location differs from A0, or that are removed
+     - at most 4% of A0's instances
+   * - instances added
+     - at most 1,500
+   * - SLVT cells
+     - at most 28% of cells
+
+Each round's netlist is proved equivalent to the frozen RTL. The proof holds
+``scan_mode`` and ``scan_en`` at 0 and leaves ``scan_out`` out, because the
+chains are stitched in the layout and the RTL drives ``scan_out`` to zero. B0
+is signed off with its own configuration, which has the same limits as A0,
+the 1.41 GHz clock and a frozen table for what the ECO may not change. If B0
+still misses after the third round, the miss stays listed as pending with its
+best figure, and B0 is handed over from its best routed database.

@@ -1,0 +1,242 @@
+Slider-DECAP design review
+==========================
+
+The plan of the block was reviewed before any design work, against the
+requirements alone. The review worked concrete cases through the plan step by
+step, recomputed its area, timing and power budgets, and kept only the faults
+it could show with a failing case. Each fault was fixed in the plan, and each
+fix has a test or a run that covers it. The fixes now stand in the
+Slider-DECAP specification and the Slider-DECAP interface.
+
+Severity is serious where the fault would lose or corrupt traffic or
+configuration, hang the block, or make a target unreachable, and moderate
+where it would cost margin or a wait state, or rests on a wrong estimate.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A tagged 64-byte frame floods to circuit 3 (push) and circuit 9. The
+       push is learnt only after copy 3 has spent one beat's credit and read
+       its beat pair, so copy 3 drops its last 4 bytes or runs into copy 9.
+       With a one-segment SRH and a push, the second output beat reads the
+       wrong pair.
+     - serious
+     - The rewrite entry is read the cycle before the copy's first buffer
+       read, so length, credits, lane shift and pair addresses all follow from
+       offset, inner length and VLAN operation. Find and clear runs one copy
+       ahead. The first beat leaves in cycle 12.
+     - Testbench runs of push, pop and translate on one-beat and multi-beat
+       copies in a flood, with the inner frame at bytes 40 and 64, checked by
+       the scoreboard and a credit-overrun assertion.
+   * - 2
+     - A lone End.DX2 packet with a one-segment SRH (60-byte inner frame at
+       byte 64, beats 0 and 1) reads pair (1, 2). Beat 2 is never written when
+       no traffic follows, so the copy, and the last beat of any pass-through
+       packet, waits forever.
+     - serious
+     - A copy waits only for beats up to its packet's last. The beat after it
+       is read without waiting and its bytes are masked.
+     - One packet of each kind followed by idle input, each checked to leave
+       within 16 cycles.
+   * - 3
+     - With a 142 um core, 84 um tables along the north edge above the 22 um
+       pin band and the 33.6 um buffer row leave 2.4 um, less than two halos
+       and no rows at all for the lookup, pruner and sequencer. A more
+       realistic, taller core still lacks the 18 um that the strip band
+       needs.
+     - serious
+     - The tables stand at the west end beside the buffer row. The SID ways
+       stand north of the buffer row next to the flood pair. Column heights
+       are derived with their halos.
+     - First trial floorplan and placement, with its picture, column heights
+       and the wire lengths of the three hard paths in its run record.
+   * - 4
+     - AHB-Lite inputs registered at the pins reach the slave a cycle late, so
+       the registered HREADYOUT of the data phase is set before the slave has
+       seen the transfer. A read returns stale data, or every IDLE costs a
+       wait state.
+     - moderate
+     - The slave samples the address phase on the clock edge and drives
+       HREADYOUT, HRESP and HRDATA from registers. IDLE and BUSY get a
+       zero-wait OKAY.
+     - Back-to-back reads and writes, IDLE and BUSY transfers, and an
+       assertion on the zero-wait IDLE response.
+   * - 5
+     - The egress holds all 32 credits when ``rst_n`` pulses. The count is
+       cleared, the receiver has nothing left to return, and the egress stops
+       for good. A copy cut in mid-frame leaves the receiver's frame open.
+     - serious
+     - ``out_restart`` tells the receiver to drop an open frame and to give
+       back its free space as credits after the reset.
+     - Core-reset run, with a reset in mid-copy and the receiver model
+       following ``out_restart``, then traffic at full rate.
+   * - 6
+     - ``ahb_hresetn`` rises just after an edge and the master writes at once.
+       A two-stage synchronizer keeps the slave in reset through both phases
+       with HREADYOUT high, so the write ends OKAY and is lost.
+     - serious
+     - ``ahb_hresetn`` is taken as a synchronous reset, timed as a bus input,
+       because AHB-Lite releases it synchronously. The slave leaves reset on
+       the first edge.
+     - Reset run, with an access in the first cycle after each reset ends,
+       read back and checked.
+   * - 7
+     - The core stays in reset while a write waits. A busy core and a core in
+       reset look alike, so HREADYOUT stays low for the whole reset. A core
+       reset shorter than a fabric cycle slips past a level synchronizer, and
+       a stale request can run twice or lock the handshake.
+     - serious
+     - A reset synchronizer on ``rst_n`` in the fabric domain catches any
+       pulse and ends waiting and new core-side accesses with ERROR. The
+       handshake synchronizers have no reset, and each side acts only after
+       it has seen the other side's line low.
+     - Core-reset and fabric-reset runs, with a reset during a waiting access
+       and a short core reset pulse, each followed by accesses that must
+       complete once and correctly.
+   * - 8
+     - A 313-beat packet fills the 256-beat buffer before its end beat, which
+       can then never be written, so the buffer is never freed. A packet that
+       loses its end beat runs into the next one the same way.
+     - serious
+     - Each packet is capped at 150 beats and at its payload length plus 40
+       bytes, beats past the cap are dropped up to the end beat, a start beat
+       closes an open packet, and every copy of a cut packet carries
+       ``out_error``.
+     - Packets of 150 and 151 beats, a payload length over the maximum, a
+       missing end beat and a length mismatch, each followed by normal
+       traffic.
+   * - 9
+     - An IPv6 header followed by 27 destination-options headers ending at
+       byte 256 walks until cycle 28. Twelve such headers already put the
+       first beat out in cycle 17.
+     - serious
+     - The walk takes at most six extension headers and ends by cycle 8.
+       Longer chains pass through marked.
+     - Walk run, with six and seven extension headers, asserting the
+       16-cycle bound and the pass-through code.
+   * - 10
+     - A 16-bit argument 0x0103 selects split-horizon mask 0x03 by its low
+       byte, so the frame floods back to Ethernet segment 0x103.
+     - moderate
+     - The argument is at most 8 bits, as wide as the mask index. A larger
+       ``ARG_LEN`` is stored as 8.
+     - Register test that an ``ARG_LEN`` over 8 reads back as 8.
+   * - 11
+     - The coarse shift needs at least 512 nets across every cut between byte
+       lanes 16 and 59. Over a buffer pair only M6 runs east and west, with
+       about 457 tracks left by stock straps.
+     - moderate
+     - A macro-free strip band of about 18 um holds the beat-pair register and
+       the coarse shift. M6 straps are kept sparse over the buffer row.
+     - Global-route congestion map of the first routed layout, in its run
+       record.
+   * - 12
+     - Sign-off adds 1.5 mW to each SRAM's Liberty power, whose clock pins
+       take 2.69 pJ a cycle, so the macros draw about 190 mW, not 37.5 mW.
+       With stock straps the buffer row alone drops about 16 mV before M7.
+     - serious
+     - The grid is sized for about 250 mW and is denser over the buffer row.
+       Table SRAM clocks are gated by their enables.
+     - Sign-off power and static IR drop on the first full run, with the drop
+       map in its run record.
+   * - 13
+     - The B0 ECO may change about 3,600 instances, but an LVT to SLVT swap
+       gains only 4 to 8 ps against a 31 ps step. An A0 repaired to zero slack
+       at 740.7 ps could leave more failing paths at 709.2 ps than the budget
+       can fix.
+     - moderate
+     - A0 is implemented with about 15 ps of setup margin beyond its
+       uncertainty and with SLVT under 15% of cells. Every A0 layout records
+       the instances on paths that fail at 709.2 ps, which must stay under
+       about 2,500.
+     - The readiness figure in every A0 run record and in the runs table.
+   * - 14
+     - About 14,000 scan flops at 0.36 um2 and other cells of 0.087 um2 or
+       more give about 11,600 um2 at synthesis, not 10,000. Hold repair adds
+       about 7,000 buffers, not 4,000.
+     - moderate
+     - The estimates are restated, and the outline is taken from the counted
+       area at RTL freeze.
+     - Cell and area counts of the first synthesis, in its run record.
+
+The review found no fault in the line rate and latency of ordinary header
+chains, the bank interleave and the use of the 1R1W ports, realignment at every
+offset that occurs, buffer capacity for a 9,600-byte packet, the SID entry and
+compare, the bound on AHB-Lite waiting, scan chains by domain, macro areas,
+clock periods, port budgets and pin density.
+
+Second review
+-------------
+
+A second pass over the plan, made the same way by reading it against the
+requirements, found five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - A packet with payload length 24 and one 24-byte SRH (Segments Left 0,
+       next header 143) ends at byte 64, just where its inner frame would
+       start. It matched no pass-through rule, and the walk could wait for a
+       beat that never comes and hang the pipe.
+     - serious
+     - The packet passes through with code 5, and the packet's end beat ends
+       the walk.
+     - Walk run.
+   * - 16
+     - The reset synchronizer asserts its output as soon as ``rst_n`` falls,
+       and that output drove the synchronous resets directly. The assertion
+       could land anywhere in a cycle and corrupt a table write in progress.
+     - serious
+     - Each reset synchronizer is followed by two plain flops, so both edges
+       of the reset reach the logic synchronously and are timed.
+     - Reset run, with a core reset during a table write, and timing of the
+       reset paths.
+   * - 17
+     - Credits could be lost or counted twice around a core reset, depending
+       on when the receiver saw the reset and when its credits arrived.
+     - serious
+     - ``out_restart`` stays high for 64 cycles after the core leaves reset,
+       credits are ignored while it is high, and the receiver rule is stated
+       in the interface (credit round trip under 60 cycles).
+     - Core-reset run, with short and long resets.
+   * - 18
+     - After a short fabric reset, the next access could change the address
+       or data of a table write that was still waiting in the core.
+     - serious
+     - The core abandons an access not yet performed when it sees the request
+       fall, and the slave waits four cycles after its reset before it raises
+       a request.
+     - Fabric-reset run.
+   * - 19
+     - The grid was frozen on A0's IR drop, with no allowance for B0's higher
+       clock (about 3.8% more power) or the cells that the ECO adds and
+       speeds up. The B0 ECO may not touch the grid, so a miss there could
+       not be repaired.
+     - serious
+     - A0's static drop must meet 3% with its power scaled to 1.41 GHz plus
+       an allowance for the ECO's added and faster cells, as derived in the
+       Slider-DECAP specification, section Power.
+     - The project's own IR check on the A0 sign-off run (not built yet).
+
+Review of the changed plan
+--------------------------
+
+This section is filled from the review of the plan as changed for the second
+review's cases.
