@@ -202,6 +202,14 @@ falls. The credit round trip must be under 60 cycles, so that a credit sent
 before the receiver saw ``out_restart`` rise arrives while it is still high and
 is not counted.
 
+Bytes of the last beat above ``in_bytes`` are taken as zero by every rule of
+the block, and never reach the egress bus. ``in_ready`` falls within three
+cycles of ``rst_n`` falling, and beats taken in those cycles are dropped with
+the rest of the traffic.
+
+Full egress rate needs a credit round trip of at most 32 cycles, since the
+block holds at most 32 credits.
+
 Registers
 ---------
 
@@ -301,7 +309,10 @@ get a zero-wait OKAY response.
      - [7:0] ``INDEX``, [11:8] ``TABLE``, [31] ``WRITE``. Writing it performs
        one table access, and the transfer completes when the access is done.
 
-Counters are 32 bits wide, wrap, and are cleared by a core reset only. Unused
+Counters are 32 bits wide, wrap, and are cleared by a core reset only. Each
+register read returns the value at the cycle the core performs it, and reads
+of several counters are not taken at one instant. A packet dropped at beat 0
+counts in ``DROP_LENGTH`` only, whatever else is wrong with it. Unused
 register bits read as zero.
 
 The SRAMs hold unknown data after power-up and are not cleared by any reset.
@@ -359,10 +370,51 @@ entry in ``TBL_DATA0`` to ``TBL_DATA3`` (the upper 64 bits read as zero for a
 SID way).
 
 The index of a SID entry in way w (0 to 3) is computed from its locator L and
-function F, with the function bytes B0 = F[7:0] to B3 = F[31:24] and rotl the
-left rotation of a byte, all amounts taken modulo 8:
+function F, with the function bytes B0 = F[7:0] to B3 = F[31:24] and B4 =
+{5'b0, L}. Each byte is multiplied by a constant of its way in GF(2^8) with the
+polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D), and the products are added
+(XOR):
 
-    index(w) = rotl(B0, w) ^ rotl(B1, 3w+1) ^ rotl(B2, 5w+2) ^ rotl(B3, 7w+3) ^ rotl({5'b0, L}, w)
+    index(w) = B0 * C(w,0) ^ B1 * C(w,1) ^ B2 * C(w,2) ^ B3 * C(w,3) ^ B4 * C(w,4)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 18 18 16
+
+   * - way
+     - C(w,0)
+     - C(w,1)
+     - C(w,2)
+     - C(w,3)
+     - C(w,4)
+   * - 0
+     - 0x01
+     - 0x01
+     - 0x01
+     - 0x01
+     - 0x01
+   * - 1
+     - 0x02
+     - 0x03
+     - 0x05
+     - 0x07
+     - 0x0B
+   * - 2
+     - 0x04
+     - 0x05
+     - 0x11
+     - 0x31
+     - 0x79
+   * - 3
+     - 0x08
+     - 0x0F
+     - 0x55
+     - 0x5B
+     - 0x3D
+
+Way 0 is the plain XOR of the five bytes. Taken together the four indices are a
+map of full rank (32) from the 35-bit key, so keys that differ only in how the
+locator and the low function byte combine still land apart in some way.
 
 Software places each entry in one of its four candidate slots. An entry whose
 locator and function appear in more than one way is found in the lowest way.
@@ -377,11 +429,15 @@ Ordering where requests meet
    * - requests
      - outcome
    * - A table write and a lookup of the same entry
-     - The lookup sees the whole old entry or the whole new one. Which one is
-       free, within 24 core cycles of the write's completion.
+     - The lookup sees the whole old entry or the whole new one. A packet
+       whose beat 0 is taken after the write's completion sees the new entry.
+       An earlier packet may see either.
    * - The two halves of a flood bitmap or split-horizon mask
      - They are written by separate accesses, so a lookup between them may see
        one half old and one half new.
+   * - A ``CONTROL`` write and a packet in flight
+     - A packet whose beat 0 is taken after the write's completion uses the
+       new ``PASS_PORT``. An earlier one may use either.
    * - A locator write and a packet in flight
      - A packet whose beat 0 is taken after the write's completion uses the new
        value. An earlier one may use either.
@@ -395,7 +451,10 @@ Ordering where requests meet
        credit count are cleared. SRAM contents are kept.
    * - Core reset and an AHB-Lite access
      - An access to registers or tables that waits while the core is, or has
-       just been, in reset gets an ERROR response. A write that ends so may or
+       just been, in reset gets an ERROR response, unless the core had already
+       acknowledged it, in which case it completes normally with its data. The
+       core reset never changes the acknowledge, read data or error flag on its
+       way to the fabric, so a completed read always returns the value read. A write that ends so may or
        may not have taken effect. A new access in that time gets ERROR at once.
        After ``rst_n`` rises the core side is available again within 24
        ``ahb_hclk`` cycles.

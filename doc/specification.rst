@@ -22,8 +22,9 @@ Level and size
 --------------
 
 The block is one flat level, ``slider_decap``, in ASAP7. It holds 25 SRAMs and
-ENGINES header engines (range 1 to 5). ENGINES is set from the first synthesis
-to come nearest 80,000 cells, as recorded in the runs table.
+ENGINES header engines (range 1 to 5). Line rate needs at least four, so
+ENGINES is set from the first synthesis to 4 or 5, whichever comes nearer
+80,000 cells, as recorded in the runs table.
 
 Header walk
 -----------
@@ -37,11 +38,11 @@ step, with the current next header ``nh`` at byte position ``pos``:
 
 1. ``nh`` = 143 (Ethernet) ends the walk. The inner frame starts at ``pos``.
 2. ``nh`` = 0 (hop-by-hop), 60 (destination options) or 43 (routing) is an
-   extension header at ``pos``. Its bytes ``pos`` to ``pos + 3`` must lie
+   extension header at ``pos``. A seventh one fails the walk with code 4. Its bytes ``pos`` to ``pos + 3`` must lie
    inside the window and the packet. Byte ``pos`` is the next ``nh`` and the
    header is ``8 * (byte pos+1 + 1)`` bytes long. A routing header must have
    routing type 4 (SRH, byte ``pos + 2``) and Segments Left 0 (byte ``pos + 3``).
-3. Any other ``nh`` fails the walk.
+3. Any other ``nh`` fails the walk with code 6, wherever ``pos`` lies.
 
 The walk takes one header a cycle and at most six extension headers. Meeting a
 seventh fails it. After the walk, the inner frame's first 16 bytes must lie
@@ -203,7 +204,11 @@ beats. The workload run of the testbench measures it.
 
 Copies of one packet follow each other with no idle cycle when credits allow,
 including one-beat copies, because the next circuit is found and its rewrite
-entry read one copy ahead.
+entry read one copy ahead. A skipped circuit or a table access that stalls the
+data path costs a cycle. The 8-cycle engine bound holds when each header's beat
+has arrived by the time the walk reaches it. A walk that must wait for a later
+beat (a long first header followed by more headers in beat 3, say) keeps its
+engine a cycle or two longer.
 
 Clocks, resets and modes
 ------------------------
