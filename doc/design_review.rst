@@ -238,5 +238,160 @@ requirements, found five more cases.
 Review of the changed plan
 --------------------------
 
-This section is filled from the review of the plan as changed for the second
-review's cases.
+The plan as changed for the second review was reviewed again, against the
+requirements alone, by working concrete cases through it. These are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - Keys (L=0,F=1), (1,0), (2,3), (3,2) and (4,5) take the same index in
+       all four ways, because the first hash rotated the locator and the low
+       function byte alike. Eight locators with functions 0 to 63 could place
+       only 256 of 512 SIDs.
+     - serious
+     - The hash is a product in GF(2^8) with its own constants for each way,
+       of full rank on the 35-bit key. The same load places 512 of 512.
+     - Model of the hash in the testbench's reference model and a directed
+       test placing colliding keys in every way.
+   * - 21
+     - The core acknowledges a read and rst_n falls 0.1 ns later. The
+       synchronous reset clears the acknowledge and read data before the
+       fabric sees the core reset, so the read ends OKAY with zero, or with a
+       mix of old and new bits.
+     - serious
+     - The acknowledge, read data and error flag carry no reset. The
+       acknowledge falls only after the request falls, so a read acknowledged
+       before the reset completes with its value.
+     - Bench run with a core reset at every phase of a waiting read.
+   * - 22
+     - The plan as changed gave no floorplan, pin count or grid arithmetic,
+       so nothing showed that 1,165 pins fit the south edge or that the
+       buffer row fits beside the tables.
+     - serious
+     - The specification's Floorplan, Timing budgets and Power sections
+       derive the outline, bands, macro columns, pin pitch and grid.
+     - First trial floorplan and placement, with its picture and column
+       heights in the run record.
+   * - 23
+     - A registered in_ready cannot see that the next beat is a start beat,
+       so a busy engine can only be handled by dropping in_ready for every
+       beat or by a skid buffer.
+     - moderate
+     - The ingress holds beats in a small skid buffer and drops in_ready a
+       cycle later. Engines are free within 8 cycles at line rate, so the
+       workload never stalls.
+     - Workload run (cycles per packet at most 2.0).
+   * - 24
+     - At inner offset 64 a push reads the first pair at beat 0 and other
+       operations at beat 1, so the first buffer address depends on the
+       rewrite SRAM output of the cycle before.
+     - moderate
+     - No change of structure. The path (SRAM clock to output, a small adder
+       and the buffer address setup, about 400 ps by estimate) is a named
+       timing path.
+     - Placement timing report of that path.
+   * - 25
+     - B0 takes 30.6 ps from every path, and the ECO cannot add stages.
+       Thousands of equal strip-datapath endpoints at a few resized cells
+       each could exceed the 4% budget.
+     - moderate
+     - A0 is repaired with 15 ps of setup margin beyond its uncertainty and
+       SLVT under 15%. Each A0 layout records the instances on paths that
+       fail at 709.2 ps, which must stay under about 2,500. Building A0
+       against B0's period was not taken, because the plan keeps A0's cells
+       and SLVT share for the ECO.
+     - B0 readiness figure in each A0 run record.
+   * - 26
+     - A rewrite entry is read one copy ahead, so a copy can leave long after
+       a write with the old port, against a rule of 24 cycles after the
+       write.
+     - moderate
+     - The visibility rule is stated per packet: a packet whose beat 0 is
+       taken after the write's completion sees the new entry.
+     - Bench register run writing an entry between packets.
+   * - 27
+     - A 4-byte packet whose bus carries FF beyond in_bytes is dropped by the
+       length rule, and the same packet with 00 there passes through.
+     - moderate
+     - Bytes above in_bytes are taken as zero by every rule. The length drop
+       applies to version 6 only.
+     - Bench length run with random bytes above in_bytes.
+   * - 28
+     - Beats are taken for up to three edges after rst_n falls, although
+       in_ready is specified low in reset.
+     - moderate
+     - The interface states that in_ready falls within three cycles and that
+       beats taken then are dropped with the rest.
+     - Bench core-reset run.
+   * - 29
+     - A clock gate enabled only on writes keeps a locator's VALID bit
+       through a synchronous reset.
+     - moderate
+     - Every gate whose flops have a reset is enabled during reset.
+     - Bench core-reset run, locators read back after reset.
+   * - 30
+     - 32 credits and a 50-cycle credit round trip give at most 0.64 beats a
+       cycle.
+     - moderate
+     - The interface states that full egress rate needs a round trip of at
+       most 32 cycles.
+     - Interface text. No test.
+   * - 31
+     - The nearest-to-80,000 rule could choose three engines, below line
+       rate.
+     - moderate
+     - ENGINES is 4 or 5, whichever comes nearer 80,000 cells.
+     - Workload run and the synthesis record.
+   * - 32
+     - A 160-byte hop-by-hop header followed by five 8-byte headers keeps an
+       engine 9 cycles, not 8.
+     - minor
+     - The specification states that a walk that must wait for a later beat
+       keeps its engine longer. The copy still leaves by cycle 14.
+     - Bench walk run with a long first header.
+   * - 33
+     - Pop's first beat draws from 17 lanes of the pair at offset 40, where
+       the shifter gives 16.
+     - minor
+     - Lanes 0 to 2 of a first beat come from their own small selector on the
+       pair.
+     - Bench pop tests at every offset.
+   * - 34
+     - Next header 17 at byte 264 could be code 5 or code 6.
+     - minor
+     - An unknown next header is code 6 wherever it lies.
+     - Bench walk run.
+   * - 35
+     - The text claimed no idle cycle between copies, which a skipped circuit
+       or a table access breaks.
+     - minor
+     - The specification states both exceptions.
+     - Specification text.
+   * - 36
+     - Outcomes left open: the pass-through port when CONTROL is written mid-
+       packet, reads while the core is in reset, counters of a dropped packet
+       with errors, counter read ordering, SRAM contents at power-up.
+     - minor
+     - Each is stated in the interface document, and CONTROL.CLEAR clears the
+       tables at bring-up.
+     - Bench register run.
+   * - 37
+     - The held configuration bus has no stated bound across the crossing.
+     - minor
+     - Every crossing path, the held address and data included, is bounded by
+       set_max_delay within the specification's 1.4 ns.
+     - Sign-off constrained and exceptions checks.
+
+The review found sound the SRAM count and buffer arithmetic, freedom from
+deadlock under the caps, copies that start before their packet has arrived,
+the realignment shifts at every offset that occurs, the latency table and line
+rate for two-beat packets, the restart arithmetic, the reset synchronizers,
+the AHB-Lite error responses and the scan-chain domains.
