@@ -1,0 +1,21 @@
+# Tool command lines, included by the top Makefile
+
+THREADS := 8
+
+# Synthesis
+# $(call synthesize,OUT_DIR,SOURCES)
+synthesize = gatesyn tools/synth.tcl $(1) $(ENGINES) $(THREADS) $(2)
+synthesis_version = gatesyn --version
+
+# Place and route
+# $(call place_and_route,SCRIPT,LOG)
+place_and_route = laypnr -threads $(THREADS) -no_splash -log $(2) -exit $(1)
+place_and_route_version = laypnr --version
+
+# Simulation
+# $(call simulate,TOP,SEED,SOURCES,PLUSARGS)
+simulate = poppy sim --threads $(THREADS) --top $(1) --seed $(2) $(3) $(4)
+
+# Equivalence, on the job file that synthesis writes into OUT_DIR
+# $(call prove_equal,OUT_DIR)
+prove_equal = cd $(realpath $(1))/.. && eqcheck --config $(notdir $(1))/eqcheck.yaml
