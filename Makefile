@@ -1,0 +1,99 @@
+# Slider-DECAP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+ENGINES ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# Design description
+design_field = $(shell python3 -c 'import functools, json, sys; value = functools.reduce(lambda part, key: part[key], sys.argv[1:], json.load(open("design.json"))); print(" ".join(value) if isinstance(value, list) else value)' $(1))
+
+RTL_FILES := $(call design_field,files)
+BENCH_TOP := $(call design_field,bench top)
+BENCH_FILES := $(call design_field,bench files)
+BENCH_PLUSARGS := $(call design_field,bench plusargs)
+MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
+SDC_FILES := constraints/func.sdc constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/slider_decap.toml
+
+SYNTH_DIR := build/synth
+NETLIST := $(SYNTH_DIR)/slider_decap.synth.v
+PNR_DIR := build/a0
+
+# Stage scripts, each with the scripts that it sources
+FLOORPLAN_SCRIPTS = flow/config.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/config.tcl flow/place.tcl
+
+# Content stamps
+# A stage runs again when the hash of its inputs, settings and tool version
+# changes. File dates are ignored, because build/ outlives the checkout.
+# $(call hash_inputs,FILES,SETTINGS,VERSION_COMMAND)
+define hash_inputs
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(2)' && $(3); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan place early early-synth equiv bench signoff-quick test clean FORCE
+
+# Synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call hash_inputs,design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl,ENGINES=$(ENGINES),$(synthesis_version))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/slider_decap.area.rpt
+
+# Physical stages
+floorplan: $(PNR_DIR)/1_floorplan.def
+
+$(PNR_DIR)/1_floorplan.sha256: $(NETLIST) FORCE
+	$(call hash_inputs,$(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+
+$(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.sha256
+	$(call place_and_route,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
+
+place: $(PNR_DIR)/2_place.def
+
+$(PNR_DIR)/2_place.sha256: $(PNR_DIR)/1_floorplan.def FORCE
+	$(call hash_inputs,$(PNR_DIR)/1_floorplan.odb $(SDC_FILES) $(PLACE_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+
+$(PNR_DIR)/2_place.def: $(PNR_DIR)/2_place.sha256
+	$(call place_and_route,flow/place.tcl,$(PNR_DIR)/2_place.log)
+
+# Constraints and taps before routing
+early: $(PNR_DIR)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $<
+
+early-synth: $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff_early_synth
+
+# Equivalence of the synthesized netlist with the RTL
+equiv: $(NETLIST)
+	$(call prove_equal,$(SYNTH_DIR))
+
+# Testbench workload run
+bench:
+	@mkdir -p build/bench
+	$(call simulate,$(BENCH_TOP),1,$(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES),$(BENCH_PLUSARGS)) 2>&1 | tee build/bench/workload.log
+
+# Continuous integration
+# CI runs 'make test'. Later stages (routing, and equivalence of the routed
+# netlist) join TEST_TARGETS as they land.
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+
+TEST_TARGETS = signoff-quick bench equiv early
+
+test: $(TEST_TARGETS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/bench build/signoff build/signoff_early_synth
+
+FORCE:
