@@ -1,0 +1,182 @@
+# Layout settings of slider_decap, sourced by every stage
+
+# Design and files
+set design slider_decap
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set netlist [setting_from_env NETLIST $project_dir/build/synth/$design.synth.v]
+set sdc_file [setting_from_env SDC $project_dir/constraints/func.sdc]
+set build_dir [setting_from_env BUILD $project_dir/build/a0]
+set report_dir $build_dir/reports
+file mkdir $build_dir $report_dir
+
+set thread_count 8
+
+# Libraries
+# Cells are read at the slow corner only (SS, 0.63 V, 100 C). LVT comes first
+# because its files set the units (ps, fF) and the constraints drive the ports
+# with an LVT buffer. The SRAM views are in ns and pF, so they come last.
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
+set liberty_groups {SEQ INVBUF SIMPLE AO OA}
+set site asap7sc7p5t
+
+proc netlist_vt_tags {} {
+  set text [read [set channel [open $::netlist]]]
+  close $channel
+  set tags {L}
+  foreach tag {R SL} {
+    if {[regexp "_ASAP7_75t_${tag}\\M" $text]} {
+      lappend tags $tag
+    }
+  }
+  return $tags
+}
+
+proc read_libraries {} {
+  global platform_dir tech_lef macro_masters liberty_groups vt_tags
+  set vt_tags [netlist_vt_tags]
+  puts "Threshold flavours in the netlist: $vt_tags"
+  read_lef $tech_lef
+  foreach tag $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach tag $vt_tags {
+    set vt [dict get {L LVT R RVT SL SLVT} $tag]
+    foreach group $liberty_groups {
+      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+
+# Floorplan
+# The core is sized from the netlist after the scan swap, with SRAMs, and held
+# to a 2:1 rectangle. Its margin of 2.16 um is the least common step of rows
+# (0.27), sites (0.054) and M4 tracks (0.048), so rows, SRAM pins and tracks
+# all start in step at the core corner.
+set core_utilization 0.60
+set core_aspect 2.0
+set core_margin 2.16
+set floorplan_grid 2.16
+
+# Bands from the south edge, and the SRAM keep-outs
+set pin_band_depth 22.0
+set strip_band_depth 18.0
+set macro_halo 2.0
+set min_pin_channel 5.0
+set table_channel 6.48
+set way_channel 6.48
+set buffer_channel 5.4
+
+# SRAM roles by instance name, with the flood pruner's own index order
+# (flood low, flood high, mask low, mask high) as the fallback
+set table_roles {
+  rewrite    {copy_sequencer|rewrite}
+  mask_low   {mask_low|g_sram\\?\[2\\?\]}
+  mask_high  {mask_high|g_sram\\?\[3\\?\]}
+  flood_low  {flood_low|g_sram\\?\[0\\?\]}
+  flood_high {flood_high|g_sram\\?\[1\\?\]}
+}
+
+proc find_srams {block} {
+  set ways {}
+  set tables {}
+  set buffers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    switch [$master getName] {
+      fakeram_256x64 {
+        dict set ways $name $inst
+      }
+      fakeram_256x128 {
+        foreach {role pattern} $::table_roles {
+          if {[regexp $pattern $name]} {
+            if {[dict exists $tables $role]} {
+              error "Two SRAMs take the role $role: $name and [[dict get $tables $role] getName]"
+            }
+            dict set tables $role $inst
+            break
+          }
+        }
+      }
+      fakeregfile_128x64 {
+        if {![regexp {g_column\\?\[(\d+)\\?\]} $name -> column]} {
+          error "No column index in the buffer SRAM $name"
+        }
+        if {[regexp {u_odd|g_bank\\?\[1\\?\]} $name]} {
+          set bank 1
+        } elseif {[regexp {u_even|g_bank\\?\[0\\?\]} $name]} {
+          set bank 0
+        } else {
+          error "No bank in the buffer SRAM $name"
+        }
+        dict set buffers $column $bank $inst
+      }
+    }
+  }
+  set ways [lmap name [lsort -dictionary [dict keys $ways]] {dict get $ways $name}]
+  if {[llength $ways] != 4 || [dict size $tables] != 5 || [dict size $buffers] != 8} {
+    error "Expected 4 SID ways, 5 tables and 8 buffer columns, found [llength $ways],\
+      [dict size $tables] ([dict keys $tables]) and [dict size $buffers]"
+  }
+  dict create ways $ways tables $tables buffers $buffers
+}
+
+# Taps
+# The kit allows 30 um from any cell to a tap along its wells. Every row
+# piece gets taps no more than tap_pitch apart, with one at each end, so no
+# cell is more than half of that from one.
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_pitch 40.0
+
+# Pins
+# Signal pins sit on M5 on both long edges. The south edge carries 1,165 ports
+# in about 265 um, one every 0.23 um, so south pins stand at least four M5
+# tracks (0.192 um) apart and leave three free tracks between neighbours.
+set pin_layer M5
+set pin_depth 0.5
+set south_pin_tracks 4
+set north_pin_tracks 10
+
+# Routing layers
+set signal_layer_bottom M2
+set signal_layer_top M7
+set clock_layer_bottom M4
+set clock_layer_top M7
+
+# Scan
+set scan_chain_count 16
+set fabric_chain 15
+set fabric_clock_port ahb_hclk
+set core_clock_port clk
+
+# Placement
+set place_density 0.68
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set setup_margin 15.0
+set b0_period 709.2
+
+# Settings of the tool's own, outside OpenROAD's commands, come from the file
+# that FLOW_HOOKS names, if any
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}

@@ -1,0 +1,274 @@
+# Floorplan of slider_decap: outline, SRAMs, pins, keep-outs, taps, scan flops and grid
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $thread_count
+
+read_libraries
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDefUnits]
+
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc dbu {value} {
+  expr {round($value * $::dbu)}
+}
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+
+proc snap_nearest {value step} {
+  expr {round($value / $step) * $step}
+}
+
+# Area from the netlist
+# Every DFFHQN flop is counted at the size of its SDFH twin, which it becomes
+# below, so the outline holds the scan netlist.
+set cell_area 0.0
+set cell_count 0
+set macro_area 0.0
+set macro_count 0
+set scan_twins 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr macro_count
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    incr scan_twins
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  incr cell_count
+}
+
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [snap_nearest [expr {sqrt($core_area / $core_aspect)}] $floorplan_grid]
+set core_width [expr {$core_aspect * $core_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+puts [format "Standard cells: %d (%d flops counted as scan flops), %.1f um2" $cell_count $scan_twins $cell_area]
+puts [format "SRAMs: %d, %.1f um2" $macro_count $macro_area]
+puts [format "Core: %.2f x %.2f um (%.1f um2), die %.2f x %.2f um" \
+  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+puts [format "Utilization at floorplan: %.2f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SRAMs by master and name
+set srams [find_srams $block]
+set ways [dict get $srams ways]
+set tables [dict get $srams tables]
+set buffers [dict get $srams buffers]
+
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+proc place_sram {inst x y orient} {
+  set x [snap_up $x $::site_width]
+  $inst setOrient $orient
+  $inst setLocation [dbu [expr {$::core_margin + $x}] ] [dbu [expr {$::core_margin + $y}]]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "  %-50s %-3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] $orient \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  return [expr {$x + [microns [[$inst getMaster] getWidth]]}]
+}
+
+# The tables stand flush north at the west end. The rewrite table faces east
+# into a channel of its own, then the split-horizon and flood pairs face each
+# other across their channels. SRAM bottoms sit on the 2.16 um grid, which
+# leaves at most one grid step free above a flush macro, inside its halo.
+set table_height [microns [[[dict get $tables rewrite] getMaster] getHeight]]
+set table_y [expr {$core_height - [snap_up $table_height $floorplan_grid]}]
+set band_top [expr {$pin_band_depth + $strip_band_depth}]
+if {$table_y - $macro_halo < $band_top} {
+  error "The tables reach into the strip band: bottom at $table_y um, band top at $band_top um"
+}
+
+# Channels and tiers
+# The five tables and the sixteen buffer SRAMs share one band of height, which
+# takes their widths and eleven pin channels. Backs of SRAMs abut, because a gap
+# under two halos holds no row. Where the outline is too narrow, the channels
+# first fall back to the least, and then the eastmost bank pairs move up into a
+# second tier above the row.
+set table_width [microns [[[dict get $tables rewrite] getMaster] getWidth]]
+set buffer_width [microns [[[dict get $buffers 0 0] getMaster] getWidth]]
+set buffer_height [microns [[[dict get $buffers 0 0] getMaster] getHeight]]
+set layout ""
+for {set row_pairs 8} {$row_pairs >= 4 && $layout eq ""} {incr row_pairs -1} {
+  foreach channels [list [list $table_channel $way_channel $buffer_channel] [lrepeat 3 $min_pin_channel]] {
+    lassign $channels table_gap way_gap buffer_gap
+    set span [expr {5 * $table_width + 3 * $table_gap + $row_pairs * (2 * $buffer_width + $buffer_gap) + 21 * $site_width}]
+    if {$span <= $core_width} {
+      set layout [concat $row_pairs $channels]
+      break
+    }
+  }
+}
+if {$layout eq ""} {
+  error "The SRAMs do not fit the core's $core_width um, even with four bank pairs in a second tier"
+}
+lassign $layout row_pairs table_channel way_channel buffer_channel
+puts "Channels: tables $table_channel um, SID ways $way_channel um, buffers $buffer_channel um;\
+  [expr {8 - $row_pairs}] of 8 bank pairs in the second tier"
+
+puts "SRAM placement (lower left and upper right, um):"
+set x 0.0
+set x [place_sram [dict get $tables rewrite] $x $table_y MY]
+set x [place_sram [dict get $tables mask_low] [expr {$x + $table_channel}] $table_y MY]
+set x [place_sram [dict get $tables mask_high] [expr {$x + $table_channel}] $table_y R0]
+set x [place_sram [dict get $tables flood_low] $x $table_y MY]
+set tables_east [place_sram [dict get $tables flood_high] [expr {$x + $table_channel}] $table_y R0]
+
+# The SID ways stand flush north next to the flood pair, as two facing pairs
+set way_height [microns [[[lindex $ways 0] getMaster] getHeight]]
+set way_y [expr {$core_height - [snap_up $way_height $floorplan_grid]}]
+set x [place_sram [lindex $ways 0] $tables_east $way_y MY]
+set x [place_sram [lindex $ways 1] [expr {$x + $way_channel}] $way_y R0]
+set x [place_sram [lindex $ways 2] $x $way_y MY]
+set ways_east [place_sram [lindex $ways 3] [expr {$x + $way_channel}] $way_y R0]
+
+# The buffer row stands on the strip band east of the tables, as facing bank
+# pairs in column order. Pairs left over stand in the second tier above the
+# eastmost pairs of the row, in the same order.
+set buffer_y [snap_up [expr {$band_top + $macro_halo}] $floorplan_grid]
+if {$buffer_y + $buffer_height + 2 * $macro_halo > $way_y} {
+  error "The buffer row reaches the SID ways: top at [expr {$buffer_y + $buffer_height}] um, ways at $way_y um"
+}
+set x $tables_east
+set pair_starts {}
+foreach column [lrange [lsort -integer [dict keys $buffers]] 0 [expr {$row_pairs - 1}]] {
+  lappend pair_starts $x
+  set x [place_sram [dict get $buffers $column 0] $x $buffer_y MY]
+  set x [place_sram [dict get $buffers $column 1] [expr {$x + $buffer_channel}] $buffer_y R0]
+}
+set buffers_east $x
+set tier_y [snap_up [expr {$buffer_y + $buffer_height + 2 * $macro_halo}] $floorplan_grid]
+set tier_pairs [expr {8 - $row_pairs}]
+set x [lindex $pair_starts end-[expr {$tier_pairs - 1}]]
+foreach column [lrange [lsort -integer [dict keys $buffers]] $row_pairs end] {
+  if {$x < $ways_east && $tier_y + $buffer_height + $macro_halo > $way_y - $macro_halo} {
+    error "The second tier of bank pairs reaches the SID ways"
+  }
+  if {$tier_y + $buffer_height + $macro_halo > $core_height} {
+    error "The second tier of bank pairs reaches the north edge"
+  }
+  set x [place_sram [dict get $buffers $column 0] $x $tier_y MY]
+  set x [place_sram [dict get $buffers $column 1] [expr {$x + $buffer_channel}] $tier_y R0]
+}
+puts [format "Table block %.2f um wide, buffer row %.2f um, %.2f um of core east of it" \
+  $tables_east [expr {$buffers_east - $tables_east}] [expr {$core_width - $buffers_east}]]
+
+source $flow_dir/pins.tcl
+
+# Keep-outs
+# Rows are cut back by the halo around every SRAM. The pin and strip bands
+# hold no SRAM, which the placement above already ensures.
+set halo [dbu $macro_halo]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 1.0
+
+# Taps
+# Each row piece gets evenly spaced taps, the first and last at its ends, so a
+# short piece beside an SRAM is covered too.
+set tap [$db findMaster $tap_master]
+set tap_width [$tap getWidth]
+set tap_count 0
+set row_index 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site_step [[$row getSite] getWidth]
+  set span [expr {[$box xMax] - [$box xMin] - $tap_width}]
+  if {$span < 0} {
+    puts "Warning: row [$row getName] is narrower than a tap"
+    continue
+  }
+  set gaps [expr {int(ceil(double($span) / [dbu $tap_pitch]))}]
+  for {set i 0} {$i <= $gaps} {incr i} {
+    set offset [expr {$gaps == 0 ? 0 : $i * $span / $gaps}]
+    set x [expr {[$box xMin] + ($offset / $site_step) * $site_step}]
+    set inst [odb::dbInst_create $block $tap "TAP_${row_index}_$i"]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus LOCKED
+    incr tap_count
+  }
+  incr row_index
+}
+puts "Taps: $tap_count in $row_index row pieces"
+
+# Scan flops
+# Each DFFHQN becomes the SDFH of the same drive and flavour, with its clock,
+# data and output kept. SE takes scan_en, and SI waits on one tie cell until the
+# chains are stitched after global placement. The reset synchronizers' flops
+# have an asynchronous reset and no scan twin, so they stay as they are.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$scan_en_net eq "NULL"} {
+  error "scan_en drives nothing in the netlist"
+}
+set tie_flavour [lindex $vt_tags 0]
+set tie_net [odb::dbNet_create $block scan_si_tie]
+set tie_cell [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$tie_flavour] scan_si_tie_cell]
+[$tie_cell findITerm L] connect $tie_net
+
+set swapped {}
+set kept {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
+    if {[regexp {^(DFF|ASYNC|DHL|DLL|SDF)} $master_name]} {
+      dict incr kept $master_name
+    }
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  [$flop findITerm SE] connect $scan_en_net
+  [$flop findITerm SI] connect $tie_net
+  dict incr swapped $master_name
+}
+$tie_net setDoNotTouch 1
+$tie_cell setDoNotTouch 1
+puts "Scan flops: [tcl::mathop::+ 0 {*}[dict values $swapped]] swapped ($swapped)"
+puts "Flops left as they are: $kept"
+
+source $flow_dir/pdn.tcl
+
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def
+
+set summary [open $report_dir/1_floorplan.txt w]
+puts $summary [format "cells %d\ncell_area_um2 %.1f\nmacro_area_um2 %.1f" $cell_count $cell_area $macro_area]
+puts $summary [format "core_um %.2f %.2f\ndie_um %.2f %.2f\nutilization_pct %.2f" \
+  $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+puts $summary "taps $tap_count\nscan_flops [tcl::mathop::+ 0 {*}[dict values $swapped]]"
+close $summary
