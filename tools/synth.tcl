@@ -7,12 +7,13 @@ set top slider_decap
 file mkdir $out_dir
 
 # Libraries at the slow corner
-# LVT is read first and sets the units (ps, fF). The SRAM views are in ns
-# and pF, so they come last.
+# LVT is the base and SLVT is for the critical paths. RVT is left out, since
+# at 0.63 V it is too slow for the core clock. LVT is read first and sets the
+# units (ps, fF). The SRAM views are in ns and pF, so they come last.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 set liberty_files {}
-foreach vt {LVT RVT SLVT} {
+foreach vt {LVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
     lappend liberty_files [glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
@@ -24,7 +25,7 @@ foreach macro $macros {
 read_liberty $liberty_files
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
+foreach vt {L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macros {
