@@ -19,3 +19,12 @@ simulate = poppy sim --threads $(THREADS) --top $(1) --seed $(2) $(3) $(4)
 # Equivalence, on the job file that synthesis writes into OUT_DIR
 # $(call prove_equal,OUT_DIR)
 prove_equal = cd $(realpath $(1))/.. && eqcheck --config $(notdir $(1))/eqcheck.yaml
+
+# Gate netlist from a layout database
+# $(call write_netlist,ODB,VERILOG)
+write_netlist = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl && \
+  laypnr -threads $(THREADS) -no_splash -log $(2).log -exit $(2).tcl
+
+# Gate-level simulation without the cells' timing
+# $(call simulate_gates,TOP,SOURCES)
+simulate_gates = $(call simulate,$(1),1,-nospecify $(2),)
