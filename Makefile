@@ -23,6 +23,11 @@ SIGNOFF_CONFIG := signoff/slider_decap.toml
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/slider_decap.synth.v
 PNR_DIR := build/a0
+DFT_DIR := build/dft
+
+# Layout stage whose netlist the scan and reset checks read
+DFT_STAGE := 2_place
+DFT_NETLIST := $(DFT_DIR)/$(DFT_STAGE).v
 
 # Stage scripts, each with the scripts that it sources
 FLOORPLAN_SCRIPTS = flow/config.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
@@ -38,7 +43,7 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place early early-synth equiv bench signoff-quick test clean FORCE
+.PHONY: synth floorplan place early early-synth equiv bench scan-shift reset-check signoff-quick test clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -83,6 +88,22 @@ bench:
 	@mkdir -p build/bench
 	$(call simulate,$(BENCH_TOP),1,$(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES),$(BENCH_PLUSARGS)) 2>&1 | tee build/bench/workload.log
 
+# Gate netlist of the layout
+$(DFT_NETLIST): $(PNR_DIR)/$(DFT_STAGE).def
+	@mkdir -p $(@D)
+	$(call write_netlist,$(PNR_DIR)/$(DFT_STAGE).odb,$@)
+
+# Scan shift through every chain, and a copy with two links swapped that must fail
+scan-shift: $(DFT_NETLIST)
+	python3 scripts/scan_shift.py --netlist $< --chains $(PNR_DIR)/scan_chains.txt --work $(DFT_DIR)/scan_shift \
+	  --simulate '$(call simulate_gates,{top},{sources})' --self-test 2>&1 | tee $(DFT_DIR)/scan_shift.log
+
+# Reset from unknown flops, synthesized and placed, and a copy without core reset that must fail
+reset-check: $(NETLIST) $(DFT_NETLIST)
+	python3 scripts/reset_check.py --netlist synth=$(NETLIST) --netlist $(DFT_STAGE)=$(DFT_NETLIST) \
+	  --work $(DFT_DIR)/reset_check --simulate '$(call simulate_gates,{top},{sources})' --self-test 2>&1 \
+	  | tee $(DFT_DIR)/reset_check.log
+
 # Continuous integration
 # CI runs 'make test'. Later stages (routing, and equivalence of the routed
 # netlist) join TEST_TARGETS as they land.
@@ -94,6 +115,6 @@ TEST_TARGETS = signoff-quick bench equiv early
 test: $(TEST_TARGETS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/bench build/signoff build/signoff_early_synth
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(DFT_DIR) build/bench build/signoff build/signoff_early_synth
 
 FORCE:
