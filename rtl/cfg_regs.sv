@@ -3,7 +3,8 @@
 // performed: register accesses at once, TBL_COMMAND writes by asking the table's
 // owner for a free SRAM cycle. An access still waiting is dropped without an
 // acknowledge when the request falls, and none is taken before the request has
-// been seen low since reset.
+// been seen low since reset. CONTROL.CLEAR walks all nine tables through the same
+// owner ports, and TBL_COMMAND writes wait until it has finished.
 module cfg_regs (
   input  logic          clk,
   input  logic          rst,
@@ -102,29 +103,30 @@ module cfg_regs (
   } state_t;
 
   state_t state;
+  logic   clear_active;
+  logic   command_held;
   logic   perform;
   logic   table_done;
   logic   write_command;
+  logic   command_write;
+  logic   command_done;
   logic   load_data;
+  logic   ack_set;
+  logic   ack_set_error;
 
-  assign perform = (state == ACCESS) & req;
+  // A TBL_COMMAND write stays in ACCESS while a clear runs
+  assign command_held = clear_active & req_write & is_command;
+  assign perform = (state == ACCESS) & req & ~command_held;
   assign write_command = perform & req_write & is_command & ~table_error;
   assign table_done = (sid_tbl_req & sid_tbl_done)
                     | (flood_tbl_req & flood_tbl_done)
                     | (rewrite_tbl_req & rewrite_tbl_done);
-  assign load_data = (state == TABLE_WAIT) & req & table_done & ~tbl_write;
-
-  logic [31:0] read_data;
+  assign command_done = (state == TABLE_WAIT) & req & table_done;
+  assign load_data = command_done & ~command_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      ack <= 1'b0;
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
-      sid_tbl_req <= 1'b0;
-      flood_tbl_req <= 1'b0;
-      rewrite_tbl_req <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -137,42 +139,24 @@ module cfg_regs (
           if (!req) begin
             state <= IDLE;
           end else if (table_error) begin
-            ack <= 1'b1;
-            ack_rdata <= '0;
-            ack_error <= 1'b1;
             state <= DONE;
           end else if (write_command) begin
-            sid_tbl_req <= command_table[3:2] == 2'd0;
-            flood_tbl_req <= command_table[3:2] == 2'd1;
-            rewrite_tbl_req <= command_table[3];
             state <= TABLE_WAIT;
-          end else begin
-            ack <= 1'b1;
-            ack_rdata <= req_write ? '0 : read_data;
-            ack_error <= 1'b0;
+          end else if (perform) begin
             state <= DONE;
           end
         end
 
         TABLE_WAIT: begin
-          if (!req || table_done) begin
-            sid_tbl_req <= 1'b0;
-            flood_tbl_req <= 1'b0;
-            rewrite_tbl_req <= 1'b0;
-          end
           if (!req) begin
             state <= IDLE;
           end else if (table_done) begin
-            ack <= 1'b1;
-            ack_rdata <= '0;
-            ack_error <= 1'b0;
             state <= DONE;
           end
         end
 
         DONE: begin
           if (!req) begin
-            ack <= 1'b0;
             state <= IDLE;
           end
         end
@@ -184,14 +168,100 @@ module cfg_regs (
     end
   end
 
+  // Acknowledge to the fabric
+  // No reset here, not even the core's. A core reset after the acknowledge has
+  // risen must not change it or its data before the fabric has seen them, and
+  // the acknowledge falls once the request is seen low, reset or not.
+  logic [31:0] read_data;
+
+  assign ack_set_error = (state == ACCESS) & req & table_error;
+  assign ack_set = ~rst & (ack_set_error | (perform & ~write_command) | command_done);
+
+  always_ff @(posedge clk) begin
+    if (!req) begin
+      ack <= 1'b0;
+    end else if (ack_set) begin
+      ack <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ack_set) begin
+      ack_rdata <= req_write ? '0 : read_data;
+      ack_error <= ack_set_error;
+    end
+  end
+
+  // Table clear, one entry at a time from table 0 index 0 to table 8 index 255.
+  // The request stays up from entry to entry and the index steps on each done,
+  // which the owner takes as a new request because it masks its request with
+  // its own done pulse.
+  logic       clear_start;
+  logic       clear_step;
+  logic       clear_table_end;
+  logic       clear_end;
+  logic [3:0] clear_table;
+  logic [3:0] clear_next_table;
+  logic [7:0] clear_index;
+
+  assign clear_start = perform & req_write & (page == 8'h00) & (word == 6'd1) & req_wdata[16] & ~clear_active;
+  assign clear_step = clear_active & table_done;
+  assign clear_table_end = clear_index == 8'd255;
+  assign clear_end = clear_table_end & (clear_table == 4'd8);
+  assign clear_next_table = clear_table + 4'(clear_table_end);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_active <= 1'b0;
+      clear_table <= '0;
+      clear_index <= '0;
+    end else if (clear_start) begin
+      clear_active <= 1'b1;
+      clear_table <= '0;
+      clear_index <= '0;
+    end else if (clear_step) begin
+      clear_active <= ~clear_end;
+      clear_table <= clear_next_table;
+      clear_index <= clear_index + 8'd1;
+    end
+  end
+
+  // Table requests, from a command or from the clear
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sid_tbl_req <= 1'b0;
+      flood_tbl_req <= 1'b0;
+      rewrite_tbl_req <= 1'b0;
+    end else if (clear_start) begin
+      sid_tbl_req <= 1'b1;
+      flood_tbl_req <= 1'b0;
+      rewrite_tbl_req <= 1'b0;
+    end else if (clear_step) begin
+      sid_tbl_req <= ~clear_end & (clear_next_table[3:2] == 2'd0);
+      flood_tbl_req <= ~clear_end & (clear_next_table[3:2] == 2'd1);
+      rewrite_tbl_req <= ~clear_end & clear_next_table[3];
+    end else if (write_command) begin
+      sid_tbl_req <= command_table[3:2] == 2'd0;
+      flood_tbl_req <= command_table[3:2] == 2'd1;
+      rewrite_tbl_req <= command_table[3];
+    end else if ((state == TABLE_WAIT) && (!req || table_done)) begin
+      sid_tbl_req <= 1'b0;
+      flood_tbl_req <= 1'b0;
+      rewrite_tbl_req <= 1'b0;
+    end
+  end
+
   // Urgency after 16 cycles of waiting
   logic [3:0] wait_count;
+  logic       table_waiting;
+
+  assign table_waiting = (clear_active | ((state == TABLE_WAIT) & req)) & ~table_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wait_count <= '0;
       tbl_urgent <= 1'b0;
-    end else if ((state == TABLE_WAIT) && req && !table_done) begin
+    end else if (table_waiting) begin
       if (wait_count != 4'd15) begin
         wait_count <= wait_count + 4'd1;
       end
@@ -330,11 +400,12 @@ module cfg_regs (
     end
 
     assign table_data[d] = value;
-    assign tbl_wdata[d*32 +: 32] = value;
+    assign tbl_wdata[d*32 +: 32] = value & {32{~clear_active}};
   end
 
   logic       command_clk;
   logic [3:0] table_number;
+  logic [7:0] command_index;
 
   clock_gate u_command_gate (
     .clk         (clk),
@@ -344,12 +415,15 @@ module cfg_regs (
   );
 
   always_ff @(posedge command_clk) begin
-    tbl_write <= write_value[31];
+    command_write <= write_value[31];
     table_number <= write_value[11:8];
-    tbl_index <= write_value[7:0];
+    command_index <= write_value[7:0];
   end
 
-  assign tbl_select = table_number[1:0];
+  // The clear drives the table port while it runs
+  assign tbl_write = clear_active | command_write;
+  assign tbl_select = clear_active ? clear_table[1:0] : table_number[1:0];
+  assign tbl_index = clear_active ? clear_index : command_index;
 
   // Counters
   logic [COUNTERS-1:0] events;
@@ -382,7 +456,7 @@ module cfg_regs (
       8'h00: begin
         case (word)
           6'd0: read_data = ID_VALUE;
-          6'd1: read_data = {24'd0, pass_port};
+          6'd1: read_data = {15'd0, clear_active, 8'd0, pass_port};
           6'd2: read_data = {23'd0, restart, 2'd0, credit_count};
           6'd4: read_data = counter[0];
           6'd5: read_data = counter[1];
@@ -407,7 +481,7 @@ module cfg_regs (
       8'h02: begin
         case (word)
           6'd0, 6'd1, 6'd2, 6'd3: read_data = table_data[word[1:0]];
-          6'd4: read_data = {tbl_write, 19'd0, table_number, tbl_index};
+          6'd4: read_data = {command_write, 19'd0, table_number, command_index};
           default: read_data = '0;
         endcase
       end
@@ -417,7 +491,9 @@ module cfg_regs (
   end
 
   // Checks
-  table_request_waits: assert property (@(posedge clk) disable iff (rst !== 1'b0) (sid_tbl_req | flood_tbl_req | rewrite_tbl_req) |-> state == TABLE_WAIT);
+  table_request_waits: assert property (@(posedge clk) disable iff (rst !== 1'b0) (sid_tbl_req | flood_tbl_req | rewrite_tbl_req) |-> (state == TABLE_WAIT) || clear_active);
+  clear_requests: assert property (@(posedge clk) disable iff (rst !== 1'b0) clear_active |-> (sid_tbl_req | flood_tbl_req | rewrite_tbl_req) && (state != TABLE_WAIT));
+  ack_data_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) ack |-> !ack_set);
   one_table: assert property (@(posedge clk) disable iff (rst !== 1'b0) (2'(sid_tbl_req) + 2'(flood_tbl_req) + 2'(rewrite_tbl_req)) <= 2'd1);
 
 endmodule

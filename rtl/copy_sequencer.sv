@@ -28,7 +28,6 @@ module copy_sequencer #(
   input  logic                 pkt_valid,
   output logic                 pkt_take,
   input  logic [8:0]           pkt_start,
-  input  logic [13:0]          pkt_cap_len,
 
   input  logic                 end_valid,
   output logic                 end_take,
@@ -669,11 +668,11 @@ module copy_sequencer #(
     end
   end
 
-  // The end record already carries the capped length, inner offsets are
-  // whole lanes, and the spare bits of an entry are kept for software only
+  // Inner offsets are whole lanes, and the spare bits of an entry are kept
+  // for software only
   logic unused;
 
-  assign unused = ^{pkt_cap_len, inner_offset[1:0], rewrite_rdata[127:64], rewrite_rdata[62:48], rewrite_rdata[39:34]};
+  assign unused = ^{inner_offset[1:0], rewrite_rdata[127:64], rewrite_rdata[62:48], rewrite_rdata[39:34]};
 
   // Invariants
   logic [8:0] issue_addr;

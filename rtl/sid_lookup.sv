@@ -40,10 +40,29 @@ module sid_lookup #(
   localparam logic [3:0] STATUS_MISS = 4'd2;
   localparam logic [3:0] STATUS_OTHER = 4'd3;
 
-  function automatic logic [7:0] rotl(input logic [7:0] value, input int amount);
-    int shift;
-    shift = amount % 8;
-    rotl = (value << shift) | (value >> ((8 - shift) % 8));
+  // Hash constants C(w, i), one row per way with C(w, 0) in the low byte.
+  // The packed rows list way 3 first.
+  localparam logic [WAYS-1:0][39:0] HASH_CONSTANTS = {
+    40'h3D_5B_55_0F_08,
+    40'h79_31_11_05_04,
+    40'h0B_07_05_03_02,
+    40'h01_01_01_01_01
+  };
+
+  // Product with a constant in GF(2^8), polynomial 0x11D. With the constant
+  // fixed this folds to an XOR network.
+  function automatic logic [7:0] gf_multiply(input logic [7:0] value, input logic [7:0] constant);
+    logic [7:0] product;
+    logic [7:0] power;
+    product = '0;
+    power = value;
+    for (int i = 0; i < 8; i++) begin
+      if (constant[i]) begin
+        product = product ^ power;
+      end
+      power = {power[6:0], 1'b0} ^ (power[7] ? 8'h1D : 8'h00);
+    end
+    return product;
   endfunction
 
   // Engine in turn
@@ -110,11 +129,11 @@ module sid_lookup #(
     logic       ce;
     logic       sram_clk;
 
-    assign hash = rotl(turn_function[7:0], w)
-                ^ rotl(turn_function[15:8], 3 * w + 1)
-                ^ rotl(turn_function[23:16], 5 * w + 2)
-                ^ rotl(turn_function[31:24], 7 * w + 3)
-                ^ rotl({5'b0, turn_locator}, w);
+    assign hash = gf_multiply(turn_function[7:0], HASH_CONSTANTS[w][7:0])
+                ^ gf_multiply(turn_function[15:8], HASH_CONSTANTS[w][15:8])
+                ^ gf_multiply(turn_function[23:16], HASH_CONSTANTS[w][23:16])
+                ^ gf_multiply(turn_function[31:24], HASH_CONSTANTS[w][31:24])
+                ^ gf_multiply({5'b0, turn_locator}, HASH_CONSTANTS[w][39:32]);
 
     assign ce = issue | (tbl_go & (tbl_way == 2'(w)));
 

@@ -1,6 +1,6 @@
 // Slider-DECAP, SRv6 egress decapsulation and flood replication
 module slider_decap #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -177,7 +177,6 @@ module slider_decap #(
   logic        pkt_valid;
   logic        pkt_take;
   logic [8:0]  pkt_start;
-  logic [13:0] pkt_cap_len;
   logic        end_valid;
   logic        end_take;
   logic [8:0]  end_last;
@@ -319,7 +318,6 @@ module slider_decap #(
     .pkt_valid       (pkt_valid),
     .pkt_take        (pkt_take),
     .pkt_start       (pkt_start),
-    .pkt_cap_len     (pkt_cap_len),
     .end_valid       (end_valid),
     .end_take        (end_take),
     .end_last        (end_last),
@@ -442,7 +440,6 @@ module slider_decap #(
     .pkt_valid      (pkt_valid),
     .pkt_take       (pkt_take),
     .pkt_start      (pkt_start),
-    .pkt_cap_len    (pkt_cap_len),
     .end_valid      (end_valid),
     .end_take       (end_take),
     .end_last       (end_last),
@@ -520,5 +517,10 @@ module slider_decap #(
 
   // Chains are stitched in the layout
   assign scan_out = '0;
+
+  // Burst, protection and the scan inputs have no load here
+  logic unused;
+
+  assign unused = ^{ahb_hburst, ahb_hprot, scan_in};
 
 endmodule
