@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-ENGINES ?= 4
+ENGINES ?= 5
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk

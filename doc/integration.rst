@@ -90,14 +90,12 @@ it is done:
 2. Write the locators. For each locator used, write ``LOC_PREFIX0`` to
    ``LOC_PREFIX3`` and ``LOC_FIELDS`` first and ``LOC_CONTROL`` with ``VALID``
    last, so that a half-written locator never matches.
-3. Write the tables. The SRAMs are not cleared by any reset and hold unknown
-   data after power-up, so every entry of all nine tables is first cleared.
-   ``TBL_DATA0`` to ``TBL_DATA3`` are set to zero once, followed by one
-   ``TBL_COMMAND`` write per table and index (2,304 in all), since the
-   staging registers keep their value between write commands. Then the SID
-   entries, flood bitmaps, split-horizon masks and rewrite entries in use are
-   written.
-4. Write ``CONTROL`` with the pass-through port.
+3. Clear the tables. The SRAMs are not cleared by any reset and hold unknown
+   data after power-up, so software writes ``CONTROL`` with ``CLEAR`` and the
+   pass-through port, and polls ``CONTROL`` until ``CLEAR`` reads 0 (about
+   4,900 core cycles). Then the SID entries, flood bitmaps, split-horizon
+   masks and rewrite entries in use are written.
+4. Write ``CONTROL`` with the pass-through port if it changed.
 
 Traffic is held off because a packet that arrives earlier can go astray. Before
 step 2 it passes through to port 0 with code 1, because no locator is valid and
@@ -142,24 +140,24 @@ written, are:
      - ``PREFIX_LEN`` 48, ``VALID``
 
 The SID 2001:db8:100:1234:: then has locator L = 2 and function F = 0x1234,
-so B0 = 0x34, B1 = 0x12 and B2 = B3 = 0. In way 1 the rotations are 1, 4, 7,
-10 mod 8 = 2, and 1 for the locator:
+so B0 = 0x34, B1 = 0x12, B2 = B3 = 0 and B4 = 0x02. In way 1 the constants
+are 0x02, 0x03, 0x05, 0x07 and 0x0B, and the products in GF(2^8) are:
 
 .. code-block:: text
 
-   rotl(0x34, 1) = 0x68
-   rotl(0x12, 4) = 0x21
-   rotl(0x00, 7) = 0x00
-   rotl(0x00, 2) = 0x00
-   rotl(0x02, 1) = 0x04
-   index(1)      = 0x68 ^ 0x21 ^ 0x04 = 0x4D
+   0x34 * 0x02 = 0x68
+   0x12 * 0x03 = 0x36
+   0x00 * 0x05 = 0x00
+   0x00 * 0x07 = 0x00
+   0x02 * 0x0B = 0x16
+   index(1)    = 0x68 ^ 0x36 ^ 0x16 = 0x48
 
-The same sum gives 0x12 in way 0, 0xD1 in way 2 and 0xF9 in way 3. To make
+The same sum gives 0x24 in way 0, 0x78 in way 2 and 0x29 in way 3. To make
 this SID an End.DT2M service for bridge domain 5 in way 1, the entry is
 ``VALID`` 1, ``LOCATOR`` 2, ``FUNCTION`` 0x1234, ``BEHAVIOR`` 1 and ``TARGET``
 5, which is 0xA000_0123_4414_0000. Software writes 0x4414_0000 to
-``TBL_DATA0``, 0xA000_0123 to ``TBL_DATA1``, and then 0x8000_014D to
-``TBL_COMMAND`` (``WRITE``, ``TABLE`` 1, ``INDEX`` 0x4D).
+``TBL_DATA0``, 0xA000_0123 to ``TBL_DATA1``, and then 0x8000_0148 to
+``TBL_COMMAND`` (``WRITE``, ``TABLE`` 1, ``INDEX`` 0x48).
 
 Power and grid
 --------------

@@ -239,7 +239,7 @@ get a zero-wait OKAY response.
      - [7:0] ``PASS_PORT``, the egress port of pass-through packets. Reset 0.
        [16] ``CLEAR``: writing 1 starts writing zero to every entry of the
        nine tables. It reads as 1 until the last entry is written (about
-       2,400 core cycles), then as 0. Writing 0 has no effect.
+       4,900 core cycles, two to three cycles an entry), then as 0. Writing 0 has no effect.
    * - 0x0008
      - ``STATUS``
      - RO
