@@ -164,8 +164,16 @@ module ahb_slave (
     end
   end
 
+  // Checks start at the first reset, since flops power up in any state
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
   // Checks
   // The request data registers load only in IDLE and PENDING
-  request_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) (state == IDLE || state == PENDING) |-> !req);
+  request_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) (state == IDLE || state == PENDING) |-> !req);
 
 endmodule

@@ -490,10 +490,18 @@ module cfg_regs (
     endcase
   end
 
+  // Checks start at the first reset, since flops power up in any state
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
   // Checks
-  table_request_waits: assert property (@(posedge clk) disable iff (rst !== 1'b0) (sid_tbl_req | flood_tbl_req | rewrite_tbl_req) |-> (state == TABLE_WAIT) || clear_active);
-  clear_requests: assert property (@(posedge clk) disable iff (rst !== 1'b0) clear_active |-> (sid_tbl_req | flood_tbl_req | rewrite_tbl_req) && (state != TABLE_WAIT));
-  ack_data_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) ack |-> !ack_set);
-  one_table: assert property (@(posedge clk) disable iff (rst !== 1'b0) (2'(sid_tbl_req) + 2'(flood_tbl_req) + 2'(rewrite_tbl_req)) <= 2'd1);
+  table_request_waits: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) (sid_tbl_req | flood_tbl_req | rewrite_tbl_req) |-> (state == TABLE_WAIT) || clear_active);
+  clear_requests: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) clear_active |-> (sid_tbl_req | flood_tbl_req | rewrite_tbl_req) && (state != TABLE_WAIT));
+  ack_data_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) ack |-> !ack_set);
+  one_table: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) (2'(sid_tbl_req) + 2'(flood_tbl_req) + 2'(rewrite_tbl_req)) <= 2'd1);
 
 endmodule

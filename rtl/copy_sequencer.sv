@@ -681,12 +681,20 @@ module copy_sequencer #(
   assign issue_addr = copy_valid ? copy_addr : next_addr;
   assign issue_ahead = buf_wr_ptr - issue_addr;
 
-  credit_never_negative: assert property (@(posedge clk) disable iff (rst !== 1'b0) issue |-> credit_q != 6'd0);
-  credit_at_most_32: assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_q <= 6'd32);
-  read_written_beats: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start at the first reset, since flops power up in any state
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  credit_never_negative: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) issue |-> credit_q != 6'd0);
+  credit_at_most_32: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) credit_q <= 6'd32);
+  read_written_beats: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     issue |-> (!issue_ahead[8] && issue_ahead[7:0] != 8'd0 && (issue_ahead[7:0] != 8'd1 || (known_end && issue_addr == known_last))));
-  bitmap_not_empty_when_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0) find_busy |-> find_held.any);
-  last_beat_knows_end: assert property (@(posedge clk) disable iff (rst !== 1'b0) (issue && issue_ends) |-> known_end);
-  spare_behind_known: assert property (@(posedge clk) disable iff (rst !== 1'b0) spare_end |-> known_end);
+  bitmap_not_empty_when_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) find_busy |-> find_held.any);
+  last_beat_knows_end: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) (issue && issue_ends) |-> known_end);
+  spare_behind_known: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) spare_end |-> known_end);
 
 endmodule

@@ -249,7 +249,15 @@ module flood_pruner (
 
   assign tbl_rdata = sram_rdata[tbl_select_q];
 
+  // Checks start at the first reset, since flops power up in any state
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
   // Checks
-  ring_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ring_push && !ring_pop && ring_count == 2'(RING)));
+  ring_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) !(ring_push && !ring_pop && ring_count == 2'(RING)));
 
 endmodule

@@ -451,11 +451,19 @@ module header_engine #(
   assign walk_open = walking | walk_valid;
   assign idle = (~key_open | (key_valid & key_take)) & (~walk_open | (walk_valid & walk_take));
 
+  // Checks start at the first reset, since flops power up in any state
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
   // Interface checks, off while the reset is unknown at power-up
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) start_load |-> idle);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) key_take |-> key_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) walk_take |-> walk_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) start_load |-> idle);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) key_take |-> key_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) walk_take |-> walk_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
                    for_engine & (hdr_index != 2'd0) |-> arrived[hdr_index - 2'd1] & ~arrived[hdr_index]);
 
 endmodule

@@ -475,16 +475,24 @@ module ingress #(
     end
   end
 
+  // Checks start at the first reset, since flops power up in any state
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
   // Queue and flow checks, off while the reset is unknown at power-up
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) admit |-> (pkt_wr - pkt_rd) != 5'd16);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) end_push |-> (end_wr - end_rd) != 5'd16);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) pkt_take |-> pkt_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) end_take |-> end_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) pkt_retire |-> (in_flight != 4'd0) | admit);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) used <= 9'd256);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(need_close & last));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) header_beats == (beat_count < 8'd4));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) pkt_open |-> cap_next == (beat_count == cap_beat));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) hdr_valid == (write & (beat_index < 8'd4)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) admit |-> (pkt_wr - pkt_rd) != 5'd16);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) end_push |-> (end_wr - end_rd) != 5'd16);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) pkt_take |-> pkt_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) end_take |-> end_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) pkt_retire |-> (in_flight != 4'd0) | admit);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) used <= 9'd256);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) ~(need_close & last));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) header_beats == (beat_count < 8'd4));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) pkt_open |-> cap_next == (beat_count == cap_beat));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) hdr_valid == (write & (beat_index < 8'd4)));
 
 endmodule

@@ -232,8 +232,16 @@ module sid_lookup #(
 
   assign tbl_rdata = entry[tbl_way_q];
 
+  // Checks start at the first reset, since flops power up in any state
+  logic checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
   // Checks
-  credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= 3'd4);
-  credit_return: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(result_take && credits == 3'd4 && !issue));
+  credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) credits <= 3'd4);
+  credit_return: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) !(result_take && credits == 3'd4 && !issue));
 
 endmodule
