@@ -67,7 +67,7 @@ its data bus, byte 63 in bits 511:504.
      - out
      - core_clk
      - Valid bytes in the beat: 64 on every beat but the last, 1 to 64 on the
-       last. Bytes above ``out_bytes`` are zero.
+       last (a full beat reads 64). Bytes above ``out_bytes`` are zero.
    * - ``out_data[511:0]``
      - out
      - core_clk
@@ -142,7 +142,8 @@ A packet arrives as beats from a start beat to an end beat, and starts with its
 outer IPv6 header. The ingress bus takes one beat a cycle. ``in_ready`` falls
 when the replication buffer has fewer than 4 free beats, when the next header
 engine in turn is still busy at a start beat, or when 14 packets are already in
-the block, and it is low while the core is in reset. Beats that arrive outside a packet (with no start beat
+the block, and it is low while the core is in reset. Fourteen is a bound, not a
+guaranteed capacity: a busy engine can stop admission earlier. Beats that arrive outside a packet (with no start beat
 since the last end beat, or since reset) are discarded.
 
 Each copy leaves on the egress bus as consecutive beats, one per cycle while
@@ -151,14 +152,17 @@ the copies of one packet leave in ascending circuit order.
 
 While ``out_valid`` is low, ``out_sop``, ``out_eop``, ``out_bytes``,
 ``out_data``, ``out_port``, ``out_circuit``, ``out_kind`` and ``out_error`` are
-all zero. ``ahb_hrdata`` is zero except in the cycle that completes a read.
+all zero. ``ahb_hrdata`` is zero except in the last cycle of a read transfer (OKAY or
+ERROR).
 
 Pass-through reason codes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A pass-through packet leaves unchanged, whole, with ``out_kind`` 2, the port in
 ``CONTROL.PASS_PORT`` and one of these codes in ``out_circuit``. Where several
-apply, the first in the table is given.
+apply, the first in the table is given. The header walk stops at its first
+failing step, so a later header never changes the code of an earlier one. The
+payload-length drop and cap apply to IP version 6 only.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +313,9 @@ get a zero-wait OKAY response.
      - [7:0] ``INDEX``, [11:8] ``TABLE``, [31] ``WRITE``. Writing it performs
        one table access, and the transfer completes when the access is done.
 
-Counters are 32 bits wide, wrap, and are cleared by a core reset only. Each
+Counters are 32 bits wide, wrap, and are cleared by a core reset only.
+``TBL_DATA0`` to ``TBL_DATA3`` and ``TBL_COMMAND`` are cleared by a core reset
+too. Each
 register read returns the value at the cycle the core performs it, and reads
 of several counters are not taken at one instant. A packet dropped at beat 0
 counts in ``DROP_LENGTH`` only, whatever else is wrong with it. Unused
