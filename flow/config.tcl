@@ -170,7 +170,12 @@ set fabric_clock_port ahb_hclk
 set core_clock_port clk
 
 # Placement
+# Global placement weighs nets by slack harder than by default, over the worst
+# 20% of endpoints. At the defaults the copy sequencer's credit and copy
+# registers were drawn to loads with slack to spare, 100 um and more from the
+# rewrite table's outputs that time them.
 set place_density 0.68
+set placement_weights {-timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set setup_margin 15.0
 set b0_period 709.2

@@ -89,31 +89,44 @@ proc place_sram {inst x y orient} {
   return [expr {$x + [microns [[$inst getMaster] getWidth]]}]
 }
 
-# The tables stand flush north at the west end. The rewrite table faces east
-# into a channel of its own, then the split-horizon and flood pairs face each
-# other across their channels. SRAM bottoms sit on the 2.16 um grid, which
-# leaves at most one grid step free above a flush macro, inside its halo.
+# Macro band
+# West to east along the north edge stand the split-horizon pair, the flood
+# pair and the rewrite table, then the buffer row on the strip band. Each table
+# pair faces its own channel. The rewrite table faces east into a channel that
+# it shares with the backs of the first bank pair and the first SID way. Backs
+# of SRAMs abut, because a gap under two halos holds no row. SRAM bottoms sit
+# on the 2.16 um grid, which leaves at most one grid step free above a flush
+# macro, inside its halo.
+set band_top [expr {$pin_band_depth + $strip_band_depth}]
+set table_width [microns [[[dict get $tables rewrite] getMaster] getWidth]]
 set table_height [microns [[[dict get $tables rewrite] getMaster] getHeight]]
 set table_y [expr {$core_height - [snap_up $table_height $floorplan_grid]}]
-set band_top [expr {$pin_band_depth + $strip_band_depth}]
 if {$table_y - $macro_halo < $band_top} {
   error "The tables reach into the strip band: bottom at $table_y um, band top at $band_top um"
 }
 
-# Channels and tiers
-# The five tables and the sixteen buffer SRAMs share one band of height, which
-# takes their widths and eleven pin channels. Backs of SRAMs abut, because a gap
-# under two halos holds no row. Where the outline is too narrow, the channels
-# first fall back to the least, and then the eastmost bank pairs move up into a
-# second tier above the row.
-set table_width [microns [[[dict get $tables rewrite] getMaster] getWidth]]
 set buffer_width [microns [[[dict get $buffers 0 0] getMaster] getWidth]]
 set buffer_height [microns [[[dict get $buffers 0 0] getMaster] getHeight]]
+set buffer_y [snap_up [expr {$band_top + $macro_halo}] $floorplan_grid]
+set tier_y [snap_up [expr {$buffer_y + $buffer_height + 2 * $macro_halo}] $floorplan_grid]
+
+set way_height [microns [[[lindex $ways 0] getMaster] getHeight]]
+set way_y [expr {$core_height - [snap_up $way_height $floorplan_grid]}]
+if {$buffer_y + $buffer_height + 2 * $macro_halo > $way_y} {
+  error "The buffer row reaches the SID ways: top at [expr {$buffer_y + $buffer_height}] um, ways at $way_y um"
+}
+
+# Channels and tiers
+# The five tables and the bank pairs of the row share the core's width with
+# three table channels and one channel a pair. Where the outline is too narrow,
+# the channels first fall back to the least, and then the eastmost bank pairs
+# move up into a second tier above the row.
 set layout ""
 for {set row_pairs 8} {$row_pairs >= 4 && $layout eq ""} {incr row_pairs -1} {
-  foreach channels [list [list $table_channel $way_channel $buffer_channel] [lrepeat 3 $min_pin_channel]] {
-    lassign $channels table_gap way_gap buffer_gap
-    set span [expr {5 * $table_width + 3 * $table_gap + $row_pairs * (2 * $buffer_width + $buffer_gap) + 21 * $site_width}]
+  foreach channels [list [list $table_channel $buffer_channel] [lrepeat 2 $min_pin_channel]] {
+    lassign $channels table_gap buffer_gap
+    set span [expr {5 * $table_width + 3 * $table_gap + $row_pairs * (2 * $buffer_width + $buffer_gap)
+      + (5 + 2 * $row_pairs) * $site_width}]
     if {$span <= $core_width} {
       set layout [concat $row_pairs $channels]
       break
@@ -123,56 +136,77 @@ for {set row_pairs 8} {$row_pairs >= 4 && $layout eq ""} {incr row_pairs -1} {
 if {$layout eq ""} {
   error "The SRAMs do not fit the core's $core_width um, even with four bank pairs in a second tier"
 }
-lassign $layout row_pairs table_channel way_channel buffer_channel
+lassign $layout row_pairs table_channel buffer_channel
+set tier_pairs [expr {8 - $row_pairs}]
 puts "Channels: tables $table_channel um, SID ways $way_channel um, buffers $buffer_channel um;\
-  [expr {8 - $row_pairs}] of 8 bank pairs in the second tier"
+  $tier_pairs of 8 bank pairs in the second tier"
 
 puts "SRAM placement (lower left and upper right, um):"
-set x 0.0
-set x [place_sram [dict get $tables rewrite] $x $table_y MY]
-set x [place_sram [dict get $tables mask_low] [expr {$x + $table_channel}] $table_y MY]
+set x [place_sram [dict get $tables mask_low] 0.0 $table_y MY]
 set x [place_sram [dict get $tables mask_high] [expr {$x + $table_channel}] $table_y R0]
+set mask_east $x
 set x [place_sram [dict get $tables flood_low] $x $table_y MY]
-set tables_east [place_sram [dict get $tables flood_high] [expr {$x + $table_channel}] $table_y R0]
+set x [place_sram [dict get $tables flood_high] [expr {$x + $table_channel}] $table_y R0]
+set flood_east $x
+set tables_east [place_sram [dict get $tables rewrite] $x $table_y MY]
+set row_west [snap_up [expr {$tables_east + $table_channel}] $site_width]
 
-# The SID ways stand flush north next to the flood pair, as two facing pairs
-set way_height [microns [[[lindex $ways 0] getMaster] getHeight]]
-set way_y [expr {$core_height - [snap_up $way_height $floorplan_grid]}]
-set x [place_sram [lindex $ways 0] $tables_east $way_y MY]
-set x [place_sram [lindex $ways 1] [expr {$x + $way_channel}] $way_y R0]
-set x [place_sram [lindex $ways 2] $x $way_y MY]
-set ways_east [place_sram [lindex $ways 3] [expr {$x + $way_channel}] $way_y R0]
-
-# The buffer row stands on the strip band east of the tables, as facing bank
-# pairs in column order. Pairs left over stand in the second tier above the
-# eastmost pairs of the row, in the same order.
-set buffer_y [snap_up [expr {$band_top + $macro_halo}] $floorplan_grid]
-if {$buffer_y + $buffer_height + 2 * $macro_halo > $way_y} {
-  error "The buffer row reaches the SID ways: top at [expr {$buffer_y + $buffer_height}] um, ways at $way_y um"
-}
-set x $tables_east
+# Buffer row, in column order, with the pairs left over in the second tier
+# above the eastmost pairs of the row
+set columns [lsort -integer [dict keys $buffers]]
+set x $row_west
 set pair_starts {}
-foreach column [lrange [lsort -integer [dict keys $buffers]] 0 [expr {$row_pairs - 1}]] {
+foreach column [lrange $columns 0 [expr {$row_pairs - 1}]] {
   lappend pair_starts $x
   set x [place_sram [dict get $buffers $column 0] $x $buffer_y MY]
   set x [place_sram [dict get $buffers $column 1] [expr {$x + $buffer_channel}] $buffer_y R0]
 }
 set buffers_east $x
-set tier_y [snap_up [expr {$buffer_y + $buffer_height + 2 * $macro_halo}] $floorplan_grid]
-set tier_pairs [expr {8 - $row_pairs}]
-set x [lindex $pair_starts end-[expr {$tier_pairs - 1}]]
-foreach column [lrange [lsort -integer [dict keys $buffers]] $row_pairs end] {
-  if {$x < $ways_east && $tier_y + $buffer_height + $macro_halo > $way_y - $macro_halo} {
-    error "The second tier of bank pairs reaches the SID ways"
-  }
-  if {$tier_y + $buffer_height + $macro_halo > $core_height} {
-    error "The second tier of bank pairs reaches the north edge"
-  }
+set tier_west [expr {$tier_pairs ? [lindex $pair_starts end-[expr {$tier_pairs - 1}]] : $buffers_east}]
+set x $tier_west
+foreach column [lrange $columns $row_pairs end] {
   set x [place_sram [dict get $buffers $column 0] $x $tier_y MY]
   set x [place_sram [dict get $buffers $column 1] [expr {$x + $buffer_channel}] $tier_y R0]
 }
-puts [format "Table block %.2f um wide, buffer row %.2f um, %.2f um of core east of it" \
-  $tables_east [expr {$buffers_east - $tables_east}] [expr {$core_width - $buffers_east}]]
+set tier_east $x
+set tier_top [expr {$tier_pairs ? $tier_y + $buffer_height : $buffer_y + $buffer_height}]
+if {$tier_top + $macro_halo > $core_height} {
+  error "The second tier of bank pairs reaches the north edge"
+}
+
+# SID ways, flush north over the west end of the buffer row as two facing
+# pairs, their first back on the rewrite table's channel
+set x [place_sram [lindex $ways 0] $row_west $way_y MY]
+set x [place_sram [lindex $ways 1] [expr {$x + $way_channel}] $way_y R0]
+set x [place_sram [lindex $ways 2] $x $way_y MY]
+set ways_east [place_sram [lindex $ways 3] [expr {$x + $way_channel}] $way_y R0]
+if {$tier_pairs && $ways_east + 2 * $macro_halo > $tier_west && $tier_top + 2 * $macro_halo > $way_y} {
+  error "The second tier of bank pairs reaches the SID ways"
+}
+
+# Arrangement
+puts "Macro band widths (um):"
+puts [format "  split-horizon pair %.2f, flood pair %.2f, rewrite table and its channel %.2f, %.2f in all" \
+  $mask_east [expr {$flood_east - $mask_east}] [expr {$row_west - $flood_east}] $row_west]
+puts [format "  buffer row %.2f (%d pairs), second tier %.2f (%d pairs), %.2f of core east of the row" \
+  [expr {$buffers_east - $row_west}] $row_pairs [expr {$tier_east - $tier_west}] $tier_pairs \
+  [expr {$core_width - $buffers_east}]]
+puts [format "  SID ways %.2f, from x %.2f to %.2f, second tier from x %.2f to %.2f" \
+  [expr {$ways_east - $row_west}] {*}[lmap x [list $row_west $ways_east $tier_west $tier_east] {expr {$x + $core_margin}}]]
+puts "Column heights from the south edge (um):"
+puts [format "  table:          bands %.1f, rows %.2f, halo %.1f, table %.2f, edge %.2f" \
+  $band_top [expr {$table_y - $macro_halo - $band_top}] $macro_halo $table_height \
+  [expr {$core_height - $table_y - $table_height}]]
+puts [format "  buffer and way: bands %.1f, gap %.2f, buffer %.2f, rows %.2f between halos, way %.2f, edge %.2f" \
+  $band_top [expr {$buffer_y - $band_top}] $buffer_height \
+  [expr {$way_y - $buffer_y - $buffer_height - 2 * $macro_halo}] $way_height \
+  [expr {$core_height - $way_y - $way_height}]]
+if {$tier_pairs} {
+  puts [format "  two tiers:      bands %.1f, gap %.2f, buffer %.2f, gap %.2f, buffer %.2f, rows %.2f above the halo" \
+    $band_top [expr {$buffer_y - $band_top}] $buffer_height [expr {$tier_y - $buffer_y - $buffer_height}] \
+    $buffer_height [expr {$core_height - $tier_top - $macro_halo}]]
+}
+puts [format "  core height %.2f" $core_height]
 
 source $flow_dir/pins.tcl
 

@@ -20,7 +20,7 @@ proc microns {value} {
   expr {double($value) / $::dbu}
 }
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$placement_weights
 puts "Global placement done after [expr {[clock seconds] - $stage_start}] s"
 
 # Clock domains
@@ -280,16 +280,72 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 puts "scan_en now drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins directly"
 
-# Setup repair runs first without SLVT, aiming at the margin. Only the paths
-# that still fail then get SLVT, and only up to zero slack, which keeps its
-# share low for the B0 ECO.
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-  unset_dont_use *_ASAP7_75t_SL
-  repair_timing -setup
+# Instances with a data pin under the given slack. Clock pins are left out,
+# because under ideal clocks their slack belongs to no path.
+proc late_instances {margin} {
+  set found {}
+  foreach inst [get_cells *] {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $margin} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
 }
+
+# Setup repair
+# Sizing and buffering on LVT aim at the B0 period. The constraints take 3%
+# of the period as uncertainty, so a path with the B0 step in hand at A0 also
+# meets 709.2 ps.
+set core_period [get_property [get_clocks core_clk] period]
+set b0_margin [expr {0.97 * ($core_period - $b0_period)}]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $b0_margin
+
+# Second placement
+# The first placement weighs nets by the slack of the netlist before repair.
+# Placed again from where they stand, with the repaired netlist's slack, the
+# copy sequencer's control cells close up on the rewrite table's outputs.
+global_placement -incremental -timing_driven -density $place_density {*}$placement_weights
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $b0_margin
 detailed_placement
+
+# Legalizing moves cells by up to 25 um, so the repair runs once more on the
+# legal placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $b0_margin
+detailed_placement
+
+# SLVT is the last resort, as a swap of threshold alone, which keeps the
+# legal placement. Only the cells of paths under the margin may change. Every
+# other cell is held, because the repair otherwise resizes the whole netlist
+# at once and spreads SLVT over paths that already meet.
+proc swap_to_slvt {margin} {
+  set late [late_instances $margin]
+  puts "SLVT swap on [llength $late] cells of paths under [format %.1f $margin] ps"
+  set_dont_touch [get_cells *]
+  unset_dont_touch $late
+  unset_dont_use *_ASAP7_75t_SL
+  repair_timing -setup -setup_margin $margin -sequence vt_swap
+  unset_dont_touch [get_cells *]
+  set_dont_use *_ASAP7_75t_SL
+}
+
+# The A0 margin comes first. The swap towards the B0 step follows on its own,
+# because a clock gate enable that the repair cannot mend at the B0 margin
+# makes it give up the whole step.
+foreach margin [list $setup_margin $b0_margin] {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin} {
+    swap_to_slvt $margin
+  }
+}
 check_placement -verbose
 global_connect
 puts "Placement done after [expr {[clock seconds] - $stage_start}] s"
@@ -432,19 +488,10 @@ foreach {name path_ends} $hard_paths {
 
 # B0 readiness
 # The constraints are read again at the B0 period, and every instance with a
-# pin on a failing path is counted.
+# data pin on a failing path is counted.
 set ::CORE_PERIOD_PS $b0_period
 read_sdc $sdc_file
-set failing 0
-foreach inst [get_cells *] {
-  foreach pin [get_pins -of_objects $inst] {
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < 0} {
-      incr failing
-      break
-    }
-  }
-}
+set failing [llength [late_instances 0]]
 puts [format "B0 readiness: %d instances on paths failing at %.1f ps (WNS %.1f ps, TNS %.1f ps)" \
   $failing $b0_period [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "b0_failing_instances %d\nb0_wns_ps %.1f" $failing [sta::time_sta_ui [sta::worst_slack_cmd max]]]
@@ -452,7 +499,9 @@ puts [format "SLVT: %.2f%% of %d cells" $slvt_share $cell_count]
 close $summary
 
 # Picture
-# The placer draws no picture, so OpenROAD reads the DEF and saves one.
+# The placer draws no picture, so OpenROAD reads the DEF and saves one. At
+# coarser resolutions than 0.25 um a pixel, rows are under a pixel high and
+# the viewer leaves the cells out.
 set image_script $report_dir/2_place_image.tcl
 set script [open $image_script w]
 puts $script "read_lef $tech_lef"

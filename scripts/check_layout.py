@@ -11,6 +11,13 @@ ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E":
 BUFFERS = re.compile(r"^(BUF|HB)")
 INVERTERS = re.compile(r"^INV")
 SRAMS = {"fakeram_256x64": 4, "fakeram_256x128": 5, "fakeregfile_128x64": 16}
+TABLE_ROLES = [
+    ("mask_low", r"mask_low|g_sram\\?\[2\\?\]"),
+    ("mask_high", r"mask_high|g_sram\\?\[3\\?\]"),
+    ("flood_low", r"flood_low|g_sram\\?\[0\\?\]"),
+    ("flood_high", r"flood_high|g_sram\\?\[1\\?\]"),
+    ("rewrite", r"copy_sequencer|rewrite"),
+]
 
 
 class Results:
@@ -209,6 +216,60 @@ def check_macros(results, layout, settings, sizes, classes, core):
                 break
     results.report(f"pin channels at least {channel:g} um", not narrow, narrow[0] if narrow else f"{len(macros)} SRAMs")
     return boxes
+
+
+def check_arrangement(results, layout, settings, boxes, core):
+    grid = float(settings.get("floorplan_grid", "2.16"))
+    channel = float(settings["min_pin_channel"])
+    components = layout["components"]
+    tables, ways, columns = {}, [], defaultdict(dict)
+    for name, box in boxes.items():
+        master = components[name][0]
+        if master == "fakeram_256x64":
+            ways.append(box)
+        elif master == "fakeram_256x128":
+            role = next((role for role, pattern in TABLE_ROLES if re.search(pattern, name)), None)
+            if role:
+                tables[role] = box
+        elif master == "fakeregfile_128x64":
+            column = re.search(r"g_column\\?\[(\d+)\\?\]", name)
+            bank = 1 if re.search(r"u_odd|g_bank\\?\[1\\?\]", name) else 0
+            if column:
+                columns[int(column.group(1))][bank] = box
+    roles = [role for role, _ in TABLE_ROLES]
+    if sorted(tables) != sorted(roles) or len(ways) != 4 or len(columns) != 8 or any(len(c) != 2 for c in columns.values()):
+        results.report("SRAM arrangement", False,
+                       f"roles not found: {len(tables)} tables, {len(ways)} SID ways, {len(columns)} buffer columns")
+        return
+
+    def flush_north(box):
+        return core[3] - box[3] < grid - 1e-6
+
+    order = [tables[role] for role in roles]
+    west_to_east = all(a[2] <= b[0] + 1e-6 for a, b in zip(order, order[1:]))
+    results.report("tables west to east: split-horizon, flood, rewrite", west_to_east and all(map(flush_north, order)),
+                   f"{order[0][0]:.2f} to {order[-1][2]:.2f} um" if west_to_east else "out of order")
+
+    pairs = [(min(columns[c][0][0], columns[c][1][0]), columns[c][0][1], max(columns[c][0][2], columns[c][1][2]))
+             for c in sorted(columns)]
+    row_y = pairs[0][1]
+    row = [pair for pair in pairs if abs(pair[1] - row_y) < 1e-6]
+    tier = pairs[len(row):]
+    in_order = all(a[2] <= b[0] + 1e-6 for a, b in zip(row, row[1:]))
+    east_of_tables = row[0][0] >= tables["rewrite"][2] + channel - 1e-6
+    east_end = [pair[0] for pair in row[len(row) - len(tier):]]
+    stacked = all(pair[1] > row_y and any(abs(pair[0] - x) < 1e-6 for x in east_end) for pair in tier)
+    results.report("buffer row in column order east of the tables, tier above its east end",
+                   in_order and east_of_tables and stacked and row == pairs[:len(row)],
+                   f"{len(row)} pairs from {row[0][0]:.2f} um, {len(tier)} in the second tier")
+
+    ways.sort()
+    west = ways[0][0]
+    placed_north = all(map(flush_north, ways))
+    over_row = row[0][0] - grid < west < row[0][0] + grid and ways[-1][2] <= row[-1][2] + 1e-6
+    near_tables = west - tables["rewrite"][2] < channel + 2 * grid
+    results.report("SID ways flush north over the west end of the buffer row", placed_north and over_row and near_tables,
+                   f"from {west:.2f} to {ways[-1][2]:.2f} um, {west - tables['rewrite'][2]:.2f} um east of the rewrite table")
 
 
 def check_keepouts(results, layout, settings, sizes, classes, boxes):
@@ -472,6 +533,7 @@ def main():
                        (f", {len(unplaced)} unplaced, first {unplaced[0]}" if unplaced else ""))
         boxes = check_macros(results, placed, settings, sizes, classes, core)
         if boxes:
+            check_arrangement(results, placed, settings, boxes, core)
             check_keepouts(results, placed, settings, sizes, classes, boxes)
         check_pins(results, placed, settings, pitches)
         check_chains(results, placed, settings, directions, args.chains)
