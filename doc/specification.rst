@@ -335,9 +335,11 @@ Floorplan
 
 The block is a 2:1 rectangle, long side on the south edge, sized so that
 standard cells and macros fill 60% of the core. The cell area is counted from
-synthesis with scan flops, and the outline is fixed from that count at RTL
-freeze. Until then the figures below rest on the estimate of about 80,000
-cells at 0.15 um2 each.
+the synthesized netlist with every flop at the size of its scan twin, and the
+outline is fixed from that count at RTL freeze. The plan had estimated about
+80,000 cells (12,000 um2). Synthesis with five engines gave 45,791 cells, and
+the figures below come from that netlist (run record: A0 placement on the
+reworked macro band).
 
 .. list-table::
    :header-rows: 1
@@ -346,9 +348,9 @@ cells at 0.15 um2 each.
    * - item
      - size
      - area (um2)
-   * - standard cells with scan flops (estimate)
-     - 80,000 cells
-     - 12,000
+   * - standard cells with scan flops
+     - 45,791 cells
+     - 7,559
    * - SID ways, 4 x ``fakeram_256x64``
      - 16.72 x 42 um
      - 2,809
@@ -360,12 +362,12 @@ cells at 0.15 um2 each.
      - 4,494
    * - total
      -
-     - 26,326
+     - 21,885
 
-At 60% this gives 43,880 um2, a core of 296 x 148 um once rounded to whole
-rows (0.27 um) and sites (0.054 um). Hold repair later adds about 7,000
-buffers (estimate, about 600 um2), which raises the utilization by about 1.4
-points and is not counted in the outline.
+At 60% this gives 36,470 um2. The outline is set on a 2.16 um grid (eight
+rows), which gives a core of 272.16 x 136.08 um at 59.1% and a die of
+276.48 x 140.40 um. Placement, repair and the scan flops raise the
+utilization to about 62% before the clock tree.
 
 Bands
 ~~~~~
@@ -382,50 +384,49 @@ The core is built in bands that follow the data from the pins northwards.
    * - pin band
      - 22 um
      - Ingress and egress pin registers byte lane by byte lane under their
-       pins, fine
-       shift and VLAN edit, the control group in the middle, and the AHB-Lite
-       slave with its synchronizers in the south-east corner.
+       pins, fine shift and VLAN edit, the control group in the middle, and
+       the AHB-Lite slave with its synchronizers in the south-east corner.
    * - strip band
      - 18 um
      - Beat-pair register and coarse shift, free of macros.
    * - macro band
-     - 108 um
+     - 96 um
      - Tables at the west end, the buffer row east of them, the SID ways
-       north of the buffer row, the header engines in the north-east.
+       north of the buffer row.
 
 The strip band exists for the coarse shift, which needs at least 512
 east-west nets across every cut between byte lanes 16 and 59. The band gives
 375 M4 tracks (48 nm pitch) and 281 M6 tracks (64 nm pitch). The buffer macros
-block only M1 to M4, so M6 also crosses the buffer row with 525 tracks, about
-457 of them left with stock straps and more with the sparse M6 straps used
-there.
+block only M1 to M4, so M6 also crosses the buffer row, where its straps are
+kept sparse.
 
-The south edge carries 1,165 pins in 296 um, one every 0.25 um on average,
-which is about every fifth M5 track.
+The south edge carries 1,165 pins in 272 um, one every 0.23 um on average, on
+M5.
 
 Macros
 ~~~~~~
 
-The five tables stand in a row at the west end along the north edge, with the
-rewrite table at the west edge, then the split-horizon pair, then the flood
-pair. The pruner and the copy sequencer fill the rows between them and
-the strip band, so the rewrite entry reaches the VLAN lanes (bytes 12 to 15,
-near the west end of the pin row) in a short hop. The group is
-16.72 + 5 + 2 x (2 x 16.72 + 5) = 98.6 um wide, about 100 um.
+The counted area gives a core 24 um narrower than the plan's, and the plan's
+single row of five tables and sixteen buffer macros (at least 272 um with its
+channels) no longer fits it. From west to east along the north edge stand the
+split-horizon pair, the flood pair and the rewrite table. The rewrite table
+faces east into a 6.48 um channel that it shares with the first bank pair.
+This puts the rewrite entry's read data next to the buffer row, whose read
+addresses it sets in the next cycle, and next to the copy sequencer. The tag
+reaches the VLAN lanes three cycles later through registers, so its distance
+from the west end of the pin row costs nothing. The table group is 103 um
+wide.
 
 The sixteen buffer macros stand east of the tables, directly behind the strip
-band, as eight facing bank pairs. A pair is 8.36 + 5 + 8.36 = 21.7 um wide,
-and the pairs stand back to back, so the row is 8 x 21.7 = 174 um wide, 178 um
-with its end halos. That leaves about 20 um at the east end. The beats for the
-header engines cross the row over the macros on M5 and M7 and through the pin
-channels.
+band, as facing bank pairs of 8.36 + 5.4 + 8.36 um. Pairs 0 to 6 stand back
+to back in one row, 155 um wide, and pair 7 stands in a second tier above pair
+6, which leaves 14 um of core east of the row. The four SID ways stand as two
+facing pairs, flush with the north edge from the rewrite table's channel
+eastwards (80 um), so the SID-to-flood chain crosses only the rewrite table.
+The header engines and the lookup fill the rows between the ways and the
+buffer row, the north-east, and the bands.
 
-The four SID ways stand as two facing pairs, 77 um wide, along the north
-edge above the west end of the buffer row, next to the flood pair. The SID
-lookup fills the rows below them, so the SID-to-flood chain stays short. The
-header engines fill the rest of the north-east.
-
-Both macro columns fit the 148 um core with room for logic:
+The macro columns fit the 136 um core with room for logic:
 
 .. list-table::
    :header-rows: 1
@@ -435,19 +436,14 @@ Both macro columns fit the 148 um core with room for logic:
      - stack, south to north (um)
      - rows left
    * - table
-     - pin band 22, strip band 18, halo 2, table 84, edge gap 2
-     - 20 um
+     - bands 40, rows, halo 2, table 84, edge 0.24
+     - 9.8 um
    * - buffer and SID way
-     - pin band 22, strip band 18, buffer 33.6 with halos 37.6, halo 2,
-       SID way 42, edge gap 2
-     - 24.4 um
-
-The macros with their halos and channels take about 18,900 um2, which leaves
-about 25,000 um2 of rows for about 12,000 um2 of cells. The most crowded
-region is the north-east, about 9,000 um2 including the strip east of the
-buffer row, for the header engines' 4,800 to 7,800 um2 (estimate). That is 53%
-to 86%, so five engines at the top of the cell range would crowd it, and the
-first trial placement reports its density.
+     - bands 40, gap 3.2, buffer 33.6, halos, SID way 42, edge 1.2
+     - 12.1 um
+   * - two tiers
+     - bands 40, gap 3.2, buffer 33.6, gap 5.3, buffer 33.6, halo
+     - 18.4 um
 
 Every macro is placed in R0 or MY. The SRAMs have their pins on M4 along one
 vertical edge (the west edge in R0), so the left macro of a pair is MY and the
