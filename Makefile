@@ -43,7 +43,7 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place early early-synth equiv bench scan-shift reset-check signoff-quick test clean FORCE
+.PHONY: synth floorplan place early early-synth equiv bench scan-shift reset-check layout-check signoff-function test clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -104,15 +104,25 @@ reset-check: $(NETLIST) $(DFT_NETLIST)
 	  --work $(DFT_DIR)/reset_check --simulate '$(call simulate_gates,{top},{sources})' --self-test 2>&1 \
 	  | tee $(DFT_DIR)/reset_check.log
 
+# Floorplan and scan targets held by the project's own check, which must also
+# refuse the deliberate bad case
+layout-check: $(PNR_DIR)/2_place.def
+	python3 scripts/check_layout.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def \
+	  --chains $(PNR_DIR)/scan_chains.txt
+	! python3 scripts/check_layout.py --floorplan tests/cases/bad_layout.def --placed tests/cases/bad_layout.def \
+	  > build/checks_bad_layout.log 2>&1
+
+# Testbench, coverage and mutants through the sign-off command
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff_function
+
 # Continuous integration
-# CI runs 'make test'. Later stages (routing, and equivalence of the routed
-# netlist) join TEST_TARGETS as they land.
-signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+# CI runs 'make test', which runs every check below, goes on after a failure
+# and ends with a count of passed and failed checks.
+TEST_TARGETS = signoff-function synth equiv floorplan place early layout-check scan-shift reset-check
 
-TEST_TARGETS = signoff-quick bench equiv early
-
-test: $(TEST_TARGETS)
+test:
+	scripts/run_checks.sh $(TEST_TARGETS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(DFT_DIR) build/bench build/signoff build/signoff_early_synth
