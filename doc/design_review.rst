@@ -395,3 +395,68 @@ deadlock under the caps, copies that start before their packet has arrived,
 the realignment shifts at every offset that occurs, the latency table and line
 rate for two-beat packets, the restart arithmetic, the reset synchronizers,
 the AHB-Lite error responses and the scan-chain domains.
+
+Review of the restated floorplan
+--------------------------------
+
+Synthesis counted 45,791 cells with five engines, far below the estimate, and
+the plan's outline and macro arrangement were restated from that count. The
+changed plan was reviewed again against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 38
+     - The B0 readiness cap of about 2,500 failing-path instances rested on
+       4% of about 90,000 instances. With the counted 45,791 cells the whole
+       4% budget is about 2,200, so an A0 within the cap could still break
+       the ECO's limit.
+     - serious
+     - The budget is restated from A0's counted instances (about 54,500
+       placed, more after the tree and hold repair), and the cap is about
+       1,450, 70% of the budget. A0 gets more than 15 ps of extra margin if
+       it cannot meet it.
+     - B0 readiness figure in each A0 run record (0 at the reworked
+       placement).
+   * - 39
+     - With the buffer pairs standing 42 to 98 um east of their byte lanes,
+       the coarse shift needs up to 640 nets across a cut of the 18 um strip
+       band, which offers 656 tracks on M4 and M6 before the band's own
+       wiring.
+     - moderate
+     - Judged on the global-route congestion map of the first routed layout.
+       The strip band is deepened if it overflows there.
+     - Global-route congestion map in the first routing run record.
+   * - 40
+     - The plan put denser straps over the buffer row, which it defined as
+       pairs 0 to 6, so pair 7 on the second tier would sit on the standard
+       grid at about 34 mA per 1,000 um2.
+     - moderate
+     - The grid's dense M5 straps are a macro grid over every buffer SRAM,
+       pair 7 included, and the specification now says so.
+     - Sign-off static IR drop, with the drop map in its run record.
+   * - 41
+     - 37 ports (clock, reset and test) had no edge or order stated, so the
+       pin check had no target for them.
+     - minor
+     - The specification gives their edge and order, in the middle of the
+       north edge.
+     - Layout check of pin sides and order.
+   * - 42
+     - Figures carried over from the estimate: about 14,000 scan flops, the
+       utilization rise blamed on scan flops, a rounding of the core area.
+     - minor
+     - Restated from the counted netlist.
+     - Specification text.
+
+The review found sound the outline arithmetic, the macro columns, the pin
+pitch, the coarse shift's longest net, the read timing of the second tier,
+the rewrite entry's distance to the buffer read addresses, the SID-to-flood
+distance, the remaining long paths, the power arithmetic and the setting of
+five engines.

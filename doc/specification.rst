@@ -364,9 +364,9 @@ reworked macro band).
      -
      - 21,885
 
-At 60% this gives 36,470 um2. The outline is set on a 2.16 um grid (eight
+At 60% this gives 36,475 um2. The outline is set on a 2.16 um grid (eight
 rows), which gives a core of 272.16 x 136.08 um at 59.1% and a die of
-276.48 x 140.40 um. Placement, repair and the scan flops raise the
+276.48 x 140.40 um. Placement, repair buffers and taps raise the
 utilization to about 62% before the clock tree.
 
 Bands
@@ -400,8 +400,17 @@ east-west nets across every cut between byte lanes 16 and 59. The band gives
 block only M1 to M4, so M6 also crosses the buffer row, where its straps are
 kept sparse.
 
-The south edge carries 1,165 pins in 272 um, one every 0.23 um on average, on
-M5.
+The south edge carries the 1,165 pins of the ingress, egress and AHB-Lite
+interfaces in 272 um, one every 0.23 um on average, on M5. West to east, byte
+lane L of ``in_data`` is followed by lane L of ``out_data``, lane 0 at the
+south-west corner. The ingress and egress controls and sideband (``in_valid``,
+``in_ready``, ``in_sop``, ``in_eop``, ``in_bytes``, the egress controls,
+``out_port``, ``out_circuit``, ``out_kind``, ``out_error``, ``out_restart``,
+``out_credit``) sit between lanes 31 and 32, and the AHB-Lite group with
+``ahb_hclk`` and ``ahb_hresetn`` at the east end. The other 37 ports sit in the
+middle of the north edge, west to east: ``scan_in``, ``scan_clk``,
+``scan_mode``, ``clk``, ``rst_n``, ``scan_en`` and ``scan_out``, so that the
+core clock enters at the middle of the block.
 
 Macros
 ~~~~~~
@@ -458,14 +467,17 @@ Grid
 ~~~~
 
 M1 and M2 rails follow the rows. M5 and M7 straps run north and south over the
-whole core and M6 straps east and west. Over the buffer row the M5 and M7
-straps are denser and the M6 straps sparse, to leave M6 tracks for the coarse
-shift. The chip's M8 and M9 straps run over the block, and the block's supply
+whole core and M6 straps east and west. Over every buffer SRAM, the second
+tier included, a macro grid adds M5 straps three times as dense as the core's
+(0.312 um every 1.44 um), and the M6 straps stay at one pair every 10.8 um, half
+the platform's density, to leave M6 tracks for the coarse shift. M7 straps are
+0.544 um wide every 5.4 um. The chip's M8 and M9 straps run over the block, and the block's supply
 pins are on M9. Signals route on M1 to M7 only.
 
-The buffer row needs the denser straps because it draws about 200 mA of the
-block's 360 mA per rail (estimate, from the figures under Power) in 6,700 um2,
-about 30 mA per 1,000 um2 against 8 mA per 1,000 um2 for the block as a whole.
+The buffer SRAMs need the denser straps because they draw about 200 mA of the
+block's 360 mA per rail (estimate, from the figures under Power) in 4,500 um2,
+about 45 mA per 1,000 um2 against about 10 mA per 1,000 um2 for the block as a
+whole.
 The strap pitches are set in the grid script and confirmed by the static IR
 analysis.
 
@@ -559,14 +571,18 @@ A0's target is 15.6 ps short at B0. An LVT to SLVT swap gains only 4 to 8 ps
 per cell at the slow corner, so such a path needs two to four swaps, and a
 path whose cells are already SLVT needs sizing or buffering. A0 therefore
 keeps SLVT under 15% of cells. That also leaves 13 points below the 28% cap,
-about 11,000 cells, three times the whole ECO budget, so the cap does not
-bind B0.
+about 7,000 cells of A0's 54,500 placed instances, three times the whole ECO
+budget, so the cap does not bind B0.
 
-The ECO may change 4% of about 90,000 instances (synthesized cells, hold
-buffers and clock tree, estimate), about 3,600. Every A0 layout records the
-number of instances on paths that fail at 709.2 ps, and that figure must stay
-under about 2,500. That keeps about 1,100 changes, nearly a third of the
-budget, for hold repair after the swaps and for paths that a round uncovers.
+The ECO may change 4% of A0's instances. The placed A0 holds about 54,500
+(45,791 synthesized cells with taps, repair buffers and scan-enable buffers),
+and the clock tree and hold repair add more, so the budget is about 2,200
+instances, counted from the routed database that B0 starts from. Every A0
+layout records the number of instances on paths that fail at 709.2 ps, and
+that figure must stay under about 1,450 (70% of the budget). That keeps the
+rest for hold repair after the swaps and for paths that a round uncovers. If
+A0 cannot meet it, A0 is repaired with more than 15 ps of extra margin. The
+1,500 added cells are about 2.7% of the instances.
 
 Power
 -----
@@ -610,8 +626,8 @@ adds to it and is budgeted by the chip.
 The grid is frozen for B0, so A0 must already meet 3% with its power scaled to
 1.41 GHz plus an allowance for the ECO. Everything but the 37.5 mW of SRAM
 allowances scales with the clock, 212.5 mW x 1.41 / 1.35 = 221.9 mW, which
-adds 9.4 mW (3.8%). The ECO adds up to 1,500 cells (1.7% of the instances)
-and changes up to 4%. If every changed cell doubled its power, the logic's
+adds 9.4 mW (3.8%). The ECO adds up to 1,500 cells (about 2.7% of the
+instances) and changes up to 4%. If every changed cell doubled its power, the logic's
 63 mW at 1.41 GHz would grow by about 6%, 4 mW (estimate). A0's static drop is
 therefore checked at about 263 mW, which is the same as holding it to about
 20 mV at 250 mW. The project's own IR check scales A0's power this way and runs the
@@ -625,9 +641,9 @@ have an asynchronous clear that ASAP7's scan flops lack. The two plain flops
 after each reset synchronizer are on the chains, and ``scan_mode`` holds their
 output inactive. There are 16 chains, stitched by placement to keep the scan
 wires and their hold repair short. Core flops take chains 0 to 14 and fabric
-flops chain 15, so no chain crosses a domain. With about 14,000 scan flops
-(estimate), a core chain holds about 930 flops and takes about 9.3 us to load
-at 100 MHz. Chain 15 is much shorter.
+flops chain 15, so no chain crosses a domain. With 10,550 scan flops in the
+counted netlist, a core chain holds about 700 flops and takes about 7 us to
+load at 100 MHz. Chain 15 is much shorter.
 
 No chain ends on the first stage of a synchronizer, because a value that this
 stage captures from the other domain must pass one more flop before it
