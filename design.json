@@ -67,6 +67,7 @@
       "+test=core_reset",
       "+test=bus_reset",
       "+test=registers",
+      "+test=fields",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -56,14 +56,16 @@ package decap_model_pkg;
   localparam int WINDOW_BYTES    = 256;
   localparam int MAX_EXTENSIONS  = 6;
 
-  // The payload length rules are read as applying to IP version 6 only,
-  // because the field has no meaning for other versions. Set this to 0 to
-  // apply the beat-0 drop to every version.
-  localparam bit LENGTH_DROP_V6_ONLY = 1;
+  // Table clear: 2,304 entries at two to three core cycles each
+  localparam int TABLE_ENTRIES   = 9 * 256;
 
-  // A packet dropped at beat 0 is not admitted, so it is not counted in
-  // PKT_ERROR either. Set this to 1 to count it when its length is wrong.
-  localparam bit DROPPED_COUNTS_AS_ERROR = 0;
+  // SID hash constants C(w, i), way w, byte i
+  localparam bit [7:0] HASH_CONSTANT [4][5] = '{
+    '{8'h01, 8'h01, 8'h01, 8'h01, 8'h01},
+    '{8'h02, 8'h03, 8'h05, 8'h07, 8'h0B},
+    '{8'h04, 8'h05, 8'h11, 8'h31, 8'h79},
+    '{8'h08, 8'h0F, 8'h55, 8'h5B, 8'h3D}
+  };
 
   // One copy on the egress bus
   class decap_copy;
@@ -117,6 +119,7 @@ package decap_model_pkg;
     bit        tbl_data_known [4];
     bit [31:0] tbl_command;
     bit        tbl_command_known;
+    bit        clear_running;
     bit [31:0] counters [COUNTERS];
 
     // Table mirrors, SID ways in the low 64 bits
@@ -125,14 +128,17 @@ package decap_model_pkg;
 
     int unsigned packets;
 
+    // Replication buffer beats written since the last core reset
+    int unsigned buffer_beats;
+
     function new();
       foreach (table_known[t, i]) table_known[t][i] = 0;
       core_reset();
       packets = 0;
     endfunction
 
-    // Core reset clears locators, CONTROL and counters and keeps the SRAMs.
-    // The staging registers are not named, so they are taken as unknown.
+    // Core reset clears locators, CONTROL, counters and the staging
+    // registers, and keeps the SRAMs
     function void core_reset();
       for (int l = 0; l < 8; l++) begin
         for (int w = 0; w < 4; w++) loc_prefix[l][w] = '0;
@@ -144,9 +150,24 @@ package decap_model_pkg;
         loc_arg_len[l] = '0;
       end
       pass_port = '0;
+      clear_running = 0;
+      buffer_beats = 0;
       foreach (counters[i]) counters[i] = '0;
-      foreach (tbl_data_known[i]) tbl_data_known[i] = 0;
-      tbl_command_known = 0;
+      foreach (tbl_data[i]) begin
+        tbl_data[i] = '0;
+        tbl_data_known[i] = 1;
+      end
+      tbl_command = '0;
+      tbl_command_known = 1;
+    endfunction
+
+    // CONTROL.CLEAR: every entry of the nine tables reads zero once it ends
+    function void clear_tables();
+      foreach (tables[t, i]) begin
+        tables[t][i] = '0;
+        table_known[t][i] = 1;
+      end
+      clear_running = 1;
     endfunction
 
     // Address decode
@@ -166,7 +187,8 @@ package decap_model_pkg;
     endfunction
 
     // Read value of a register. known is 0 where the value is not the
-    // model's to give (STATUS, staging after a core reset).
+    // model's to give: STATUS, CONTROL while a clear runs, staging data that
+    // came from an entry never written.
     function bit [31:0] read_register(bit [15:0] addr, output bit known);
       int l;
       int field;
@@ -181,7 +203,10 @@ package decap_model_pkg;
       end
       case (addr)
         ADDR_ID: return ID_VALUE;
-        ADDR_CONTROL: return {24'h0, pass_port};
+        ADDR_CONTROL: begin
+          known = !clear_running;
+          return {24'h0, pass_port};
+        end
         ADDR_STATUS: begin
           known = 0;
           return '0;
@@ -222,7 +247,10 @@ package decap_model_pkg;
         return;
       end
       case (addr)
-        ADDR_CONTROL: pass_port = data[7:0];
+        ADDR_CONTROL: begin
+          pass_port = data[7:0];
+          if (data[16] && !clear_running) clear_tables();
+        end
         ADDR_TBL_DATA, ADDR_TBL_DATA + 4, ADDR_TBL_DATA + 8, ADDR_TBL_DATA + 12: begin
           tbl_data[(addr - ADDR_TBL_DATA) >> 2] = data;
           tbl_data_known[(addr - ADDR_TBL_DATA) >> 2] = 1;
@@ -251,16 +279,21 @@ package decap_model_pkg;
       end
     endfunction
 
-    // SID hash of way w
-    static function bit [7:0] rotl8(bit [7:0] value, int amount);
-      int a = amount % 8;
-      return (value << a) | (value >> ((8 - a) % 8));
+    // Carry-less product, then reduced by x^8 + x^4 + x^3 + x^2 + 1
+    static function bit [7:0] gf_product(bit [7:0] a, bit [7:0] b);
+      bit [14:0] wide = '0;
+      for (int i = 0; i < 8; i++) if (b[i]) wide ^= 15'(a) << i;
+      for (int i = 14; i >= 8; i--) if (wide[i]) wide ^= 15'h11D << (i - 8);
+      return wide[7:0];
     endfunction
 
+    // SID index in way w
     static function bit [7:0] sid_index(int w, bit [2:0] locator, bit [31:0] function_value);
-      return rotl8(function_value[7:0], w) ^ rotl8(function_value[15:8], 3 * w + 1)
-           ^ rotl8(function_value[23:16], 5 * w + 2) ^ rotl8(function_value[31:24], 7 * w + 3)
-           ^ rotl8({5'b0, locator}, w);
+      bit [7:0] bytes [5] = '{function_value[7:0], function_value[15:8], function_value[23:16],
+                              function_value[31:24], {5'b0, locator}};
+      bit [7:0] index = '0;
+      foreach (bytes[i]) index ^= gf_product(bytes[i], HASH_CONSTANT[w][i]);
+      return index;
     endfunction
 
     // Address bit b, bit 0 being the top bit of byte 0
@@ -293,7 +326,7 @@ package decap_model_pkg;
     static function int walk(const ref byte unsigned data[$], input int length, output int offset);
       int limit = (length < WINDOW_BYTES) ? length : WINDOW_BYTES;
       int pos = 40;
-      int next_header = data[6];
+      int next_header = (data.size() > 6) ? data[6] : 0;
       int extensions = 0;
       offset = 0;
       forever begin
@@ -334,7 +367,7 @@ package decap_model_pkg;
       decap_result r = new;
       int delivered = p.data.size();
       bit version6 = delivered > 0 && p.data[0][7:4] == 4'd6;
-      int payload = (delivered > 5) ? {p.data[4], p.data[5]} : 0;
+      int payload = {(delivered > 4) ? p.data[4] : 8'h00, (delivered > 5) ? p.data[5] : 8'h00};
       int cap;
       int length;
       int locator;
@@ -351,15 +384,15 @@ package decap_model_pkg;
       length = (delivered < cap) ? delivered : cap;
       r.length = length;
       r.error = delivered > cap || (version6 && delivered < payload + 40) || p.open_end;
-      if ((version6 || !LENGTH_DROP_V6_ONLY) && payload > MAX_PAYLOAD) begin
+      if (version6 && payload > MAX_PAYLOAD) begin
         r.dropped_length = 1;
         r.counts[CNT_DROP_LENGTH] = 1;
-        if (DROPPED_COUNTS_AS_ERROR && r.error) r.counts[CNT_PKT_ERROR] = 1;
         add_counts(r);
         return r;
       end
       r.counts[CNT_PKT_IN] = 1;
       if (r.error) r.counts[CNT_PKT_ERROR] = 1;
+      buffer_beats += (length + 63) / 64;
 
       // Classification
       for (int i = 0; i < 16; i++) address[127 - 8 * i -: 8] = (24 + i < delivered) ? p.data[24 + i] : 8'h00;

@@ -14,7 +14,13 @@ module slider_decap_tb;
   localparam int CREDITS            = 32;
   localparam int PACKETS_IN_FLIGHT  = 14;
   localparam int TABLE_SETTLE       = 24;
+  localparam int CLEAR_CYCLES_MIN   = 2 * TABLE_ENTRIES;
+  localparam int CLEAR_CYCLES_MAX   = 3 * TABLE_ENTRIES + 64;
   localparam real PACKET_RATE_LIMIT = 2.0;
+
+  // Header engines in the build (runs/synth_01.rst). Cases that depend on
+  // the engine go round this many times, each packet to the next engine.
+  localparam int HEADER_ENGINES     = 5;
 
   // A new access while the core is in reset gets ERROR at once, read here as
   // the shortest ERROR response: one cycle with HREADYOUT low, then the second.
@@ -25,9 +31,10 @@ module slider_decap_tb;
   localparam int AHB_WAIT_LIMIT = 2000;
   localparam int STALL_LIMIT    = 20000;
 
-  // A table access waits at most 16 core cycles for its SRAM, well under 40
-  // fabric cycles with the handshake.
-  localparam int TABLE_WAIT_LIMIT = 40;
+  // A table access waits at most 16 core cycles for its SRAM. With both
+  // crossings, and the wait for the last acknowledge to fall, a table write
+  // completes within about 12 fabric cycles.
+  localparam int TABLE_WAIT_LIMIT = 14;
 
   // DUT ports
   logic         clk = 0;
@@ -693,6 +700,7 @@ module slider_decap_tb;
     bit [31:0]     value;
   endclass
 
+  int         table_wait_worst = 0;
   bus_command bus_queue[$];
   int         bus_posted = 0;
   int         bus_finished = 0;
@@ -745,15 +753,19 @@ module slider_decap_tb;
     else if (!response.error && a.write) model.write_register(a.address, a.data);
     else if (!response.error && known && response.rdata !== expected)
       fail($sformatf("%s: expected %h, got %h", what, expected, response.rdata));
-    if (a.write && a.address == ADDR_TBL_COMMAND && response.waits > TABLE_WAIT_LIMIT)
-      fail($sformatf("%s waited %0d fabric cycles", what, response.waits));
+    if (a.write && a.address == ADDR_TBL_COMMAND && !model.clear_running) begin
+      if (response.waits > TABLE_WAIT_LIMIT) fail($sformatf("%s waited %0d fabric cycles", what, response.waits));
+      if (response.waits > table_wait_worst) table_wait_worst = response.waits;
+    end
   endfunction
 
+  // The wait names no local, so that the simulator keeps one trigger for
+  // all the places this task is inlined and not one for each
   task automatic bus_post(bus_command command);
     int ticket;
     bus_queue.push_back(command);
     ticket = ++bus_posted;
-    wait (bus_finished >= ticket);
+    while (bus_finished < ticket) @(bus_finished);
   endtask
 
   function automatic access_t access(bit write, bit [15:0] address, bit [31:0] data = 0, bit [2:0] size = 3'd2,
@@ -825,9 +837,9 @@ module slider_decap_tb;
     bus_post(command);
   endtask
 
-  // First entry from start on that no traffic reads
+  // First entry from start on that still holds zero since the clear
   function automatic int free_index(int table_number, int start);
-    for (int i = start; i < 256; i++) if (!model.table_known[table_number][i]) return i;
+    for (int i = start; i < 256; i++) if (model.tables[table_number][i] == '0) return i;
     fail($sformatf("bench: no free entry in table %0d", table_number));
     return start;
   endfunction
@@ -874,11 +886,6 @@ module slider_decap_tb;
     int        target;
     bit        valid;
   } sid_entry_t;
-
-  typedef struct {
-    int        locator;
-    bit [31:0] func;
-  } sid_key_t;
 
   typedef struct {
     int kind;
@@ -1067,6 +1074,36 @@ module slider_decap_tb;
       return chain;
     endfunction
 
+    // A header of the given kind at byte 8 * position, after an options
+    // header that fills the gap from byte 40, with its next header, length
+    // byte, routing type and segments left as given. A header that ends past
+    // the window leaves the packet at the window and 16 bytes more.
+    function decap_packet header_at(int position, int kind, int next_header, int length_byte,
+                                    int routing_type = 4, int segments_left = 0);
+      chain_t chain;
+      decap_packet p;
+      if (position > 5) chain.push_back(extension(60, 8 * (position - 5)));
+      chain.push_back(extension(kind, 8 * (length_byte + 1), routing_type, segments_left));
+      p = build(sid_address(0, 'h0001, 0), chain, 16, next_header);
+      if (p.data.size() > WINDOW_BYTES + 16) begin
+        resize(p, WINDOW_BYTES + 16);
+        set_payload(p, WINDOW_BYTES + 16 - 40);
+      end
+      return p;
+    endfunction
+
+    // The 8 bytes at byte offset become an options header that ends the
+    // chain, so that a walk that wrongly goes on past a header that fails
+    // ends with another code
+    function void decoy_after(decap_packet p, int offset);
+      if (p.data.size() < offset + 24) begin
+        resize(p, offset + 24);
+        set_payload(p, offset + 24 - 40);
+      end
+      p.data[offset] = 8'd143;
+      p.data[offset + 1] = 8'd0;
+    endfunction
+
     function decap_packet mixed_packet(int i);
       int length = 16 + $urandom_range(400);
       case (i % 8)
@@ -1135,7 +1172,6 @@ module slider_decap_tb;
   localparam int BEH_DT2M = 1;
 
   sid_entry_t sid_entries[$];
-  sid_key_t   sid_probes[$];
 
   function automatic locator_t locator(bit [127:0] prefix, int prefix_len, int func_offset, int func_len,
                                        int arg_offset, int arg_len, bit valid = 1);
@@ -1163,13 +1199,6 @@ module slider_decap_tb;
     sid_entries.push_back(e);
   endfunction
 
-  function automatic void probe(int locator_number, bit [31:0] func);
-    sid_key_t k;
-    k.locator = locator_number;
-    k.func = func;
-    sid_probes.push_back(k);
-  endfunction
-
   // The locators, SID entries, bitmaps, masks and rewrite entries that the
   // traffic relies on. Runs that use locator 0 alone take the smaller set,
   // to keep configuration time down.
@@ -1177,7 +1206,6 @@ module slider_decap_tb;
     foreach (stim.locators[l]) stim.locators[l] = locator('0, 0, 0, 0, 0, 0, 0);
     stim.locators[0] = locator(128'h2001_0db8_0000_0001_0000_0000_0000_0000, 64, 64, 16, 80, 8);
     sid_entries.delete();
-    sid_probes.delete();
     sid(0, 0, 'h0001, BEH_DX2, 3);
     sid(1, 0, 'h0002, BEH_DX2, 9);
     sid(2, 0, 'h0003, BEH_DT2M, 1);
@@ -1186,7 +1214,6 @@ module slider_decap_tb;
     sid(1, 0, 'h000C, BEH_DX2, 255);
     sid(1, 0, 'h000F, BEH_DT2M, 4);
     sid(3, 0, 'h0010, BEH_DX2, 40);
-    probe(0, 'h00FF);
     if (!full) return;
 
     stim.locators[1] = locator(128'hfc00_0001_0000_0000_0000_0000_0000_0000, 32, 32, 32, 64, 0);
@@ -1209,9 +1236,6 @@ module slider_decap_tb;
     // Decoys: the key's slot holds another locator, or another function
     sid(1, 0, 'h0001, BEH_DX2, 3, 1, decap_model::sid_index(1, 3'd4, 'h0000_001));
     sid(0, 0, 'h0100, BEH_DX2, 3, 1, decap_model::sid_index(0, 3'd0, 'h0101));
-    probe(4, 'h0000_001);
-    probe(0, 'h0101);
-    probe(1, 'hDEAD_BEEF);
   endfunction
 
   function automatic bit [127:0] circuits(int list[$]);
@@ -1251,27 +1275,10 @@ module slider_decap_tb;
       slots[e.way][e.index] = {e.valid, 3'(e.locator), e.func, 2'(e.behavior), 8'(e.target), 18'h0};
     end
 
-    // Every slot that a used key reads must hold a known entry
-    foreach (sid_entries[n]) add_empty_slots(sid_entries[n].locator, sid_entries[n].func, used, slots);
-    foreach (sid_probes[n]) add_empty_slots(sid_probes[n].locator, sid_probes[n].func, used, slots);
     for (int w = 0; w < 4; w++)
       for (int i = 0; i < 256; i++)
-        if (used[w][i] && slots[w][i] == '0) table_write(w, i, '0);
-    for (int w = 0; w < 4; w++)
-      for (int i = 0; i < 256; i++)
-        if (used[w][i] && slots[w][i] != '0) table_write(w, i, {64'h0, slots[w][i]});
+        if (used[w][i]) table_write(w, i, {64'h0, slots[w][i]});
   endtask
-
-  function automatic void add_empty_slots(int locator_number, bit [31:0] func, ref bit used [4][256],
-                                          ref bit [63:0] slots [4][256]);
-    for (int w = 0; w < 4; w++) begin
-      int index = decap_model::sid_index(w, 3'(locator_number), func);
-      if (!used[w][index] && !model.table_known[w][index]) begin
-        used[w][index] = 1;
-        slots[w][index] = '0;
-      end
-    end
-  endfunction
 
   task automatic program_bitmap(int low_table, int index, int list[$]);
     table_write(low_table, index, circuits(list));
@@ -1309,9 +1316,38 @@ module slider_decap_tb;
     table_write(8, 255, rewrite(1, 7, OP_TRANSLATE, 32'h8100_0FFF));
   endtask
 
+  // CLEAR reads 1 from the write until the last entry is written. A read
+  // that the bench issued within the shortest clear of its write must see
+  // 1, and one issued after the longest must see 0.
+  task automatic clear_tables(bit [7:0] port);
+    longint issued = cycle;
+    reg_write(ADDR_CONTROL, {15'h0, 1'b1, 8'h0, port});
+    clear_wait(issued, cycle, port);
+  endtask
+
+  task automatic clear_wait(longint issued, longint done, bit [7:0] port);
+    bit [31:0] value;
+    longint asked;
+    do begin
+      asked = cycle;
+      reg_read(ADDR_CONTROL, value);
+      if (value[31:17] !== '0 || value[15:0] !== {8'h0, port})
+        fail($sformatf("CONTROL during a clear: expected port %h, got %h", port, value));
+      if (value[16] && asked - done > CLEAR_CYCLES_MAX) begin
+        fail($sformatf("CLEAR still reads 1 %0d cycles after it was written", asked - done));
+        break;
+      end
+    end while (value[16] === 1'b1);
+    if (cycle - issued < CLEAR_CYCLES_MIN)
+      fail($sformatf("CLEAR read 0 %0d cycles after it was written, %0d entries need at least %0d",
+                     cycle - issued, TABLE_ENTRIES, CLEAR_CYCLES_MIN));
+    model.clear_running = 0;
+    note($sformatf("tables cleared, CLEAR read 0 %0d cycles after the write", cycle - issued));
+  endtask
+
   task automatic configure(bit full = 0);
     standard_config(full);
-    reg_write(ADDR_CONTROL, 32'h0000_00A5);
+    clear_tables(8'hA5);
     program_locators();
     program_sid();
     program_bitmaps(full);
@@ -1731,13 +1767,32 @@ module slider_decap_tb;
     note($sformatf("latency: worst DX2 %0d, DT2M %0d, pass-through %0d cycles", latency_worst[0],
                    latency_worst[1], latency_worst[2]));
     admission_limit();
+    slow_receiver();
     check_counters("latency");
+  endtask
+
+  // One-beat packets of different kinds as fast as the ingress takes them,
+  // while the receiver returns credits late and in bursts
+  task automatic slow_receiver();
+    bit [31:0] functions [$] = '{'h0001, 'h0002, 'h0003, 'h000C, 'h0004, 'h0010, 'h00FF, 'h000F, 'h0005};
+    note("flow: one-beat packets against a receiver that holds credits back");
+    wait_idle();
+    rx_credit_stall = 30;
+    rx_latency = 8;
+    for (int i = 0; i < 400; i++)
+      send(stim.dt2m(functions[$urandom_range(functions.size() - 1)], 8'h00, 16), "one beat, slow receiver");
+    wait_idle();
+    rx_credit_stall = 0;
+    rx_latency = 2;
   endtask
 
   // With no credit left, the ingress stops at 14 packets in flight at the
   // latest. It may stop sooner, because the header engines in turn can stay
-  // busy while the results ahead of them wait.
+  // busy while the results ahead of them wait. The held packets differ from
+  // one another, so that a lookup taken out of turn shows when the credits
+  // return.
   task automatic admission_limit();
+    bit [31:0] functions [$] = '{'h0001, 'h0002, 'h0003, 'h000C, 'h0004, 'h0010, 'h00FF};
     int first;
     note("flow: admission stops at 14 packets in flight");
     wait_idle();
@@ -1745,7 +1800,8 @@ module slider_decap_tb;
     for (int i = 0; i < CREDITS; i++) send(stim.dx2('h0010, 20), "spending credits");
     wait_idle();
     first = starts_taken;
-    for (int i = 0; i < PACKETS_IN_FLIGHT + 6; i++) send(stim.dx2('h0010, 20), "held for credits");
+    for (int i = 0; i < PACKETS_IN_FLIGHT + 6; i++)
+      send(stim.dt2m(functions[i % functions.size()], 8'h00, 20 + 8 * i), "held for credits");
     core_cycles(300);
     note($sformatf("flow: %0d packets admitted with no credit", starts_taken - first));
     if (starts_taken - first > PACKETS_IN_FLIGHT || starts_taken - first == 0)
@@ -1756,6 +1812,8 @@ module slider_decap_tb;
   endtask
 
   task automatic lengths_test();
+    int tiny [$] = '{1, 4, 5, 6, 7, 23, 31, 32, 39, 40, 41, 47, 55, 56};
+    int v4_payloads [$] = '{0, 10, 24, 260, MAX_PAYLOAD + 1, 16'hFFFF};
     decap_packet p;
     configure();
     wait_idle();
@@ -1779,6 +1837,20 @@ module slider_decap_tb;
     stim.set_payload(p, MAX_PAYLOAD);
     send(p, "151 beats of IPv4, capped");
     send(stim.dx2('h0001, 60), "after 151 beats of IPv4");
+    wait_idle();
+
+    // The payload length means nothing outside IP version 6
+    note("lengths: payload length field of other versions");
+    foreach (v4_payloads[i]) begin
+      p = stim.pass_packet(CODE_VERSION, 60);
+      stim.resize(p, 300);
+      stim.set_payload(p, v4_payloads[i]);
+      send(p, $sformatf("IPv4 with payload field %0d", v4_payloads[i]));
+    end
+    p = stim.pass_packet(CODE_VERSION, 60);
+    stim.resize(p, 20);
+    stim.set_payload(p, 1000);
+    send(p, "20-byte IPv4 with payload field 1000");
     wait_idle();
 
     note("lengths: payload length over 9,560");
@@ -1820,6 +1892,19 @@ module slider_decap_tb;
     send(stim.dx2('h0002, 80), "closing start beat");
     wait_idle();
 
+    // The walk waits for a beat that the closing start beat says will never
+    // come. Five rounds take each case through every header engine.
+    note("lengths: walks cut short by a start beat");
+    for (int round = 0; round < HEADER_ENGINES; round++)
+      for (int beats = 1; beats < 4; beats++) begin
+        p = stim.dx2('h0001, 60, stim.headers(1, 60, 64 * beats));
+        stim.resize(p, 64 * beats);
+        p.open_end = 1;
+        send(p, $sformatf("%0d beats without end, inner frame in beat %0d", beats, beats));
+      end
+    send(stim.dx2('h0002, 80), "closing start beat");
+    wait_idle();
+
     note("lengths: length mismatch");
     p = stim.dx2('h0001, 300);
     stim.resize(p, 200);
@@ -1842,6 +1927,16 @@ module slider_decap_tb;
     p = stim.dt2m('h0003, 8'h00, 24);
     stim.resize(p, 1000);
     send(p, "capped one-beat flood");
+
+    note("lengths: packets shorter than their headers");
+    foreach (tiny[i]) begin
+      p = stim.dx2('h0001, 60);
+      stim.resize(p, tiny[i]);
+      send(p, $sformatf("%0d-byte packet", tiny[i]));
+    end
+    p = stim.pass_packet(CODE_VERSION, 60);
+    stim.resize(p, 1);
+    send(p, "1-byte IPv4 packet");
     for (int i = 0; i < 20; i++) send(stim.mixed_packet(i), "normal traffic after lengths");
     wait_idle();
     check_counters("lengths");
@@ -1917,9 +2012,87 @@ module slider_decap_tb;
     send(stim.dx2('h0002, 60, '{stim.extension(60, 8), stim.extension(0, 8), stim.extension(43, 24)}), "hop-by-hop after options");
     wait_idle();
     check_counters("walk");
+
+    walk_sweep();
+    check_counters("the walk sweep");
+  endtask
+
+  // Next header, routing type and segments left values one bit away from
+  // the ones that the walk looks for
+  function automatic void near_values(int center, ref int values[$]);
+    for (int b = 0; b < 8; b++) values.push_back(center ^ (1 << b));
+  endfunction
+
+  task automatic send_each_engine(decap_packet p, string label);
+    repeat (HEADER_ENGINES) send(p, label);
+  endtask
+
+  // Every header position of the window, in every engine. The header
+  // engines keep what the walk needs of each 8-byte position of a beat as
+  // it arrives, so each case goes to each position, and the values near
+  // the next headers, routing type 4 and segments left 0 go to each lane.
+  task automatic walk_sweep();
+    int next_headers [$];
+    int types [$];
+    int segments [$];
+    int targets [$] = '{0, 0, 11, 16, 19, 24, 26, 29, 30, 31, 32, 33, 37, 64, 133, 250};
+    chain_t none;
+    near_values(0, next_headers);
+    near_values(43, next_headers);
+    near_values(60, next_headers);
+    near_values(143, next_headers);
+    near_values(4, types);
+    near_values(0, segments);
+
+    note("walk sweep: next headers after the IPv6 header");
+    foreach (next_headers[v]) begin
+      decap_packet p = stim.build(stim.sid_address(0, 'h0001, 0), none, 60, next_headers[v]);
+      stim.decoy_after(p, 40);
+      send_each_engine(p, $sformatf("IPv6 next header %0d", next_headers[v]));
+    end
+    wait_idle();
+
+    note("walk sweep: next headers, routing types and segments left in each lane");
+    for (int lane = 0; lane < 8; lane++) begin
+      int positions [$];
+      for (int position = 5; position < 32; position++) if (position % 8 == lane) positions.push_back(position);
+      foreach (next_headers[v]) begin
+        int position = positions[v % positions.size()];
+        decap_packet p = stim.header_at(position, 60, next_headers[v], 0);
+        stim.decoy_after(p, 8 * position + 8);
+        send_each_engine(p, $sformatf("next header %0d at %0d", next_headers[v], 8 * position));
+      end
+      foreach (types[v]) begin
+        int position = positions[v % positions.size()];
+        send_each_engine(stim.header_at(position, 43, 143, 2, types[v], 0),
+                         $sformatf("routing type %0d at %0d", types[v], 8 * position));
+        send_each_engine(stim.header_at(position, 43, 143, 2, 4, segments[v]),
+                         $sformatf("segments left %0d at %0d", segments[v], 8 * position));
+      end
+      wait_idle();
+    end
+
+    note("walk sweep: header kinds and lengths at each position");
+    for (int position = 5; position < 32; position++) begin
+      send_each_engine(stim.header_at(position, 43, 143, 2), $sformatf("SRH at %0d", 8 * position));
+      send_each_engine(stim.header_at(position, 0, 60, 0), $sformatf("hop-by-hop at %0d", 8 * position));
+      send_each_engine(stim.header_at(position, 60, 43, 0), $sformatf("options then SRH at %0d", 8 * position));
+      targets[0] = position + 1;
+      targets[1] = position + 2;
+      foreach (targets[t]) begin
+        int length_byte = targets[t] - position - 1;
+        if (length_byte < 0 || length_byte > 255) continue;
+        send_each_engine(stim.header_at(position, 60, 143, length_byte),
+                         $sformatf("inner frame after %0d at %0d", 8 * position, 8 * targets[t]));
+        send_each_engine(stim.header_at(position, 60, 60, length_byte),
+                         $sformatf("options after %0d at %0d", 8 * position, 8 * targets[t]));
+      end
+      wait_idle();
+    end
   endtask
 
   task automatic core_reset_test();
+    int stale_last = 60;
     ahb_response_t response;
     configure();
     wait_idle();
@@ -1951,6 +2124,8 @@ module slider_decap_tb;
     reg_check(ADDR_ID);
     reg_check(ADDR_CONTROL);
     for (int l = 0; l < 8; l++) reg_check(ADDR_LOCATOR + 16'(32 * l + 16));
+    for (int w = 0; w < 4; w++) reg_check(ADDR_TBL_DATA + 16'(4 * w));
+    reg_check(ADDR_TBL_COMMAND);
     table_check(8, 3);
     wait_idle();
     check_counters("a short reset");
@@ -2002,6 +2177,21 @@ module slider_decap_tb;
     program_locators();
     full_rate(100);
     check_status(CREDITS);
+    check_counters("a one-cycle reset");
+
+    // The end of the last packet before the reset lies inside the first
+    // long packet after it, whose copy streams before its own end is known
+    note("core reset: a long copy over the buffer address of the last end before it");
+    repeat ((stale_last + 1 + 512 - model.buffer_beats % 512) % 512) send(stim.dx2('h0002, 16), "one beat");
+    wait_idle();
+    if (model.buffer_beats % 512 != stale_last + 1)
+      fail($sformatf("bench: the last packet ends at beat %0d", (model.buffer_beats - 1) % 512));
+    core_reset(4);
+    wait_core_ready();
+    program_locators();
+    send(stim.dx2('h0001, 140 * 64), "long copy after a reset");
+    send(stim.dt2m('h0003, 8'h00, 70 * 64), "long flood after a reset");
+    wait_idle();
     check_counters("the last reset");
   endtask
 
@@ -2071,6 +2261,68 @@ module slider_decap_tb;
     check_abandoned_write(8, 60, old_entry, new_entry);
     reg_check(ADDR_LOCATOR);
     table_check(8, 3);
+
+    // Floods keep the rewrite table busy, so the write waits in the core
+    note("fabric reset while a table write waits behind flood traffic");
+    old_entry = model.tables[8][60];
+    new_entry = rewrite(1, 65, OP_TRANSLATE, 32'h7777_7777);
+    fork
+      for (int i = 0; i < 16; i++) send(stim.dt2m('h0003, 8'h00, 400), "flood over a fabric reset");
+      begin
+        for (int w = 0; w < 4; w++) reg_write(ADDR_TBL_DATA + 16'(4 * w), new_entry[32 * w +: 32]);
+        core_cycles(60);
+        fork
+          ahb_single(1, ADDR_TBL_COMMAND, {1'b1, 19'h0, 4'd8, 8'd60}, response);
+          begin
+            ahb_request_t first[$];
+            ahb_response_t result[$];
+            wait_data_phase(ADDR_TBL_COMMAND);
+            @(negedge ahb_hclk);
+            ahb_hresetn = 0;
+            @(negedge ahb_hclk);
+            drive_idle_bus();
+            first.push_back(ahb_request(0, ADDR_LOCATOR + 16'h0008));
+            ahb_call(first, result, 1);
+            check_first_access(result[0], 0, ADDR_LOCATOR + 16'h0008, 0);
+          end
+        join
+      end
+    join
+    wait_idle();
+    check_abandoned_write(8, 60, old_entry, new_entry);
+
+    // The core holds a table write while a clear runs, so the reset finds it
+    // there. CLEAR itself goes on.
+    note("fabric reset while a table write waits behind a clear");
+    begin
+      longint issued = cycle;
+      reg_write(ADDR_CONTROL, 32'h0001_005A);
+      old_entry = '0;
+      new_entry = rewrite(1, 66, OP_PUSH, 32'h8888_8888);
+      for (int w = 0; w < 4; w++) reg_write(ADDR_TBL_DATA + 16'(4 * w), new_entry[32 * w +: 32]);
+      fork
+        ahb_single(1, ADDR_TBL_COMMAND, {1'b1, 19'h0, 4'd8, 8'd60}, response);
+        begin
+          ahb_request_t first[$];
+          ahb_response_t result[$];
+          wait_data_phase(ADDR_TBL_COMMAND);
+          fabric_cycles(12);
+          ahb_hresetn = 0;
+          @(negedge ahb_hclk);
+          drive_idle_bus();
+          first.push_back(ahb_request(0, ADDR_ID));
+          ahb_call(first, result, 1);
+          check_first_access(result[0], 0, ADDR_ID, 0);
+        end
+      join
+      clear_wait(issued, cycle, 8'h5A);
+    end
+    check_abandoned_write(8, 60, old_entry, new_entry);
+    reg_check(ADDR_LOCATOR + 16'h0008);
+    table_check(8, 3);
+    program_sid();
+    program_bitmaps(0);
+    program_rewrites();
 
     // Read as a table command, the locator data would write rewrite entry 30
     note("short fabric reset while a table write waits, then a write at once");
@@ -2374,10 +2626,10 @@ module slider_decap_tb;
     wait_idle();
     check_status(CREDITS);
 
-    // Last, because a stray effect of unused CONTROL bits would spoil the
+    // Late, because a stray effect of unused CONTROL bits would spoil the
     // checks above
     note("registers: unused CONTROL bits");
-    reg_write(ADDR_CONTROL, 32'hFFFF_FF5A);
+    reg_write(ADDR_CONTROL, 32'hFFFE_FF5A);
     reg_check(ADDR_CONTROL);
     core_cycles(200);
     table_check(0, decap_model::sid_index(0, 3'd0, 'h0001));
@@ -2385,6 +2637,44 @@ module slider_decap_tb;
     table_check(4, 1);
     send(stim.dt2m('h0003, 8'h00, 100), "after unused CONTROL bits");
     wait_idle();
+
+    note("registers: accesses during a clear");
+    clear_during_accesses();
+  endtask
+
+  // Register accesses go on during a clear, and a table access waits for
+  // its end. CLEAR ignores a write of 0, and the staging registers keep
+  // their data.
+  task automatic clear_during_accesses();
+    bit [127:0] entry = rewrite(1, 12, OP_PUSH, 32'h8100_0ABC) | {32'h0BAD_F00D, 96'h0};
+    bit [31:0] value;
+    longint issued = cycle;
+    reg_write(ADDR_CONTROL, 32'h0001_003C);
+    reg_read(ADDR_CONTROL, value);
+    if (value !== 32'h0001_003C) fail($sformatf("CONTROL right after CLEAR was written: %h", value));
+    reg_write(ADDR_CONTROL, 32'h0000_00C3);
+    reg_read(ADDR_CONTROL, value);
+    if (value !== 32'h0001_00C3) fail($sformatf("CONTROL after a write of 0 to CLEAR: %h", value));
+    for (int w = 0; w < 4; w++) reg_write(ADDR_TBL_DATA + 16'(4 * w), entry[32 * w +: 32]);
+    for (int w = 0; w < 4; w++) reg_check(ADDR_TBL_DATA + 16'(4 * w));
+    reg_check(ADDR_ID);
+    check_counters("accesses during a clear");
+    reg_write(ADDR_TBL_COMMAND, {1'b1, 19'h0, 4'd8, 8'd255});
+    if (cycle - issued < CLEAR_CYCLES_MIN)
+      fail($sformatf("a table write during a clear completed %0d cycles after CLEAR was written",
+                     cycle - issued));
+    model.clear_running = 0;
+    reg_check(ADDR_CONTROL);
+    for (int t = 0; t < 4; t++) table_check(t, decap_model::sid_index(t, 3'd0, 'h0001 + t));
+    for (int t = 0; t < 9; t++) table_check(t, 250 + t % 4);
+    table_check(0, 5);
+    table_check(6, 8'h81);
+    table_check(7, 8'h81);
+    table_check(8, 3);
+    table_check(8, 255);
+    send(stim.dt2m('h0003, 8'h00, 100), "after a clear, SID miss");
+    wait_idle();
+    check_counters("a clear");
   endtask
 
   // Runs a list of transfers and checks each against the model in order
@@ -2425,10 +2715,7 @@ module slider_decap_tb;
     reg_check(ADDR_LOCATOR + 16'(32 * 6 + 16));
     reg_check(ADDR_LOCATOR + 16'(32 * 7 + 20));
     sid_entries.delete();
-    sid_probes.delete();
     sid(2, 7, 'hC0A8_0001, BEH_DX2, 200);
-    probe(6, 0);
-    probe(7, 'hC0A8_0002);
     program_sid();
     send(stim.build(exact, none, 60), "exact locator, SID miss");
     send(stim.build(exact ^ 128'h1, none, 60), "last bit differs, no locator");
@@ -2445,7 +2732,6 @@ module slider_decap_tb;
     program_locators();
     reg_check(ADDR_LOCATOR + 16'(32 * 5 + 20));
     sid_entries.delete();
-    sid_probes.delete();
     sid(0, 5, 'h0003, BEH_DT2M, 1);
     program_sid();
     for (int a = 9; a < 16; a++) begin
@@ -2459,10 +2745,101 @@ module slider_decap_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // Random run
+  // Locator fields
   // ---------------------------------------------------------------------
 
+  localparam int FIELD_ROUNDS = 4;
+  localparam int FIELD_KEYS   = 3;
+  localparam int FIELD_DOMAIN = 6;
 
+  // Each locator has its own first byte and a prefix of at least 8 bits, so
+  // that none shadows another. Lengths past their fields come now and then.
+  function automatic locator_t random_locator(int l, bit valid);
+    bit [127:0] prefix = {$urandom, $urandom, $urandom, $urandom};
+    prefix[127:120] = 8'h40 + 8'(l);
+    return locator(prefix,
+                   ($urandom_range(9) == 0) ? $urandom_range(255, 129) : $urandom_range(128, 8),
+                   $urandom_range(127),
+                   ($urandom_range(9) == 0) ? $urandom_range(63, 33) : $urandom_range(32),
+                   $urandom_range(127),
+                   ($urandom_range(9) == 0) ? $urandom_range(15, 9) : $urandom_range(8),
+                   valid);
+  endfunction
+
+  function automatic bit [127:0] random_address(int l);
+    bit [127:0] address = {$urandom, $urandom, $urandom, $urandom};
+    int prefix_len = (stim.locators[l].prefix_len > 128) ? 128 : stim.locators[l].prefix_len;
+    for (int b = 0; b < prefix_len; b++) address[127 - b] = stim.locators[l].prefix[127 - b];
+    return address;
+  endfunction
+
+  // Random locators, and a DT2M entry for each key that the traffic
+  // carries. The bridge domain floods circuits 0 to 7 and 20, and the mask
+  // of argument a holds the circuits of a's set bits, so every argument bit
+  // shows in the copies. Addresses one bit inside and one bit past each
+  // prefix follow.
+  task automatic fields_test();
+    int field_circuits [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 20};
+    bit mask_written [256];
+    chain_t none;
+    configure(1);
+    wait_idle();
+    program_bitmap(4, FIELD_DOMAIN, field_circuits);
+    for (int c = 1; c < 8; c++) if (c != 3) table_write(8, c, rewrite(1, 20 + c, c % 4, 32'h8100_0000 + c));
+    table_write(8, 20, rewrite(1, 40, OP_NONE, 0));
+    foreach (mask_written[a]) mask_written[a] = a == 0;
+
+    for (int round = 0; round < FIELD_ROUNDS; round++) begin
+      bit used [4][256];
+      bit [127:0] addresses [$];
+      note($sformatf("fields: round %0d", round));
+      foreach (used[w, i]) used[w][i] = 0;
+      for (int l = 0; l < 8; l++) stim.locators[l] = random_locator(l, round % 2 == 0 || l != round);
+      program_locators();
+
+      for (int l = 0; l < 8; l++)
+        for (int k = 0; k < FIELD_KEYS; k++) begin
+          bit [127:0] address = random_address(l);
+          bit [31:0] func = decap_model::address_field(address, model.loc_func_offset[l], model.loc_func_len[l]);
+          bit [7:0] argument = decap_model::address_field(address, model.loc_arg_offset[l], model.loc_arg_len[l]);
+          for (int n = 0; n < 4; n++) begin
+            int way = (k + l + round + n) % 4;
+            int index = decap_model::sid_index(way, 3'(l), func);
+            if (used[way][index]) continue;
+            used[way][index] = 1;
+            table_write(way, index, {64'h0, 1'b1, 3'(l), func, 2'(BEH_DT2M), 8'(FIELD_DOMAIN), 18'($urandom)});
+            break;
+          end
+          if (!mask_written[argument]) begin
+            table_write(6, argument, {120'h0, argument});
+            mask_written[argument] = 1;
+          end
+          addresses.push_back(address);
+        end
+
+      foreach (addresses[n]) begin
+        bit [127:0] address = addresses[n];
+        int l = address[127:120] - 8'h40;
+        int prefix_len = model.loc_prefix_len[l];
+        send_each_engine(stim.build(address, none, 16 + $urandom_range(48)), $sformatf("locator %0d", l));
+        if (n % FIELD_KEYS == 0 && prefix_len > 8) begin
+          address[128 - prefix_len] = ~address[128 - prefix_len];
+          send_each_engine(stim.build(address, none, 16), $sformatf("last prefix bit of locator %0d", l));
+          address[128 - prefix_len] = ~address[128 - prefix_len];
+        end
+        if (n % FIELD_KEYS == 1 && prefix_len < 128) begin
+          address[127 - prefix_len] = ~address[127 - prefix_len];
+          send_each_engine(stim.build(address, none, 16), $sformatf("first bit past locator %0d", l));
+        end
+      end
+      wait_idle();
+    end
+    check_counters("fields");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Random run
+  // ---------------------------------------------------------------------
 
   task automatic random_test();
     int count = 500;
@@ -2529,6 +2906,34 @@ module slider_decap_tb;
   // ---------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------
+
+  // The model's SID hash against indices computed apart from it, from the
+  // interface document's constants, the integration example among them
+  typedef struct {
+    bit [2:0]  locator;
+    bit [31:0] func;
+    bit [31:0] indices;
+  } hash_case_t;
+
+  function automatic void check_hash();
+    hash_case_t cases [$] = '{
+      '{3'd0, 32'h0000_0001, 32'h0804_0201},
+      '{3'd0, 32'h0000_0003, 32'h180C_0603},
+      '{3'd2, 32'h0000_1234, 32'h2978_4824},
+      '{3'd1, 32'h1234_5678, 32'h8291_9B09},
+      '{3'd4, 32'h00AB_CDEF, 32'h6A75_988D},
+      '{3'd7, 32'hFFFF_FFFF, 32'hE71B_2D07},
+      '{3'd3, 32'hDEAD_BEEF, 32'hF8BE_0221},
+      '{3'd5, 32'h8080_8080, 32'h3DCD_BA05}
+    };
+    foreach (cases[n])
+      for (int w = 0; w < 4; w++)
+        if (decap_model::sid_index(w, cases[n].locator, cases[n].func) != cases[n].indices[8 * w +: 8])
+          fail($sformatf("bench: model hash of locator %0d function %h in way %0d gives %h, expected %h",
+                         cases[n].locator, cases[n].func, w,
+                         decap_model::sid_index(w, cases[n].locator, cases[n].func),
+                         cases[n].indices[8 * w +: 8]));
+  endfunction
 
   // Each test runs in its own process, which keeps each one a separate
   // function for the simulator's compiler.
@@ -2601,6 +3006,14 @@ module slider_decap_tb;
 
   initial begin
     wait (test_go);
+    if (test_name == "fields") begin
+      fields_test();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
     if (test_name == "random") begin
       random_test();
       test_done = 1;
@@ -2608,8 +3021,11 @@ module slider_decap_tb;
   end
 
 
+  // The DUT's own assertions wait for both resets, because its flops power
+  // up in any state and a two-state simulator cannot tell that from a value
   initial begin
     real fabric_offset;
+    $assertoff;
     model = new();
     stim = new(model);
     void'($value$plusargs("test=%s", test_name));
@@ -2619,6 +3035,7 @@ module slider_decap_tb;
     void'($urandom(seed));
     fabric_offset = 0.1 + real'($urandom_range(3800)) / 1000.0;
     $display("slider_decap_tb: test %s, seed %0d, core period %.4f ns", test_name, seed, core_period);
+    check_hash();
     fork
       run_core_clock();
       run_fabric_clock(fabric_offset);
@@ -2628,6 +3045,7 @@ module slider_decap_tb;
     rst_n = 0;
     ahb_hresetn = 0;
     core_cycles(20);
+    $asserton;
     @(negedge ahb_hclk);
     ahb_hresetn = 1;
     @(negedge clk);
@@ -2636,7 +3054,7 @@ module slider_decap_tb;
     wait_core_ready();
 
     if (!(test_name inside {"workload", "traffic", "latency", "lengths", "walk", "core_reset", "bus_reset",
-                            "registers", "random"}))
+                            "registers", "fields", "random"}))
       fail($sformatf("unknown test %s", test_name));
     else begin
       test_go = 1;
@@ -2645,6 +3063,7 @@ module slider_decap_tb;
 
     wait_idle();
     core_cycles(100);
+    note($sformatf("table accesses waited at most %0d fabric cycles", table_wait_worst));
     if (sb_queue.size() > 0 || rx_active) fail("copies still expected at the end");
     errors += stim.errors;
     if (errors == 0) $display("BENCH PASS");
@@ -2657,7 +3076,8 @@ module slider_decap_tb;
 
   // Watchdog
   initial begin
-    real limit_us = 400.0;
+    real limit_us;
+    limit_us = 400.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run longer than %.0f us", limit_us));
