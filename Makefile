@@ -32,6 +32,9 @@ DFT_NETLIST := $(DFT_DIR)/$(DFT_STAGE).v
 # Stage scripts, each with the scripts that it sources
 FLOORPLAN_SCRIPTS = flow/config.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/config.tcl flow/place.tcl
+CTS_SCRIPTS = flow/config.tcl flow/cts.tcl
+ROUTE_SCRIPTS = flow/config.tcl flow/route.tcl
+FINISH_SCRIPTS = flow/config.tcl flow/finish.tcl
 
 # Content stamps
 # A stage runs again when the hash of its inputs, settings and tool version
@@ -43,7 +46,7 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place early early-synth equiv bench scan-shift reset-check layout-check signoff-function test clean FORCE
+.PHONY: synth floorplan place cts route finish gds early early-synth equiv bench scan-shift reset-check layout-check signoff-function test clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -71,6 +74,50 @@ $(PNR_DIR)/2_place.sha256: $(PNR_DIR)/1_floorplan.def FORCE
 
 $(PNR_DIR)/2_place.def: $(PNR_DIR)/2_place.sha256
 	$(call place_and_route,flow/place.tcl,$(PNR_DIR)/2_place.log)
+
+cts: $(PNR_DIR)/3_cts.def
+
+$(PNR_DIR)/3_cts.sha256: $(PNR_DIR)/2_place.def FORCE
+	$(call hash_inputs,$(PNR_DIR)/2_place.odb $(SDC_FILES) $(CTS_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+
+$(PNR_DIR)/3_cts.def: $(PNR_DIR)/3_cts.sha256
+	$(call place_and_route,flow/cts.tcl,$(PNR_DIR)/3_cts.log)
+
+route: $(PNR_DIR)/4_route.def
+
+$(PNR_DIR)/4_route.sha256: $(PNR_DIR)/3_cts.def FORCE
+	$(call hash_inputs,$(PNR_DIR)/3_cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+
+$(PNR_DIR)/4_route.def: $(PNR_DIR)/4_route.sha256
+	$(call place_and_route,flow/route.tcl,$(PNR_DIR)/4_route.log)
+
+finish: $(PNR_DIR)/final.def
+
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/4_route.def FORCE
+	$(call hash_inputs,$(PNR_DIR)/4_route.odb $(FINISH_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/final.sha256
+	$(call place_and_route,flow/finish.tcl,$(PNR_DIR)/final.log)
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map, and places the
+# cells' own layouts as instances. The SRAMs have no layout and stay empty.
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(call design_field,macros),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_LIBRARIES := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final_gds.sha256: $(PNR_DIR)/final.def FORCE
+	$(call hash_inputs,$(PNR_DIR)/final.def scripts/merge_gds.py $(GDS_LEFS) $(GDS_LIBRARIES),,klayout -v)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sha256
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) \
+	  $(addprefix --black-box ,$(call design_field,macros)) --out $@ 2>&1 | tee $(PNR_DIR)/final_gds.log
 
 # Constraints and taps before routing
 early: $(PNR_DIR)/2_place.def
@@ -114,7 +161,7 @@ layout-check: $(PNR_DIR)/2_place.def
 
 # Testbench, coverage and mutants through the sign-off command
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # Continuous integration
 # CI runs 'make test', which runs every check below, goes on after a failure

@@ -26,3 +26,17 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "the AHB-Lite slave takes single transfers only and makes no protection checks, so burst and protection attributes are not needed"
+
+[power]
+workload = "test=workload"

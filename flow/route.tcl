@@ -1,0 +1,176 @@
+# Routing of slider_decap: global routing, overflow check, detailed routing and reports
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $thread_count
+set stage_start [clock seconds]
+
+# Libraries at two corners, as for the clock tree
+set corners {slow SS fast FF}
+
+proc read_corner_libraries {} {
+  global platform_dir macro_masters liberty_groups corners
+  set flavours {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> tag]} {
+      dict set flavours [dict get {L LVT R RVT SL SLVT} $tag] 1
+    }
+  }
+  dict for {corner process} $corners {
+    foreach vt {LVT RVT SLVT} {
+      if {![dict exists $flavours $vt]} {
+        continue
+      }
+      foreach group $liberty_groups {
+        read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+      }
+    }
+    foreach macro $macro_masters {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+    }
+  }
+}
+
+define_corners {*}[dict keys $corners]
+read_db $build_dir/3_cts.odb
+read_corner_libraries
+set clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# The platform gives M8 and M9 no resistance. The chip's grid runs there, so
+# they get the extraction rules' values for the reports at the end.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Layers
+# Signals and clocks stay on M2 to M7, with M1 left to the cells' pins. M8
+# and M9 carry the chip's grid.
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+
+# Capacity held back for detailed routing
+# Without adjustment the global routes fill M4 to 36% and M6 to 33%, and
+# their congestion is horizontal, in the south pin band and beside the buffer
+# row. M3 and M7 run at 20 to 26%, so they give up a tenth of their tracks,
+# and M2 a twentieth for the pins. M4 and M6 keep all theirs: any cut there
+# left global routes over the reduced capacity. M5 keeps all its tracks too:
+# the dense straps over the buffer SRAMs already take much of it there, and
+# a cut of a tenth, then of a twentieth, overflowed a gcell edge at their
+# south edge.
+set layer_adjustments {M2 0.05 M3 0.10 M7 0.10}
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global routing
+# The router writes its congestion report only where routes exceed the
+# capacity, so the report's presence is the overflow check. It runs with
+# congestion allowed, so that the map is saved before the stage stops.
+set congestion_report $report_dir/4_route_congestion.rpt
+file delete $congestion_report
+estimate_parasitics -placement
+global_route -allow_congestion -congestion_report_file $congestion_report -verbose
+set global_seconds [expr {[clock seconds] - $stage_start}]
+puts "Global routing done after $global_seconds s"
+set overflow [file exists $congestion_report]
+
+# Congestion map
+# The router draws no picture, so OpenROAD reads the placed DEF and routes it
+# globally with the same layers and adjustments, and saves its heat map.
+set image_script $report_dir/4_route_image.tcl
+set script [open $image_script w]
+puts $script "read_lef $platform_dir/lef/asap7_tech_1x_201209.lef"
+foreach tag {L R SL} {
+  puts $script "read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef"
+}
+foreach macro $macro_masters {
+  puts $script "read_lef $platform_dir/lef/$macro.lef"
+}
+puts $script "read_def $build_dir/3_cts.def"
+puts $script "set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top"
+dict for {layer adjustment} $layer_adjustments {
+  puts $script "set_global_routing_layer_adjustment $layer $adjustment"
+}
+puts $script "global_route -allow_congestion"
+puts $script "save_image -resolution 0.25 -display_option {{Heat Maps/Routing Congestion} true}\
+  -display_option {Nets/Power false} -display_option {Nets/Ground false}\
+  -display_option {Misc/Instances/Names false} $report_dir/4_route_congestion.png"
+close $script
+if {[catch {exec env QT_QPA_PLATFORM=offscreen openroad -threads $thread_count -no_splash -exit $image_script \
+    >& $report_dir/4_route_image.log} message]} {
+  puts "Warning: no congestion map: $message"
+}
+
+if {$overflow} {
+  error "Global routing overflows its capacity; see $congestion_report"
+}
+
+# Timing on the global routes
+estimate_parasitics -global_routing
+set timing_lines {}
+proc timing_summary {step} {
+  global corners timing_lines
+  foreach corner [dict keys $corners] {
+    set scene [sta::find_scene $corner]
+    lappend timing_lines [format "%-8s %-4s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %9.1f" $step $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    puts [lindex $timing_lines end]
+  }
+}
+timing_summary global
+
+# Detailed routing
+set drc_report $report_dir/4_route_drc.rpt
+set detailed_start [clock seconds]
+detailed_route -output_drc $drc_report -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top
+set detailed_seconds [expr {[clock seconds] - $detailed_start}]
+puts "Detailed routing done after $detailed_seconds s"
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+puts "Detailed routing leaves $violations violations"
+
+write_db $build_dir/4_route.odb
+write_def $build_dir/4_route.def
+
+# Reports
+# Parasitics are extracted from the wires, after the database is written,
+# because extraction drops the router's patches. Shorts left by the router
+# would stop a full extraction, so the timer gets the plain one, and
+# sign-off extracts afresh.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+timing_summary routed
+set wire_report $report_dir/4_route_wire.rpt
+with_output_to_variable wire_text {report_wire_length -summary -detailed_route}
+set wire_length 0.0
+foreach {line length} [regexp -all -inline -line {^M\d+\s+([0-9.]+)um} $wire_text] {
+  set wire_length [expr {$wire_length + $length}]
+}
+append wire_text [format "Total   %.0f um\n" $wire_length]
+set channel [open $wire_report w]
+puts $channel $wire_text
+close $channel
+puts $wire_text
+
+set timing_file $report_dir/4_route_timing.rpt
+file delete $timing_file
+foreach corner [dict keys $corners] {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $timing_file
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $timing_file
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $timing_file
+
+set summary [open $report_dir/4_route.txt w]
+puts $summary [join $timing_lines "\n"]
+puts $summary [format "overflow 0\ndrc_violations %d\nwire_length_um %.0f" $violations $wire_length]
+puts $summary "global_route_s $global_seconds\ndetailed_route_s $detailed_seconds"
+close $summary
+puts "Stage done after [expr {[clock seconds] - $stage_start}] s"
