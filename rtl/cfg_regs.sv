@@ -20,13 +20,12 @@ module cfg_regs (
   output logic [31:0]   ack_rdata,
   output logic          ack_error,
 
-  output logic [7:0]    loc_valid,
-  output logic [1023:0] loc_prefix,
-  output logic [63:0]   loc_prefix_len,
-  output logic [55:0]   loc_func_offset,
-  output logic [47:0]   loc_func_len,
-  output logic [55:0]   loc_arg_offset,
-  output logic [31:0]   loc_arg_len,
+  output logic [1023:0] loc_prefix_ones,
+  output logic [1023:0] loc_prefix_zeros,
+  output logic [55:0]   loc_function_shift,
+  output logic [255:0]  loc_function_mask,
+  output logic [55:0]   loc_argument_shift,
+  output logic [63:0]   loc_argument_mask,
   output logic [7:0]    pass_port,
   input  logic [5:0]    credit_count,
   input  logic          restart,
@@ -305,6 +304,7 @@ module cfg_regs (
   end
 
   // Locators
+  logic        locator_valid [LOCATORS];
   logic [31:0] prefix_word [LOCATORS][4];
   logic [7:0]  prefix_len [LOCATORS];
   logic [6:0]  func_offset [LOCATORS];
@@ -356,18 +356,76 @@ module cfg_regs (
       argument_length <= clamped_arg_len;
     end
 
+    assign locator_valid[l] = valid;
     assign prefix_len[l] = prefix_length;
     assign func_offset[l] = function_offset;
     assign func_len[l] = function_length;
     assign arg_offset[l] = argument_offset;
     assign arg_len[l] = argument_length;
-    assign loc_valid[l] = valid;
-    assign loc_prefix[l*128 +: 128] = {prefix_word[l][0], prefix_word[l][1], prefix_word[l][2], prefix_word[l][3]};
-    assign loc_prefix_len[l*8 +: 8] = prefix_len[l];
-    assign loc_func_offset[l*7 +: 7] = func_offset[l];
-    assign loc_func_len[l*6 +: 6] = func_len[l];
-    assign loc_arg_offset[l*7 +: 7] = arg_offset[l];
-    assign loc_arg_len[l*4 +: 4] = arg_len[l];
+
+    // Match and cut terms for the engines
+    // They follow the stored fields one cycle late, loaded in the cycle after
+    // any word of the locator is loaded (reset included). The write completes
+    // on the bus well after that, so no packet it governs sees the old terms.
+    logic         refresh;
+    logic         derived_clk;
+    logic [127:0] prefix;
+    logic [127:0] care;
+    logic [7:0]   function_end;
+    logic [31:0]  function_inside;
+    logic [7:0]   argument_end;
+    logic [7:0]   argument_inside;
+    logic [127:0] prefix_ones;
+    logic [127:0] prefix_zeros;
+    logic [6:0]   function_shift;
+    logic [31:0]  function_mask;
+    logic [6:0]   argument_shift;
+    logic [7:0]   argument_mask;
+
+    always_ff @(posedge clk) begin
+      refresh <= |word_enable;
+    end
+
+    clock_gate u_derived_gate (
+      .clk         (clk),
+      .enable      (refresh),
+      .test_enable (scan_en),
+      .gclk        (derived_clk)
+    );
+
+    assign prefix = {prefix_word[l][0], prefix_word[l][1], prefix_word[l][2], prefix_word[l][3]};
+    assign care = ~({128{1'b1}} >> prefix_length);
+
+    // The engines cut by rotating the address, so the masks also clear the
+    // bits that would come from past address bit 127.
+    assign function_end = {1'b0, function_offset} + {2'b0, function_length};
+    assign argument_end = {1'b0, argument_offset} + {4'b0, argument_length};
+
+    for (genvar i = 0; i < 32; i++) begin : g_function_inside
+      assign function_inside[i] = (6'(i) < function_length) & (8'(i + 128) >= function_end);
+    end
+
+    for (genvar i = 0; i < 8; i++) begin : g_argument_inside
+      assign argument_inside[i] = (4'(i) < argument_length) & (8'(i + 128) >= argument_end);
+    end
+
+    // An invalid locator asks every bit to be both one and zero, so it never
+    // matches.
+    always_ff @(posedge derived_clk) begin
+      prefix_ones <= {128{~valid}} | (prefix & care);
+      prefix_zeros <= {128{~valid}} | (~prefix & care);
+      function_shift <= 7'(8'd128 - function_end);
+      function_mask <= function_inside;
+      argument_shift <= 7'(8'd128 - argument_end);
+      argument_mask <= argument_inside;
+    end
+
+    assign loc_prefix_ones[l*128 +: 128] = prefix_ones;
+    assign loc_prefix_zeros[l*128 +: 128] = prefix_zeros;
+    assign loc_function_shift[l*7 +: 7] = function_shift;
+    assign loc_function_mask[l*32 +: 32] = function_mask;
+    assign loc_argument_shift[l*7 +: 7] = argument_shift;
+    assign loc_argument_mask[l*8 +: 8] = argument_mask;
   end
 
   // Table staging and command
@@ -472,7 +530,7 @@ module cfg_regs (
       8'h01: begin
         case (field)
           3'd0, 3'd1, 3'd2, 3'd3: read_data = prefix_word[locator][field[1:0]];
-          3'd4: read_data = {16'd0, prefix_len[locator], 7'd0, loc_valid[locator]};
+          3'd4: read_data = {16'd0, prefix_len[locator], 7'd0, locator_valid[locator]};
           3'd5: read_data = {4'd0, arg_len[locator], 1'b0, arg_offset[locator], 2'd0, func_len[locator], 1'b0, func_offset[locator]};
           default: read_data = '0;
         endcase

@@ -23,13 +23,12 @@ module header_engine #(
   input  logic [2:0]    hdr_close_engine,
   output logic          idle,
 
-  input  logic [7:0]    loc_valid,
-  input  logic [1023:0] loc_prefix,
-  input  logic [63:0]   loc_prefix_len,
-  input  logic [55:0]   loc_func_offset,
-  input  logic [47:0]   loc_func_len,
-  input  logic [55:0]   loc_arg_offset,
-  input  logic [31:0]   loc_arg_len,
+  input  logic [1023:0] loc_prefix_ones,
+  input  logic [1023:0] loc_prefix_zeros,
+  input  logic [55:0]   loc_function_shift,
+  input  logic [255:0]  loc_function_mask,
+  input  logic [55:0]   loc_argument_shift,
+  input  logic [63:0]   loc_argument_mask,
 
   output logic          key_valid,
   input  logic          key_take,
@@ -344,35 +343,22 @@ module header_engine #(
   end
 
   // Locator match
+  // A set bit of the ones or zeros term is an address bit that must be one or
+  // zero. The terms already hold the valid bit and the prefix length.
   logic [7:0] hit;
   logic [7:0] first_hit;
 
   for (genvar l = 0; l < 8; l++) begin : g_match
-    logic [127:0] care;
+    logic [127:0] mismatch;
 
-    assign care = ~({128{1'b1}} >> loc_prefix_len[8*l +: 8]);
-    assign hit[l] = loc_valid[l] & ~|((address ^ loc_prefix[128*l +: 128]) & care);
+    assign mismatch = (~address & loc_prefix_ones[128*l +: 128]) | (address & loc_prefix_zeros[128*l +: 128]);
+    assign hit[l] = ~|mismatch;
   end
 
   assign first_hit[0] = hit[0];
 
   for (genvar l = 1; l < 8; l++) begin : g_first_hit
     assign first_hit[l] = hit[l] & ~|hit[l-1:0];
-  end
-
-  // Cut shifts of each locator, from configuration alone. Lengths above 32
-  // and 8 are clamped to keep the shifts in range, and the address is padded
-  // with zeros so that bits past 127 read as zero.
-  logic [7:0][7:0] func_shift;
-  logic [7:0][5:0] func_len;
-  logic [7:0][7:0] arg_shift;
-  logic [7:0][3:0] arg_len;
-
-  for (genvar l = 0; l < 8; l++) begin : g_shift
-    assign func_len[l] = loc_func_len[6*l + 5] ? 6'd32 : loc_func_len[6*l +: 6];
-    assign arg_len[l] = loc_arg_len[4*l + 3] ? 4'd8 : loc_arg_len[4*l +: 4];
-    assign func_shift[l] = 8'd160 - ({1'b0, loc_func_offset[7*l +: 7]} + {2'b0, func_len[l]});
-    assign arg_shift[l] = 8'd136 - ({1'b0, loc_arg_offset[7*l +: 7]} + {4'b0, arg_len[l]});
   end
 
   // Match stage, valid in the cycle after the match
@@ -384,38 +370,34 @@ module header_engine #(
     match_first <= first_hit;
   end
 
-  // Fields of the matching locator, all zero without a match
-  logic [2:0] match_locator;
-  logic [7:0] match_func_shift;
-  logic [5:0] match_func_len;
-  logic [7:0] match_arg_shift;
-  logic [3:0] match_arg_len;
+  // Cut terms of the matching locator, all zero without a match
+  logic [2:0]  match_locator;
+  logic [6:0]  match_function_shift;
+  logic [31:0] match_function_mask;
+  logic [6:0]  match_argument_shift;
+  logic [7:0]  match_argument_mask;
 
   always_comb begin
     match_locator = '0;
-    match_func_shift = '0;
-    match_func_len = '0;
-    match_arg_shift = '0;
-    match_arg_len = '0;
+    match_function_shift = '0;
+    match_function_mask = '0;
+    match_argument_shift = '0;
+    match_argument_mask = '0;
     for (int l = 0; l < 8; l++) begin
       match_locator = match_locator | ({3{match_first[l]}} & 3'(l));
-      match_func_shift = match_func_shift | ({8{match_first[l]}} & func_shift[l]);
-      match_func_len = match_func_len | ({6{match_first[l]}} & func_len[l]);
-      match_arg_shift = match_arg_shift | ({8{match_first[l]}} & arg_shift[l]);
-      match_arg_len = match_arg_len | ({4{match_first[l]}} & arg_len[l]);
+      match_function_shift = match_function_shift | ({7{match_first[l]}} & loc_function_shift[7*l +: 7]);
+      match_function_mask = match_function_mask | ({32{match_first[l]}} & loc_function_mask[32*l +: 32]);
+      match_argument_shift = match_argument_shift | ({7{match_first[l]}} & loc_argument_shift[7*l +: 7]);
+      match_argument_mask = match_argument_mask | ({8{match_first[l]}} & loc_argument_mask[8*l +: 8]);
     end
   end
 
-  // Function and argument cut
-  logic [31:0] func_field;
+  // Function and argument cut, a rotation of the address and a mask
   logic [31:0] cut_function;
-  logic [7:0]  arg_field;
   logic [7:0]  cut_argument;
 
-  assign func_field = 32'({address, 32'd0} >> match_func_shift);
-  assign cut_function = func_field & ~(32'hFFFF_FFFF << match_func_len);
-  assign arg_field = 8'({address, 8'd0} >> match_arg_shift);
-  assign cut_argument = arg_field & ~(8'hFF << match_arg_len);
+  assign cut_function = 32'({address, address} >> match_function_shift) & match_function_mask;
+  assign cut_argument = 8'({address, address} >> match_argument_shift) & match_argument_mask;
 
   // Key
   logic match_pending;

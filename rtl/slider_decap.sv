@@ -108,13 +108,12 @@ module slider_decap #(
   assign fabric_rst = ~ahb_hresetn & ~scan_mode;
 
   // Configuration
-  logic [7:0]    loc_valid;
-  logic [1023:0] loc_prefix;
-  logic [63:0]   loc_prefix_len;
-  logic [55:0]   loc_func_offset;
-  logic [47:0]   loc_func_len;
-  logic [55:0]   loc_arg_offset;
-  logic [31:0]   loc_arg_len;
+  logic [1023:0] loc_prefix_ones;
+  logic [1023:0] loc_prefix_zeros;
+  logic [55:0]   loc_function_shift;
+  logic [255:0]  loc_function_mask;
+  logic [55:0]   loc_argument_shift;
+  logic [63:0]   loc_argument_mask;
   logic [7:0]    pass_port;
   logic [5:0]    credit_count;
 
@@ -247,47 +246,46 @@ module slider_decap #(
   );
 
   cfg_regs u_cfg_regs (
-    .clk               (core_clk),
-    .rst               (core_rst),
-    .scan_en           (scan_en),
-    .req_async         (cfg_req),
-    .req_addr          (cfg_req_addr),
-    .req_wdata         (cfg_req_wdata),
-    .req_write         (cfg_req_write),
-    .ack               (cfg_ack),
-    .ack_rdata         (cfg_ack_rdata),
-    .ack_error         (cfg_ack_error),
-    .loc_valid         (loc_valid),
-    .loc_prefix        (loc_prefix),
-    .loc_prefix_len    (loc_prefix_len),
-    .loc_func_offset   (loc_func_offset),
-    .loc_func_len      (loc_func_len),
-    .loc_arg_offset    (loc_arg_offset),
-    .loc_arg_len       (loc_arg_len),
-    .pass_port         (pass_port),
-    .credit_count      (credit_count),
-    .restart           (out_restart),
-    .cnt_pkt_in        (cnt_pkt_in),
-    .cnt_pass          (cnt_pass),
-    .cnt_drop_empty    (cnt_drop_empty),
-    .cnt_drop_length   (cnt_drop_length),
-    .cnt_error         (cnt_error),
-    .cnt_copy          (cnt_copy),
-    .cnt_copy_skip     (cnt_copy_skip),
-    .tbl_write         (tbl_write),
-    .tbl_select        (tbl_select),
-    .tbl_index         (tbl_index),
-    .tbl_wdata         (tbl_wdata),
-    .tbl_urgent        (tbl_urgent),
-    .sid_tbl_req       (sid_tbl_req),
-    .sid_tbl_done      (sid_tbl_done),
-    .sid_tbl_rdata     (sid_tbl_rdata),
-    .flood_tbl_req     (flood_tbl_req),
-    .flood_tbl_done    (flood_tbl_done),
-    .flood_tbl_rdata   (flood_tbl_rdata),
-    .rewrite_tbl_req   (rewrite_tbl_req),
-    .rewrite_tbl_done  (rewrite_tbl_done),
-    .rewrite_tbl_rdata (rewrite_tbl_rdata)
+    .clk                (core_clk),
+    .rst                (core_rst),
+    .scan_en            (scan_en),
+    .req_async          (cfg_req),
+    .req_addr           (cfg_req_addr),
+    .req_wdata          (cfg_req_wdata),
+    .req_write          (cfg_req_write),
+    .ack                (cfg_ack),
+    .ack_rdata          (cfg_ack_rdata),
+    .ack_error          (cfg_ack_error),
+    .loc_prefix_ones    (loc_prefix_ones),
+    .loc_prefix_zeros   (loc_prefix_zeros),
+    .loc_function_shift (loc_function_shift),
+    .loc_function_mask  (loc_function_mask),
+    .loc_argument_shift (loc_argument_shift),
+    .loc_argument_mask  (loc_argument_mask),
+    .pass_port          (pass_port),
+    .credit_count       (credit_count),
+    .restart            (out_restart),
+    .cnt_pkt_in         (cnt_pkt_in),
+    .cnt_pass           (cnt_pass),
+    .cnt_drop_empty     (cnt_drop_empty),
+    .cnt_drop_length    (cnt_drop_length),
+    .cnt_error          (cnt_error),
+    .cnt_copy           (cnt_copy),
+    .cnt_copy_skip      (cnt_copy_skip),
+    .tbl_write          (tbl_write),
+    .tbl_select         (tbl_select),
+    .tbl_index          (tbl_index),
+    .tbl_wdata          (tbl_wdata),
+    .tbl_urgent         (tbl_urgent),
+    .sid_tbl_req        (sid_tbl_req),
+    .sid_tbl_done       (sid_tbl_done),
+    .sid_tbl_rdata      (sid_tbl_rdata),
+    .flood_tbl_req      (flood_tbl_req),
+    .flood_tbl_done     (flood_tbl_done),
+    .flood_tbl_rdata    (flood_tbl_rdata),
+    .rewrite_tbl_req    (rewrite_tbl_req),
+    .rewrite_tbl_done   (rewrite_tbl_done),
+    .rewrite_tbl_rdata  (rewrite_tbl_rdata)
   );
 
   ingress #(
@@ -334,35 +332,34 @@ module slider_decap #(
     header_engine #(
       .ID (e)
     ) u_header_engine (
-      .clk             (core_clk),
-      .rst             (core_rst),
-      .scan_en         (scan_en),
-      .hdr_valid       (hdr_valid),
-      .hdr_engine      (hdr_engine),
-      .hdr_index       (hdr_index),
-      .hdr_last        (hdr_last),
-      .hdr_bytes       (hdr_bytes),
-      .hdr_data        (hdr_data),
-      .hdr_close       (hdr_close),
-      .hdr_close_engine(hdr_close_engine),
-      .idle            (eng_idle[e]),
-      .loc_valid       (loc_valid),
-      .loc_prefix      (loc_prefix),
-      .loc_prefix_len  (loc_prefix_len),
-      .loc_func_offset (loc_func_offset),
-      .loc_func_len    (loc_func_len),
-      .loc_arg_offset  (loc_arg_offset),
-      .loc_arg_len     (loc_arg_len),
-      .key_valid       (key_valid[e]),
-      .key_take        (key_take[e]),
-      .key_status      (key_status[e*4 +: 4]),
-      .key_locator     (key_locator[e*3 +: 3]),
-      .key_function    (key_function[e*32 +: 32]),
-      .key_argument    (key_argument[e*8 +: 8]),
-      .walk_valid      (walk_valid[e]),
-      .walk_take       (walk_take[e]),
-      .walk_status     (walk_status[e*4 +: 4]),
-      .walk_offset     (walk_offset[e*8 +: 8])
+      .clk                (core_clk),
+      .rst                (core_rst),
+      .scan_en            (scan_en),
+      .hdr_valid          (hdr_valid),
+      .hdr_engine         (hdr_engine),
+      .hdr_index          (hdr_index),
+      .hdr_last           (hdr_last),
+      .hdr_bytes          (hdr_bytes),
+      .hdr_data           (hdr_data),
+      .hdr_close          (hdr_close),
+      .hdr_close_engine   (hdr_close_engine),
+      .idle               (eng_idle[e]),
+      .loc_prefix_ones    (loc_prefix_ones),
+      .loc_prefix_zeros   (loc_prefix_zeros),
+      .loc_function_shift (loc_function_shift),
+      .loc_function_mask  (loc_function_mask),
+      .loc_argument_shift (loc_argument_shift),
+      .loc_argument_mask  (loc_argument_mask),
+      .key_valid          (key_valid[e]),
+      .key_take           (key_take[e]),
+      .key_status         (key_status[e*4 +: 4]),
+      .key_locator        (key_locator[e*3 +: 3]),
+      .key_function       (key_function[e*32 +: 32]),
+      .key_argument       (key_argument[e*8 +: 8]),
+      .walk_valid         (walk_valid[e]),
+      .walk_take          (walk_take[e]),
+      .walk_status        (walk_status[e*4 +: 4]),
+      .walk_offset        (walk_offset[e*8 +: 8])
     );
   end
 
