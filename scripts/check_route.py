@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+"""Holds the routing stage's summary to zero: no overflow, no router DRC violation, no negative slack,
+unless signoff/pending lists the miss under the project's own key."""
+
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("summary", help="the routing stage's summary, reports/4_route.txt")
+parser.add_argument("--pending", default="signoff/pending")
+args = parser.parse_args()
+
+# Pending rows of the project's own checks have keys without a colon
+listed = {}
+try:
+    for line in open(args.pending):
+        words = line.split(None, 1)
+        if words and not words[0].startswith("#") and ":" not in words[0]:
+            listed[words[0]] = words[1].strip() if len(words) > 1 else ""
+except FileNotFoundError:
+    pass
+
+figures = {}
+timing = {}
+for line in open(args.summary):
+    words = line.split()
+    if not words or words[0].startswith("#"):
+        continue
+    found = re.match(r"(\w+)\s+(\w+)\s+setup WNS\s+(\S+)\s+TNS\s+(\S+)\s+hold WNS\s+(\S+)\s+TNS\s+(\S+)", line)
+    if found:
+        stage, corner, setup, _, hold, _ = found.groups()
+        timing[(stage, corner)] = (float(setup), float(hold))
+    elif len(words) == 2:
+        figures[words[0]] = float(words[1])
+    else:
+        sys.exit(f"FAIL  unread line in {args.summary}: {line.strip()}")
+
+items = []
+for name in ("overflow", "drc_violations"):
+    if name not in figures:
+        sys.exit(f"FAIL  {args.summary} has no {name}")
+    items.append((f"route_{name}", figures[name] == 0, f"{name} {figures[name]:.0f}"))
+routed = {corner: values for (stage, corner), values in timing.items() if stage == "routed"}
+if not routed:
+    sys.exit(f"FAIL  {args.summary} has no routed timing")
+for corner, (setup, hold) in sorted(routed.items()):
+    items.append((f"route_setup_{corner}", setup >= 0, f"setup WNS {setup:.1f} ps at the {corner} corner"))
+    items.append((f"route_hold_{corner}", hold >= 0, f"hold WNS {hold:.1f} ps at the {corner} corner"))
+
+failed = 0
+for key, good, text in items:
+    if good:
+        print(f"PASS     {key}: {text}")
+        if key in listed:
+            print(f"FAIL     {key}: listed in {args.pending} but met; remove the row")
+            failed += 1
+    elif key in listed:
+        print(f"PENDING  {key}: {text} ({listed[key]})")
+    else:
+        print(f"FAIL     {key}: {text}, not listed in {args.pending}")
+        failed += 1
+sys.exit(1 if failed else 0)
