@@ -28,3 +28,7 @@ write_netlist = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl && 
 # Gate-level simulation without the cells' timing
 # $(call simulate_gates,TOP,SOURCES)
 simulate_gates = $(call simulate,$(1),1,-nospecify $(2),)
+
+# Equivalence of a layout netlist with the RTL
+# $(call prove_layout,OUT_DIR,NETLIST,RTL_FILES)
+prove_layout = tools/prove_layout.sh $(1) $(2) $(ENGINES) $(THREADS) $(3)
