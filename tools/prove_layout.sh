@@ -50,6 +50,11 @@ fi
 # Layout side, with physical-only cells out and scan_out internal
 python3 scripts/netlist_for_equiv.py "$netlist" "$out_dir/layout/slider_decap.v" --internal-port scan_out
 
+# Hints from the synthesis run guide the search
+if [ -n "${HINTS_DIR:-}" ] && [ -d "$HINTS_DIR" ]; then
+  cp -r "$HINTS_DIR" "$out_dir/hints"
+fi
+
 # The checker runs in the real output folder, with its inputs one folder below
 {
   echo "input_paths:"
@@ -73,9 +78,9 @@ python3 scripts/netlist_for_equiv.py "$netlist" "$out_dir/layout/slider_decap.v"
   echo "clock: ['clk', 'ahb_hclk', 'scan_clk']"
   echo "control_rule: off"
   echo "constants: {scan_en: 0, scan_mode: 0}"
-  [ -z "${HINTS:-}" ] || echo "hints: ['$HINTS']"
+  [ ! -d "$out_dir/hints" ] || echo "hints: ['hints']"
   echo "threads: $threads"
-  echo "budget_wall_s: 1800"
+  echo "budget_wall_s: ${BUDGET_S:-1200}"
   echo "report_json: 'eqcheck.json'"
   echo "log_file: 'eqcheck.log'"
 } > "$out_dir/eqcheck.yaml"

@@ -31,4 +31,4 @@ simulate_gates = $(call simulate,$(1),1,-nospecify $(2),)
 
 # Equivalence of a layout netlist with the RTL
 # $(call prove_layout,OUT_DIR,NETLIST,RTL_FILES)
-prove_layout = tools/prove_layout.sh $(1) $(2) $(ENGINES) $(THREADS) $(3)
+prove_layout = HINTS_DIR=$(SYNTH_DIR)/stages tools/prove_layout.sh $(1) $(2) $(ENGINES) $(THREADS) $(3)
