@@ -35,8 +35,30 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot"]
-reason = "the AHB-Lite slave takes single transfers only and makes no protection checks, so burst and protection attributes are not needed"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave treats every transfer as single and makes no protection checks, and it answers IDLE and BUSY alike, so burst and protection attributes and the low bit of HTRANS are not needed"
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req", "u_cfg_regs.ack"]
+reason = "the request and acknowledge lines of the four-phase configuration handshake, each into a two-stage synchronizer without reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_addr", "u_ahb_slave.req_wdata", "u_ahb_slave.req_write"]
+reason = "address, data and direction held stable while the request is up; the core reads them only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.ack_rdata", "u_cfg_regs.ack_error"]
+reason = "read data and error flag held stable while the acknowledge is up; the slave reads them only after its acknowledge synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage", "u_fabric_core_reset_sync.stage"]
+reason = "the core reset, asserted asynchronously and released through a reset synchronizer in each domain"
