@@ -26,7 +26,7 @@ PNR_DIR := build/a0
 DFT_DIR := build/dft
 
 # Layout stage whose netlist the scan and reset checks read
-DFT_STAGE := 2_place
+DFT_STAGE := final
 DFT_NETLIST := $(DFT_DIR)/$(DFT_STAGE).v
 
 # Stage scripts, each with the scripts that it sources
@@ -46,7 +46,7 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route finish gds early early-synth equiv bench scan-shift reset-check layout-check signoff-function test clean FORCE
+.PHONY: synth floorplan place cts route finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check equiv-layout signoff-function test clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -159,6 +159,19 @@ layout-check: $(PNR_DIR)/2_place.def
 	! python3 scripts/check_layout.py --floorplan tests/cases/bad_layout.def --placed tests/cases/bad_layout.def \
 	  > build/checks_bad_layout.log 2>&1
 
+# Routing held to zero overflow, router DRC and slack, or to the project's own
+# rows in signoff/pending; the deliberate bad case must fail with nothing pending
+route-check: $(PNR_DIR)/4_route.def
+	python3 scripts/check_route.py $(PNR_DIR)/reports/4_route.txt
+	! python3 scripts/check_route.py tests/cases/bad_route_summary.txt --pending /dev/null \
+	  > build/checks_bad_route.log 2>&1
+
+# Equivalence of the routed netlist with the RTL, scan held off. A miss passes
+# only while signoff/pending lists it.
+equiv-layout: $(PNR_DIR)/final.def
+	$(call prove_layout,build/equiv_layout,$(PNR_DIR)/final.v,$(RTL_FILES)) || \
+	  { grep -q '^equiv_layout ' signoff/pending && echo "PENDING equiv_layout: $$(grep '^equiv_layout ' signoff/pending)"; }
+
 # Testbench, coverage and mutants through the sign-off command
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
@@ -166,7 +179,8 @@ signoff-function:
 # Continuous integration
 # CI runs 'make test', which runs every check below, goes on after a failure
 # and ends with a count of passed and failed checks.
-TEST_TARGETS = signoff-function synth equiv floorplan place early layout-check scan-shift reset-check
+TEST_TARGETS = signoff-function synth equiv floorplan place early layout-check cts route route-check \
+  finish gds equiv-layout scan-shift reset-check
 
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
