@@ -141,9 +141,12 @@ class CellModels:
         self.project_models = project_models
         self.directions = {}
         self.macros = set()
+        self.clock_gate_text = None
         for path in project_models:
             with open(path) as source:
                 text = source.read()
+            if re.search(r"^module\s+" + CLOCK_GATE_MODEL + r"\b", text, re.M):
+                self.clock_gate_text = text
             for match in re.finditer(r"^module\s+(\w+)\s*(?:#\s*\(.*?\))?\s*\((.*?)\);", text, re.S | re.M):
                 ports = re.findall(r"\b(input|output)\b[^,]*?(\w+)\s*(?:,|$)", match.group(2))
                 self.directions[match.group(1)] = {name: kind for kind, name in ports}
@@ -156,6 +159,12 @@ class CellModels:
         blocks = []
         for master in masters:
             if master in self.macros or master == CLOCK_GATE_MODEL:
+                continue
+            # Other sizes of the clock gate, which the tree's repair picks, behave as the project's model
+            if master.startswith("ICG") and self.clock_gate_text:
+                block = re.sub(r"^module\s+" + CLOCK_GATE_MODEL, f"module {master}", self.clock_gate_text, count=1, flags=re.M)
+                blocks.append(block)
+                self.directions[master] = dict(self.directions[CLOCK_GATE_MODEL])
                 continue
             match = CELL_NAME.match(master)
             kit_name = match.group(1) + KIT_SUFFIX if match else None
