@@ -180,6 +180,26 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set setup_margin 15.0
 set b0_period 709.2
 
+# B0 readiness
+# Instances with a data pin under the given slack. Clock pins are left out,
+# because under ideal clocks their slack belongs to no path.
+proc late_instances {margin} {
+  set found {}
+  foreach inst [get_cells *] {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $margin} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # Settings of the tool's own, outside OpenROAD's commands, come from the file
 # that FLOW_HOOKS names, if any
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {

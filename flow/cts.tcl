@@ -525,10 +525,10 @@ proc instance_count {} {
 # case on scan_en is lifted for repair_design, as at placement, so that its
 # buffer tree follows the cells that the tree and the repairs moved. Setup
 # is repaired on LVT to the placement's margin, and SLVT is let in only if
-# that leaves a path failing. Hold is repaired with scan_en free too, so that
-# the shift paths from QN to SI get their buffers; the shift mode runs the
-# same tree behind the root muxes. Its margin covers the routing's change to
-# hold, 5 to 10 ps on the first trial.
+# that leaves a path failing. Hold is repaired with scan_en and scan_mode
+# free too, so that the shift paths from QN to SI get their buffers; the
+# shift mode runs the same tree behind the root muxes. Routing moves hold
+# further, so the routing stage repairs it again on the global routes.
 read_sdc $sdc_file
 estimate_parasitics -placement
 set timing_report [timing_lines tree]
@@ -547,9 +547,10 @@ if {[lindex [corner_timing slow] 0] < 0} {
 
 set hold_margin 15.0
 set before_hold [instance_count]
-unset_case_analysis [get_ports scan_en]
+set test_inputs [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_inputs
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_inputs
 set hold_cells [expr {[instance_count] - $before_hold}]
 puts "Hold repair added $hold_cells cells"
 

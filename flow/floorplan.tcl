@@ -78,8 +78,8 @@ set buffers [dict get $srams buffers]
 
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
-proc place_sram {inst x y orient} {
-  set x [snap_up $x $::site_width]
+proc place_sram {inst x y orient {step ""} {offset 0.0}} {
+  set x [expr {$step eq "" ? [snap_up $x $::site_width] : [snap_up [expr {$x - $offset}] $step] + $offset}]
   $inst setOrient $orient
   $inst setLocation [dbu [expr {$::core_margin + $x}] ] [dbu [expr {$::core_margin + $y}]]
   $inst setPlacementStatus FIRM
@@ -88,6 +88,20 @@ proc place_sram {inst x y orient} {
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
   return [expr {$x + [microns [[$inst getMaster] getWidth]]}]
 }
+
+# SRAM steps
+# An SRAM's signal pins are M4 stubs 24 nm deep at one edge, 24 nm short of
+# its own M4 supply bars. Where an M5 track falls 6 to 8 nm inside that edge,
+# the router's vias on it break M4 spacing to the bars. So each group of SRAMs
+# starts on the common step of sites and M5 tracks, 0.432 um, and the SRAMs
+# after it stand at their channel or abut. Tables and SID ways then have
+# their pin edges 4, 12 or 40 nm from the nearest M5 track inside, as they
+# routed clean on the first trial. A bank pair starts four sites into the
+# step, which puts the tracks 20 nm inside the even bank's edge and 42 nm
+# inside the odd bank's, as on pair 3 of that trial (36 nm with the least
+# channels).
+set sram_step 0.432
+set pair_offset 0.216
 
 # Macro band
 # West to east along the north edge stand the split-horizon pair, the flood
@@ -126,7 +140,7 @@ for {set row_pairs 8} {$row_pairs >= 4 && $layout eq ""} {incr row_pairs -1} {
   foreach channels [list [list $table_channel $buffer_channel] [lrepeat 2 $min_pin_channel]] {
     lassign $channels table_gap buffer_gap
     set span [expr {5 * $table_width + 3 * $table_gap + $row_pairs * (2 * $buffer_width + $buffer_gap)
-      + (5 + 2 * $row_pairs) * $site_width}]
+      + (3 + $row_pairs) * $sram_step + (2 + $row_pairs) * $site_width}]
     if {$span <= $core_width} {
       set layout [concat $row_pairs $channels]
       break
@@ -142,11 +156,11 @@ puts "Channels: tables $table_channel um, SID ways $way_channel um, buffers $buf
   $tier_pairs of 8 bank pairs in the second tier"
 
 puts "SRAM placement (lower left and upper right, um):"
-set x [place_sram [dict get $tables mask_low] 0.0 $table_y MY]
-set x [place_sram [dict get $tables mask_high] [expr {$x + $table_channel}] $table_y R0]
+set x [place_sram [dict get $tables mask_low] 0.0 $table_y MY $sram_step]
+set x [place_sram [dict get $tables mask_high] [expr {$x + $table_channel}] $table_y R0 $sram_step]
 set mask_east $x
 set x [place_sram [dict get $tables flood_low] $x $table_y MY]
-set x [place_sram [dict get $tables flood_high] [expr {$x + $table_channel}] $table_y R0]
+set x [place_sram [dict get $tables flood_high] [expr {$x + $table_channel}] $table_y R0 $sram_step]
 set flood_east $x
 set tables_east [place_sram [dict get $tables rewrite] $x $table_y MY]
 set row_west [snap_up [expr {$tables_east + $table_channel}] $site_width]
@@ -158,14 +172,14 @@ set x $row_west
 set pair_starts {}
 foreach column [lrange $columns 0 [expr {$row_pairs - 1}]] {
   lappend pair_starts $x
-  set x [place_sram [dict get $buffers $column 0] $x $buffer_y MY]
+  set x [place_sram [dict get $buffers $column 0] $x $buffer_y MY $sram_step $pair_offset]
   set x [place_sram [dict get $buffers $column 1] [expr {$x + $buffer_channel}] $buffer_y R0]
 }
 set buffers_east $x
 set tier_west [expr {$tier_pairs ? [lindex $pair_starts end-[expr {$tier_pairs - 1}]] : $buffers_east}]
 set x $tier_west
 foreach column [lrange $columns $row_pairs end] {
-  set x [place_sram [dict get $buffers $column 0] $x $tier_y MY]
+  set x [place_sram [dict get $buffers $column 0] $x $tier_y MY $sram_step $pair_offset]
   set x [place_sram [dict get $buffers $column 1] [expr {$x + $buffer_channel}] $tier_y R0]
 }
 set tier_east $x
@@ -176,10 +190,10 @@ if {$tier_top + $macro_halo > $core_height} {
 
 # SID ways, flush north over the west end of the buffer row as two facing
 # pairs, their first back on the rewrite table's channel
-set x [place_sram [lindex $ways 0] $row_west $way_y MY]
-set x [place_sram [lindex $ways 1] [expr {$x + $way_channel}] $way_y R0]
+set x [place_sram [lindex $ways 0] $row_west $way_y MY $sram_step]
+set x [place_sram [lindex $ways 1] [expr {$x + $way_channel}] $way_y R0 $sram_step]
 set x [place_sram [lindex $ways 2] $x $way_y MY]
-set ways_east [place_sram [lindex $ways 3] [expr {$x + $way_channel}] $way_y R0]
+set ways_east [place_sram [lindex $ways 3] [expr {$x + $way_channel}] $way_y R0 $sram_step]
 if {$tier_pairs && $ways_east + 2 * $macro_halo > $tier_west && $tier_top + 2 * $macro_halo > $way_y} {
   error "The second tier of bank pairs reaches the SID ways"
 }

@@ -20,7 +20,10 @@ proc microns {value} {
   expr {double($value) / $::dbu}
 }
 
-global_placement -timing_driven -density $place_density {*}$placement_weights
+# Placement swells cells where the routes crowd. Without that, the port and
+# hold buffers left the middle of the pin band with more nets than tracks
+# beside the M5 straps, and detailed routing with 317 violations there.
+global_placement -timing_driven -routability_driven -density $place_density {*}$placement_weights
 puts "Global placement done after [expr {[clock seconds] - $stage_start}] s"
 
 # Clock domains
@@ -270,6 +273,29 @@ close $chain_file
 remove_if_unloaded $tie_net
 puts "Stitched [dict size $chains] chains, [join [lmap {chain order} $chains {llength $order}] /] flops"
 
+# Port buffers
+# Sign-off wants a buffer at each port that switches, the test ports too, so
+# their cases are lifted here. The clock ports, which buffer_ports leaves out,
+# get one ahead of their clock muxes. Repair would otherwise turn some of
+# these buffers into inverters.
+set test_ports [get_ports {scan_en scan_mode scan_clk}]
+unset_case_analysis $test_ports
+buffer_ports -inputs -outputs
+set_case_analysis 0 $test_ports
+foreach port [list $core_clock_port $fabric_clock_port] {
+  insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell BUFx6f_ASAP7_75t_L
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    lappend port_buffers [[lindex [$net getITerms] 0] getInst]
+  }
+}
+set port_buffer_cells [get_cells [lmap inst $port_buffers {$inst getName}]]
+set_dont_touch $port_buffer_cells
+puts "Port buffers: [llength $port_buffers]"
+
 # Repair
 # The functional constraints hold scan_en constant, and a constant net keeps
 # its loads. Its case is lifted for repair_design, so that scan_en gets its
@@ -279,25 +305,6 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 puts "scan_en now drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins directly"
-
-# Instances with a data pin under the given slack. Clock pins are left out,
-# because under ideal clocks their slack belongs to no path.
-proc late_instances {margin} {
-  set found {}
-  foreach inst [get_cells *] {
-    foreach pin [get_pins -of_objects $inst] {
-      if {[sta::is_clock $pin]} {
-        continue
-      }
-      set slack [get_property $pin slack_max]
-      if {[string is double -strict $slack] && $slack < $margin} {
-        lappend found $inst
-        break
-      }
-    }
-  }
-  return $found
-}
 
 # Setup repair
 # Sizing and buffering on LVT aim at the B0 period. The constraints take 3%
@@ -312,7 +319,7 @@ repair_timing -setup -setup_margin $b0_margin
 # The first placement weighs nets by the slack of the netlist before repair.
 # Placed again from where they stand, with the repaired netlist's slack, the
 # copy sequencer's control cells close up on the rewrite table's outputs.
-global_placement -incremental -timing_driven -density $place_density {*}$placement_weights
+global_placement -incremental -timing_driven -routability_driven -density $place_density {*}$placement_weights
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $b0_margin
 detailed_placement
@@ -335,6 +342,7 @@ proc swap_to_slvt {margin} {
   unset_dont_use *_ASAP7_75t_SL
   repair_timing -setup -setup_margin $margin -sequence vt_swap
   unset_dont_touch [get_cells *]
+  set_dont_touch $::port_buffer_cells
   set_dont_use *_ASAP7_75t_SL
 }
 

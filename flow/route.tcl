@@ -47,17 +47,19 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Signals and clocks stay on M2 to M7, with M1 left to the cells' pins. M8
 # and M9 carry the chip's grid.
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_SL
 
 # Capacity held back for detailed routing
 # Without adjustment the global routes fill M4 to 36% and M6 to 33%, and
 # their congestion is horizontal, in the south pin band and beside the buffer
-# row. M3 and M7 run at 20 to 26%, so they give up a tenth of their tracks,
-# and M2 a twentieth for the pins. M4 and M6 keep all theirs: any cut there
-# left global routes over the reduced capacity. M5 keeps all its tracks too:
-# the dense straps over the buffer SRAMs already take much of it there, and
-# a cut of a tenth, then of a twentieth, overflowed a gcell edge at their
-# south edge.
-set layer_adjustments {M2 0.05 M3 0.10 M7 0.10}
+# row. M3 and M7 run at 20 to 26%, so they give up a tenth of their tracks.
+# M2, M4 and M6 keep all theirs: any cut there left global routes over the
+# reduced capacity, on M2 in the pin band once the ports had their buffers.
+# M5 keeps all its tracks too: the dense straps over the buffer SRAMs already
+# take much of it there, and a cut of a tenth, then of a twentieth,
+# overflowed a gcell edge at their south edge.
+set layer_adjustments {M3 0.10 M7 0.10}
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -120,6 +122,41 @@ proc timing_summary {step} {
 }
 timing_summary global
 
+# Repair on the global routes
+# Placement prices wires as straight and on average layers. On the first
+# trial the routed scan_en tree then reached 0.57 ns against the 0.32 ns
+# limit, and hold at the scan inputs fell by up to 37 ps from the clock tree's
+# estimate. So the repairs run again on the global routes: slew and load with
+# scan_en free and a fifth of each limit in hand for the detailed routes,
+# setup on LVT and then by threshold swap alone, and hold with both test
+# inputs free, so that the shift paths into SI count too.
+set test_inputs [get_ports {scan_en scan_mode}]
+set hold_margin 15.0
+set instances_before [llength [[ord::get_db_block] getInsts]]
+global_route -start_incremental
+unset_case_analysis $test_inputs
+repair_design -slew_margin 20
+set_case_analysis 0 $test_inputs
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} {
+  unset_dont_use *_ASAP7_75t_SL
+  repair_timing -setup -sequence vt_swap
+  set_dont_use *_ASAP7_75t_SL
+}
+unset_case_analysis $test_inputs
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 $test_inputs
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+set repair_cells [expr {[llength [[ord::get_db_block] getInsts]] - $instances_before}]
+puts "Repair on the global routes added $repair_cells cells"
+if {[file exists $congestion_report]} {
+  error "Global routing after repair overflows its capacity; see $congestion_report"
+}
+estimate_parasitics -global_routing
+timing_summary repaired
+
 # Detailed routing
 set drc_report $report_dir/4_route_drc.rpt
 set detailed_start [clock seconds]
@@ -168,9 +205,53 @@ foreach corner [dict keys $corners] {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $timing_file
 
+# Cells by threshold flavour
+set cell_count 0
+set slvt_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![string match TAPCELL* $master]} {
+    incr cell_count
+    if {$flavour eq "SL"} {
+      incr slvt_count
+    }
+  }
+}
+set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
+puts [format "SLVT: %.2f%% of %d cells" $slvt_share $cell_count]
+
 set summary [open $report_dir/4_route.txt w]
 puts $summary [join $timing_lines "\n"]
 puts $summary [format "overflow 0\ndrc_violations %d\nwire_length_um %.0f" $violations $wire_length]
-puts $summary "global_route_s $global_seconds\ndetailed_route_s $detailed_seconds"
+puts $summary "global_route_s $global_seconds\ndetailed_route_s $detailed_seconds\nrepair_cells $repair_cells"
+puts $summary [format "cells %d\nslvt_pct %.2f" $cell_count $slvt_share]
+
+# B0 readiness on the extracted wires, with the constraints read again at the
+# B0 period
+set ::CORE_PERIOD_PS $b0_period
+read_sdc $sdc_file
+set failing [llength [late_instances 0]]
+set b0_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+puts [format "B0 readiness: %d instances on paths failing at %.1f ps (WNS %.1f ps)" $failing $b0_period $b0_wns]
+puts $summary [format "b0_failing_instances %d\nb0_wns_ps %.1f" $failing $b0_wns]
 close $summary
+
+# Picture of the routed layout
+set image_script $report_dir/4_route_layout.tcl
+set script [open $image_script w]
+puts $script "read_lef $tech_lef"
+foreach tag {L R SL} {
+  puts $script "read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef"
+}
+foreach macro $macro_masters {
+  puts $script "read_lef $platform_dir/lef/$macro.lef"
+}
+puts $script "read_def $build_dir/4_route.def"
+puts $script "save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false}\
+  -display_option {Misc/Instances/Names false} $report_dir/4_route.png"
+close $script
+if {[catch {exec env QT_QPA_PLATFORM=offscreen openroad -threads $thread_count -no_splash -exit $image_script \
+    >& $report_dir/4_route_layout.log} message]} {
+  puts "Warning: no picture of the routed layout: $message"
+}
 puts "Stage done after [expr {[clock seconds] - $stage_start}] s"

@@ -11,6 +11,8 @@ ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E":
 BUFFERS = re.compile(r"^(BUF|HB)")
 INVERTERS = re.compile(r"^INV")
 SRAMS = {"fakeram_256x64": 4, "fakeram_256x128": 5, "fakeregfile_128x64": 16}
+# Groups of SRAMs start on the common step of sites and M5 tracks
+SRAM_STEP = 0.432
 TABLE_ROLES = [
     ("mask_low", r"mask_low|g_sram\\?\[2\\?\]"),
     ("mask_high", r"mask_high|g_sram\\?\[3\\?\]"),
@@ -162,7 +164,6 @@ def check_floorplan(results, layout, settings, sizes, classes, name):
 def check_macros(results, layout, settings, sizes, classes, core):
     halo = float(settings["macro_halo"])
     channel = float(settings["min_pin_channel"])
-    site = sizes.get(settings.get("site", ""), (0.054, 0.27))[0]
     band_top = core[1] + float(settings["pin_band_depth"]) + float(settings["strip_band_depth"])
     macros = {name: c for name, c in layout["components"].items() if classes.get(c[0], "").startswith("BLOCK")}
     if not macros:
@@ -199,8 +200,8 @@ def check_macros(results, layout, settings, sizes, classes, core):
             gap_x = max(b[0] - a[2], a[0] - b[2])
             gap_y = max(b[1] - a[3], a[1] - b[3])
             gap = max(gap_x, gap_y)
-            # Left edges sit on the site grid, so backs that abut may stand up to a site apart
-            if site - 1e-6 < gap < 2 * halo - 1e-6:
+            # Groups of SRAMs start on the step, so backs that abut may stand up to a step apart
+            if SRAM_STEP - 1e-6 < gap < 2 * halo - 1e-6:
                 crowded.append(f"{first} and {second} {gap:.2f} um apart")
     results.report("SRAM spacing (abutting or two halos)", not crowded, crowded[0] if crowded else f"{len(names)} SRAMs")
 
