@@ -1,0 +1,74 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS) against A0's 740.7 ps unless the row says otherwise. The records beside
+this table give the causes, fixes and report lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 10 12 8 8 10 14
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - synth_01
+     - synthesis
+     - +2.5 (estimate)
+     - 0 (estimate)
+     - not timed
+     - n/a
+     - n/a
+     - 45,791
+     - 6,790 um2 cells, 14,035 um2 SRAMs
+   * - a0_place_01
+     - placement
+     - +31.3
+     - 0
+     - +8.3 (not repaired)
+     - n/a
+     - n/a
+     - 54,496
+     - core 272.16 x 136.08 um, 61.7% placed
+   * - a0_route_01 (first placement)
+     - GDS
+     - -77.6 (routed)
+     - -4,632
+     - -9.8 / -5.9 (SS / FF)
+     - 0
+     - 2,372
+     - 62,000 about
+     - core 267.84 x 133.92 um
+   * - bench_01
+     - RTL sign-off function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lines 100%, branches 99.8%, mutants 29/30 and 19/20
+   * - a0_route_02
+     - GDS
+     - +16.7 routed (flow); +20.8 sign-off
+     - 0
+     - +28.3 / +12.3 func (SS / FF); shift -61.0 at sign-off
+     - 0
+     - 80
+     - 70,420
+     - core 276.48 x 138.24 um, 65.4% routed
+   * - signoff_full_1
+     - whole sign-off of a0_route_02
+     - +20.8
+     - 0
+     - shift -61.0 (102 ends)
+     - n/a
+     - 80 markers, 25 LVS shorts
+     - 70,420
+     - see its record
