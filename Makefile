@@ -46,7 +46,7 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check equiv-layout signoff-function test clean FORCE
+.PHONY: synth floorplan place cts route finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check equiv-layout signoff-function signoff test clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -175,6 +175,14 @@ equiv-layout: $(PNR_DIR)/final.def
 # Testbench, coverage and mutants through the sign-off command
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# Whole sign-off of A0 from a clean checkout, then the project's own checks of
+# what the sign-off command does not measure
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	python3 scripts/check_ir_b0.py build/signoff/slider_decap/report.json
+	! python3 scripts/check_ir_b0.py tests/cases/bad_ir_report.json > build/checks_bad_ir.log 2>&1
+	$(MAKE) layout-check route-check scan-shift reset-check equiv-layout
 
 # Continuous integration
 # CI runs 'make test', which runs every check below, goes on after a failure
