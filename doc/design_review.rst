@@ -198,7 +198,7 @@ requirements, found five more cases.
      - serious
      - The packet passes through with code 5, and the packet's end beat ends
        the walk.
-     - Walk run.
+     - Testbench walk run (``+test=walk``).
    * - 16
      - The reset synchronizer asserts its output as soon as ``rst_n`` falls,
        and that output drove the synchronous resets directly. The assertion
@@ -206,8 +206,8 @@ requirements, found five more cases.
      - serious
      - Each reset synchronizer is followed by two plain flops, so both edges
        of the reset reach the logic synchronously and are timed.
-     - Reset run, with a core reset during a table write, and timing of the
-       reset paths.
+     - Testbench core-reset run (``+test=core_reset``), and sign-off timing
+       of the reset paths (recovery and setup pass in the first whole run).
    * - 17
      - Credits could be lost or counted twice around a core reset, depending
        on when the receiver saw the reset and when its credits arrived.
@@ -215,7 +215,7 @@ requirements, found five more cases.
      - ``out_restart`` stays high for 64 cycles after the core leaves reset,
        credits are ignored while it is high, and the receiver rule is stated
        in the interface (credit round trip under 60 cycles).
-     - Core-reset run, with short and long resets.
+     - Testbench core-reset run, with resets of 3 and 100 cycles.
    * - 18
      - After a short fabric reset, the next access could change the address
        or data of a table write that was still waiting in the core.
@@ -223,7 +223,7 @@ requirements, found five more cases.
      - The core abandons an access not yet performed when it sees the request
        fall, and the slave waits four cycles after its reset before it raises
        a request.
-     - Fabric-reset run.
+     - Testbench fabric-reset run (``+test=bus_reset``).
    * - 19
      - The grid was frozen on A0's IR drop, with no allowance for B0's higher
        clock (about 3.8% more power) or the cells that the ECO adds and
@@ -233,7 +233,9 @@ requirements, found five more cases.
      - A0's static drop must meet 3% with its power scaled to 1.41 GHz plus
        an allowance for the ECO's added and faster cells, as derived in the
        Slider-DECAP specification, section Power.
-     - The project's own IR check on the A0 sign-off run (not built yet).
+     - The project's own check of the drop at B0's power, run by ``make
+       signoff`` on the whole sign-off's report (1.27% at A0's power in the
+       first whole run).
 
 Review of the changed plan
 --------------------------
