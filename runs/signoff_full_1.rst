@@ -37,6 +37,13 @@ Each of these stands in ``signoff/pending`` with its figure.
    FAIL  drc          3 of 4 items passed
            fail rule/V6.S.1-2-3: 2 of 'Min. spacing between V6 : 45nm' at (165.07, 47.28), (165.33, 47.22)
    PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          24 of 24 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF FAIL slider_decap (not signed off): 23 passed; failed: routing, drc, lvs, slack,
+           electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Power and drop
 --------------
@@ -70,3 +77,8 @@ channel (around x 161 to 165 um, y 43 to 48 um). The GDS carries 25 shorts at
 the same places, and the DRC deck finds two V6 spacing markers there too. The
 deck ran on 87 of the die's 435 windows. Padding or a soft blockage at that channel mouth is the next
 fix.
+
+The run took 71 minutes on 6 threads beside other runs, most of it in the
+clock, DRC and gate-simulation checks. It was not made with ``--record``, so
+``runs/signoff.csv`` does not exist yet and the record check fails; that
+stands in ``signoff/pending`` too.
