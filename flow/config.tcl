@@ -81,7 +81,12 @@ set macro_halo 2.0
 set min_pin_channel 5.0
 set table_channel 6.48
 set way_channel 6.48
-set buffer_channel 5.4
+# A bank pair's channel carries about 400 pin wires. At 5.4 um the global
+# routes of its pin edges, in the gcell column across each SRAM's edge, were
+# over M3's and M7's capacity in every setting of the layer adjustments that
+# was tried; 6.48 um gives each channel 30 more M3 tracks, and the row still
+# fits the core.
+set buffer_channel 6.48
 
 # SRAM roles by instance name, with the flood pruner's own index order
 # (flood low, flood high, mask low, mask high) as the fallback

@@ -103,6 +103,14 @@ proc place_sram {inst x y orient {step ""} {offset 0.0}} {
 set sram_step 0.432
 set pair_offset 0.216
 
+# Backs of SRAMs
+# Each SRAM's M4 obstruction reaches its own edge, so two backs that stand
+# one site step apart (20 nm on the first layout) break M4 spacing. A second
+# SRAM of a back-to-back pair starts on the next SRAM step that leaves at
+# least the M4 spacing, which also keeps its pin edge where the first of each
+# group has its own.
+set back_gap 0.024
+
 # Macro band
 # West to east along the north edge stand the split-horizon pair, the flood
 # pair and the rewrite table, then the buffer row on the strip band. Each table
@@ -140,7 +148,7 @@ for {set row_pairs 8} {$row_pairs >= 4 && $layout eq ""} {incr row_pairs -1} {
   foreach channels [list [list $table_channel $buffer_channel] [lrepeat 2 $min_pin_channel]] {
     lassign $channels table_gap buffer_gap
     set span [expr {5 * $table_width + 3 * $table_gap + $row_pairs * (2 * $buffer_width + $buffer_gap)
-      + (3 + $row_pairs) * $sram_step + (2 + $row_pairs) * $site_width}]
+      + (5 + $row_pairs) * $sram_step + (2 + $row_pairs) * $site_width}]
     if {$span <= $core_width} {
       set layout [concat $row_pairs $channels]
       break
@@ -159,10 +167,10 @@ puts "SRAM placement (lower left and upper right, um):"
 set x [place_sram [dict get $tables mask_low] 0.0 $table_y MY $sram_step]
 set x [place_sram [dict get $tables mask_high] [expr {$x + $table_channel}] $table_y R0 $sram_step]
 set mask_east $x
-set x [place_sram [dict get $tables flood_low] $x $table_y MY]
+set x [place_sram [dict get $tables flood_low] [expr {$x + $back_gap}] $table_y MY $sram_step]
 set x [place_sram [dict get $tables flood_high] [expr {$x + $table_channel}] $table_y R0 $sram_step]
 set flood_east $x
-set tables_east [place_sram [dict get $tables rewrite] $x $table_y MY]
+set tables_east [place_sram [dict get $tables rewrite] [expr {$x + $back_gap}] $table_y MY $sram_step]
 set row_west [snap_up [expr {$tables_east + $table_channel}] $site_width]
 
 # Buffer row, in column order, with the pairs left over in the second tier
@@ -172,14 +180,14 @@ set x $row_west
 set pair_starts {}
 foreach column [lrange $columns 0 [expr {$row_pairs - 1}]] {
   lappend pair_starts $x
-  set x [place_sram [dict get $buffers $column 0] $x $buffer_y MY $sram_step $pair_offset]
+  set x [place_sram [dict get $buffers $column 0] [expr {$x + $back_gap}] $buffer_y MY $sram_step $pair_offset]
   set x [place_sram [dict get $buffers $column 1] [expr {$x + $buffer_channel}] $buffer_y R0]
 }
 set buffers_east $x
 set tier_west [expr {$tier_pairs ? [lindex $pair_starts end-[expr {$tier_pairs - 1}]] : $buffers_east}]
 set x $tier_west
 foreach column [lrange $columns $row_pairs end] {
-  set x [place_sram [dict get $buffers $column 0] $x $tier_y MY $sram_step $pair_offset]
+  set x [place_sram [dict get $buffers $column 0] [expr {$x + $back_gap}] $tier_y MY $sram_step $pair_offset]
   set x [place_sram [dict get $buffers $column 1] [expr {$x + $buffer_channel}] $tier_y R0]
 }
 set tier_east $x
@@ -192,7 +200,7 @@ if {$tier_top + $macro_halo > $core_height} {
 # pairs, their first back on the rewrite table's channel
 set x [place_sram [lindex $ways 0] $row_west $way_y MY $sram_step]
 set x [place_sram [lindex $ways 1] [expr {$x + $way_channel}] $way_y R0 $sram_step]
-set x [place_sram [lindex $ways 2] $x $way_y MY]
+set x [place_sram [lindex $ways 2] [expr {$x + $back_gap}] $way_y MY $sram_step]
 set ways_east [place_sram [lindex $ways 3] [expr {$x + $way_channel}] $way_y R0 $sram_step]
 if {$tier_pairs && $ways_east + 2 * $macro_halo > $tier_west && $tier_top + 2 * $macro_halo > $way_y} {
   error "The second tier of bank pairs reaches the SID ways"
@@ -234,6 +242,35 @@ foreach inst [$block getInsts] {
   }
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 1.0
+
+# Bank pair channels
+# Each pair's channel carries about 400 pin wires, which leave it at its south
+# mouth into the strip band. On the first routed layout the cells that the
+# placer put in the channel and at its mouth left 68 of the 73 router markers
+# there. The row pieces inside the channel are taken out, and a soft
+# blockage keeps the first placement off its mouth, so that repair buffers
+# can still go there.
+set mouth_depth 5.4
+set channel_blockages 0
+set channel_rows 0
+dict for {column banks} $buffers {
+  set west [[dict get $banks 0] getBBox]
+  set east [[dict get $banks 1] getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [$west xMax] && [$box xMax] <= [$east xMin]
+        && [$box yMin] >= [$west yMin] && [$box yMax] <= [$west yMax]} {
+      odb::dbRow_destroy $row
+      incr channel_rows
+    }
+  }
+  set mouth [odb::dbBlockage_create $block [expr {[$west xMax] - $halo}] \
+    [expr {[$west yMin] - $halo - [dbu $mouth_depth]}] [expr {[$east xMin] + $halo}] [expr {[$west yMin] - $halo}]]
+  $mouth setSoft
+  incr channel_blockages
+}
+puts "Bank pair channels: $channel_rows row pieces taken out of $channel_blockages channels,\
+  soft blockages [format %.1f $mouth_depth] um deep at their mouths"
 
 # Taps
 # Each row piece gets evenly spaced taps, the first and last at its ends, so a
