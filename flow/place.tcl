@@ -277,19 +277,28 @@ puts "Stitched [dict size $chains] chains, [join [lmap {chain order} $chains {ll
 # Sign-off wants a buffer at each port that switches, the test ports too, so
 # their cases are lifted here. The clock ports, which buffer_ports leaves out,
 # get one ahead of their clock muxes. Repair would otherwise turn some of
-# these buffers into inverters.
+# these buffers into inverters, so they are held as they are. Input buffers
+# are BUFx4f, because a lane's loads can lie 100 um from its pin and a held
+# BUFx2 left such a net over the slew limit after routing. scan_clk drives the
+# long way to both clock muxes, so its buffer is a BUFx12f.
 set test_ports [get_ports {scan_en scan_mode scan_clk}]
 unset_case_analysis $test_ports
-buffer_ports -inputs -outputs
+buffer_ports -inputs -buffer_cell BUFx4f_ASAP7_75t_L
+buffer_ports -outputs
 set_case_analysis 0 $test_ports
 foreach port [list $core_clock_port $fabric_clock_port] {
   insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell BUFx6f_ASAP7_75t_L
 }
+set scan_clock_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+$scan_clock_buffer swapMaster [$db findMaster BUFx12f_ASAP7_75t_L]
 set port_buffers {}
+set port_pins {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-    lappend port_buffers [[lindex [$net getITerms] 0] getInst]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    lappend port_buffers $inst
+    dict set port_pins $inst [[lindex [$bterm getBPins] 0] getBBox]
   }
 }
 set port_buffer_cells [get_cells [lmap inst $port_buffers {$inst getName}]]
@@ -320,6 +329,23 @@ repair_timing -setup -setup_margin $b0_margin
 # Placed again from where they stand, with the repaired netlist's slack, the
 # copy sequencer's control cells close up on the rewrite table's outputs.
 global_placement -incremental -timing_driven -routability_driven -density $place_density {*}$placement_weights
+
+# Port buffers back at their pins
+# The incremental placement pulls port buffers towards their loads, on the
+# first layout by more than 20 um, and four output pins then missed the slew
+# limit. Each goes back to its pin's edge row before the cells are legalized.
+proc place_at_pins {pins} {
+  set core [$::block getCoreArea]
+  dict for {inst pin} $pins {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {[$pin yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - $height}]
+    $inst setLocation $x $y
+  }
+}
+place_at_pins $port_pins
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $b0_margin
 detailed_placement
