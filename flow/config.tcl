@@ -15,6 +15,7 @@ proc setting_from_env {name default} {
 set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set netlist [setting_from_env NETLIST $project_dir/build/synth/$design.synth.v]
 set sdc_file [setting_from_env SDC $project_dir/constraints/func.sdc]
+set shift_sdc_file [setting_from_env SHIFT_SDC $project_dir/constraints/shift.sdc]
 set build_dir [setting_from_env BUILD $project_dir/build/a0]
 set report_dir $build_dir/reports
 file mkdir $build_dir $report_dir

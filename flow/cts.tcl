@@ -11,7 +11,7 @@ set stage_start [clock seconds]
 set corners {slow SS fast FF}
 
 proc read_corner_libraries {} {
-  global platform_dir macro_masters liberty_groups corners
+  global platform_dir macro_masters liberty_groups corners corner_libraries
   set flavours {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> tag]} {
@@ -24,11 +24,14 @@ proc read_corner_libraries {} {
         continue
       }
       foreach group $liberty_groups {
-        read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+        set file [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+        read_liberty -corner $corner $file
+        dict lappend corner_libraries $corner $file
       }
     }
     foreach macro $macro_masters {
       read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+      dict lappend corner_libraries $corner $platform_dir/lib/NLDM/$macro.lib
     }
   }
 }
@@ -111,6 +114,62 @@ foreach group $groups {
   lappend hangers $hanger
 }
 puts "SRAM clocks taken off [$root_net getName]: [llength $hangers] groups"
+
+# Scan clock
+# scan_clk reaches both clock muxes over a plain net, because the functional
+# constraints hold it low. On the first layout it ran 260 um from its pin to
+# the fabric mux with no repeater and clocked the fabric domain about 150 ps
+# after the core domain in shift mode. Each mux now gets a chain of repeaters
+# along the way from the port buffer.
+set scan_repeater BUFx12f_ASAP7_75t_L
+set scan_repeater_step 40.0
+
+proc repeat_to {driver_net loads step master prefix} {
+  set load [lindex $loads 0]
+  set block [ord::get_db_block]
+  lassign [[$driver_net getFirstOutput] getAvgXY] ok x0 y0
+  lassign [$load getAvgXY] ok x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int($length / [dbu_of $step])}]
+  set net $driver_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$index * $length / ($count + 1)}]
+    set rise [expr {min($along, abs($y1 - $y0))}]
+    set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
+    set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $rise}]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+    $repeater setPlacementStatus PLACED
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return $count
+}
+
+proc dbu_of {microns} {
+  expr {round($microns * $::dbu)}
+}
+
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set scan_clock_net [[[[lindex [$scan_port_net getITerms] 0] getInst] findITerm Y] getNet]
+set scan_loads {}
+foreach iterm [$scan_clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    dict lappend scan_loads [$iterm getInst] $iterm
+  }
+}
+set index 0
+dict for {mux pins} $scan_loads {
+  set count [repeat_to $scan_clock_net $pins $scan_repeater_step $scan_repeater scan_clock_repeater_$index]
+  puts "scan_clk to [$mux getName]: $count repeaters"
+  incr index
+}
+detailed_placement
 
 # Trees
 # LVT buffers give about 60 ps less insertion delay than the RVT ones that
@@ -509,8 +568,11 @@ proc corner_timing {corner} {
 
 proc timing_lines {step} {
   set lines {}
-  foreach corner [dict keys $::corners] {
-    lappend lines [format "%-10s %-4s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %9.1f" \
+  foreach corner [concat [dict keys $::corners] [lmap corner [dict keys $::corners] {string cat shift_ $corner}]] {
+    if {[sta::find_scene $corner] eq "NULL"} {
+      continue
+    }
+    lappend lines [format "%-10s %-10s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %9.1f" \
       $step $corner {*}[corner_timing $corner]]
   }
   return $lines
@@ -529,7 +591,19 @@ proc instance_count {} {
 # free too, so that the shift paths from QN to SI get their buffers; the
 # shift mode runs the same tree behind the root muxes. Routing moves hold
 # further, so the routing stage repairs it again on the global routes.
-read_sdc $sdc_file
+read_sdc -mode func $sdc_file
+
+# Shift mode
+# Hold is repaired in both modes at once. In shift mode scan_clk clocks both
+# domains, so the handshake between them is timed within one clock there,
+# and the shift scenes must exist before the shift constraints are read, so
+# that their port budgets count from the tree.
+set_mode shift
+dict for {corner process} $corners {
+  define_scene shift_$corner -mode shift -liberty [dict get $corner_libraries $corner]
+}
+read_sdc -mode shift $shift_sdc_file
+set_mode func
 estimate_parasitics -placement
 set timing_report [timing_lines tree]
 puts [join $timing_report "\n"]
@@ -585,14 +659,17 @@ proc clock_latencies {clock corner} {
 }
 
 set summary [open $report_dir/3_cts.txt w]
-puts $summary [format "%-10s %-4s %9s %8s %8s %8s %8s" clock corner registers min mean max skew]
-foreach clock {core_clk fabric_clk} {
-  foreach corner [dict keys $corners] {
+puts $summary [format "%-10s %-10s %9s %8s %8s %8s %8s" clock scene registers min mean max skew]
+foreach {clock scenes} [list core_clk [dict keys $corners] fabric_clk [dict keys $corners] \
+    scan_clk [lmap corner [dict keys $corners] {string cat shift_ $corner}]] {
+  set_mode [expr {$clock eq "scan_clk" ? "shift" : "func"}]
+  foreach corner $scenes {
     set latencies [clock_latencies $clock $corner]
-    puts $summary [format "%-10s %-4s %9d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $latencies] \
+    puts $summary [format "%-10s %-10s %9d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $latencies] \
       [lindex $latencies 0] [mean $latencies] [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
   }
 }
+set_mode func
 puts $summary ""
 puts $summary [join $timing_report "\n"]
 puts $summary "hold_cells $hold_cells"
@@ -612,6 +689,7 @@ report_cts -out_file $report_dir/3_cts_tree.rpt
 set timing_file $report_dir/3_cts_timing.rpt
 file delete $timing_file
 foreach corner [dict keys $corners] {
+  report_checks -path_delay min -scenes shift_$corner -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $timing_file
   report_checks -path_delay max -scenes $corner -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $timing_file
   report_checks -path_delay min -scenes $corner -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $timing_file
 }
