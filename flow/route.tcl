@@ -8,7 +8,7 @@ set stage_start [clock seconds]
 set corners {slow SS fast FF}
 
 proc read_corner_libraries {} {
-  global platform_dir macro_masters liberty_groups corners
+  global platform_dir macro_masters liberty_groups corners corner_libraries
   set flavours {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> tag]} {
@@ -21,11 +21,14 @@ proc read_corner_libraries {} {
         continue
       }
       foreach group $liberty_groups {
-        read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+        set file [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+        read_liberty -corner $corner $file
+        dict lappend corner_libraries $corner $file
       }
     }
     foreach macro $macro_masters {
       read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+      dict lappend corner_libraries $corner $platform_dir/lib/NLDM/$macro.lib
     }
   }
 }
@@ -34,7 +37,15 @@ define_corners {*}[dict keys $corners]
 read_db $build_dir/3_cts.odb
 read_corner_libraries
 set clock_tree_built 1
-read_sdc $sdc_file
+read_sdc -mode func $sdc_file
+
+# Shift mode, for hold, as at the clock tree
+set_mode shift
+dict for {corner process} $corners {
+  define_scene shift_$corner -mode shift -liberty [dict get $corner_libraries $corner]
+}
+read_sdc -mode shift $shift_sdc_file
+set_mode func
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -51,15 +62,21 @@ set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_SL
 
 # Capacity held back for detailed routing
-# Without adjustment the global routes fill M4 to 36% and M6 to 33%, and
+# Without adjustment the global routes fill M4 to 39% and M6 to 37%, and
 # their congestion is horizontal, in the south pin band and beside the buffer
-# row. M3 and M7 run at 20 to 26%, so they give up a tenth of their tracks.
+# row. M3 runs at 29% and gives up a twentieth of its tracks for pin access.
 # M2, M4 and M6 keep all theirs: any cut there left global routes over the
 # reduced capacity, on M2 in the pin band once the ports had their buffers.
 # M5 keeps all its tracks too: the dense straps over the buffer SRAMs already
 # take much of it there, and a cut of a tenth, then of a twentieth,
-# overflowed a gcell edge at their south edge.
-set layer_adjustments {M3 0.10 M7 0.10}
+# overflowed a gcell edge at their south edge. M3 and M7 are the vertical
+# layers of the bank pairs' pin channels. With a tenth held back on both,
+# three M3 edges in the gcell column across one SRAM's pin edge were one
+# track over (33 of 34 used), and with M7 at a tenth or a twentieth one M7
+# edge there was (10 of 10 used). Giving the channels all their tracks by
+# region only moved the overflow to the gcell rows at the channels' ends (48
+# edges).
+set layer_adjustments {M3 0.05}
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -112,9 +129,9 @@ estimate_parasitics -global_routing
 set timing_lines {}
 proc timing_summary {step} {
   global corners timing_lines
-  foreach corner [dict keys $corners] {
+  foreach corner [concat [dict keys $corners] [lmap corner [dict keys $corners] {string cat shift_ $corner}]] {
     set scene [sta::find_scene $corner]
-    lappend timing_lines [format "%-8s %-4s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %9.1f" $step $corner \
+    lappend timing_lines [format "%-8s %-10s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %9.1f" $step $corner \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
     puts [lindex $timing_lines end]
@@ -200,6 +217,7 @@ puts $wire_text
 set timing_file $report_dir/4_route_timing.rpt
 file delete $timing_file
 foreach corner [dict keys $corners] {
+  report_checks -path_delay min -scenes shift_$corner -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $timing_file
   report_checks -path_delay max -scenes $corner -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $timing_file
   report_checks -path_delay min -scenes $corner -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $timing_file
 }
@@ -229,7 +247,7 @@ puts $summary [format "cells %d\nslvt_pct %.2f" $cell_count $slvt_share]
 # B0 readiness on the extracted wires, with the constraints read again at the
 # B0 period
 set ::CORE_PERIOD_PS $b0_period
-read_sdc $sdc_file
+read_sdc -mode func $sdc_file
 set failing [llength [late_instances 0]]
 set b0_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 puts [format "B0 readiness: %d instances on paths failing at %.1f ps (WNS %.1f ps)" $failing $b0_period $b0_wns]
