@@ -34,6 +34,7 @@ FLOORPLAN_SCRIPTS = flow/config.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tc
 PLACE_SCRIPTS = flow/config.tcl flow/place.tcl
 CTS_SCRIPTS = flow/config.tcl flow/cts.tcl
 ROUTE_SCRIPTS = flow/config.tcl flow/route.tcl
+REPAIR_SCRIPTS = flow/config.tcl flow/repair.tcl
 FINISH_SCRIPTS = flow/config.tcl flow/finish.tcl
 
 # Content stamps
@@ -46,7 +47,7 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check equiv-layout signoff-function signoff test clean FORCE
+.PHONY: synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check equiv-layout signoff-function signoff test clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -91,10 +92,18 @@ $(PNR_DIR)/4_route.sha256: $(PNR_DIR)/3_cts.def FORCE
 $(PNR_DIR)/4_route.def: $(PNR_DIR)/4_route.sha256
 	$(call place_and_route,flow/route.tcl,$(PNR_DIR)/4_route.log)
 
+repair: $(PNR_DIR)/5_repair.def
+
+$(PNR_DIR)/5_repair.sha256: $(PNR_DIR)/4_route.def FORCE
+	$(call hash_inputs,$(PNR_DIR)/4_route.odb $(SDC_FILES) $(REPAIR_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+
+$(PNR_DIR)/5_repair.def: $(PNR_DIR)/5_repair.sha256
+	$(call place_and_route,flow/repair.tcl,$(PNR_DIR)/5_repair.log)
+
 finish: $(PNR_DIR)/final.def
 
-$(PNR_DIR)/final.sha256: $(PNR_DIR)/4_route.def FORCE
-	$(call hash_inputs,$(PNR_DIR)/4_route.odb $(FINISH_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/5_repair.def FORCE
+	$(call hash_inputs,$(PNR_DIR)/5_repair.odb $(FINISH_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
 
 $(PNR_DIR)/final.def: $(PNR_DIR)/final.sha256
 	$(call place_and_route,flow/finish.tcl,$(PNR_DIR)/final.log)
@@ -159,11 +168,13 @@ layout-check: $(PNR_DIR)/2_place.def
 	! python3 scripts/check_layout.py --floorplan tests/cases/bad_layout.def --placed tests/cases/bad_layout.def \
 	  > build/checks_bad_layout.log 2>&1
 
-# Routing held to zero overflow, router DRC and slack, or to the project's own
-# rows in signoff/pending; the deliberate bad case must fail with nothing pending
-route-check: $(PNR_DIR)/4_route.def
+# Routing held to zero overflow, router DRC and slack, and after the electrical
+# repair to no slew, load or fanout violator, or to the project's own rows in
+# signoff/pending; the deliberate bad case must fail with nothing pending
+route-check: $(PNR_DIR)/5_repair.def
 	python3 scripts/check_route.py $(PNR_DIR)/reports/4_route.txt
-	! python3 scripts/check_route.py tests/cases/bad_route_summary.txt --pending /dev/null \
+	python3 scripts/check_route.py $(PNR_DIR)/reports/5_repair.txt --electrical
+	! python3 scripts/check_route.py tests/cases/bad_route_summary.txt --pending /dev/null --electrical \
 	  > build/checks_bad_route.log 2>&1
 
 # Equivalence of the routed netlist with the RTL, scan held off. A miss passes
@@ -187,7 +198,7 @@ signoff: gds
 # Continuous integration
 # CI runs 'make test', which runs every check below, goes on after a failure
 # and ends with a count of passed and failed checks.
-TEST_TARGETS = signoff-function synth equiv floorplan place early layout-check cts route route-check \
+TEST_TARGETS = signoff-function synth equiv floorplan place early layout-check cts route repair route-check \
   finish gds equiv-layout scan-shift reset-check
 
 test:

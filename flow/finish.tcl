@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count $thread_count
 set stage_start [clock seconds]
 
-read_db $build_dir/4_route.odb
+read_db $build_dir/5_repair.odb
 set block [ord::get_db_block]
 
 # Fill

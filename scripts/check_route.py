@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the routing stage's summary to zero: no overflow, no router DRC violation, no negative slack,
+"""Holds a routing summary to zero: no overflow, no router DRC violation, no negative slack, and with
+--electrical no slew, load or fanout violator,
 unless signoff/pending lists the miss under the project's own key."""
 
 import argparse
@@ -9,6 +10,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("summary", help="the routing stage's summary, reports/4_route.txt")
 parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--electrical", action="store_true", help="the summary must also count no slew, load or fanout violator")
 args = parser.parse_args()
 
 # Pending rows of the project's own checks have keys without a colon
@@ -37,7 +39,7 @@ for line in open(args.summary):
         sys.exit(f"FAIL  unread line in {args.summary}: {line.strip()}")
 
 items = []
-for name in ("overflow", "drc_violations"):
+for name in ("overflow", "drc_violations") + (("electrical_violations",) if args.electrical else ()):
     if name not in figures:
         sys.exit(f"FAIL  {args.summary} has no {name}")
     items.append((f"route_{name}", figures[name] == 0, f"{name} {figures[name]:.0f}"))
