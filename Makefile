@@ -47,7 +47,7 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check equiv-layout signoff-function signoff test clean FORCE
+.PHONY: synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check equiv-layout signoff-function signoff views test clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -127,6 +127,22 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sha256
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) \
 	  $(addprefix --black-box ,$(call design_field,macros)) --out $@ 2>&1 | tee $(PNR_DIR)/final_gds.log
+
+# Hand-off views of A0: abstract, netlist, parasitics, constraints, and a
+# timing model for each corner, each corner in a session of its own
+VIEW_DIR := build/views
+VIEW_SCRIPTS = flow/config.tcl flow/views.tcl
+
+views: $(VIEW_DIR)/slider_decap.fast.lib
+
+$(VIEW_DIR)/views.sha256: $(PNR_DIR)/final.def FORCE
+	$(call hash_inputs,$(PNR_DIR)/final.odb $(SDC_FILES) $(VIEW_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+
+$(VIEW_DIR)/slider_decap.slow.lib: $(VIEW_DIR)/views.sha256
+	VIEW_CORNER=slow $(call place_and_route,flow/views.tcl,$(VIEW_DIR)/views_slow.log)
+
+$(VIEW_DIR)/slider_decap.fast.lib: $(VIEW_DIR)/slider_decap.slow.lib
+	VIEW_CORNER=fast $(call place_and_route,flow/views.tcl,$(VIEW_DIR)/views_fast.log)
 
 # Constraints and taps before routing
 early: $(PNR_DIR)/2_place.def
