@@ -47,7 +47,7 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check equiv-layout signoff-function signoff views test clean FORCE
+.PHONY: synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check equiv-layout signoff-function signoff views eco gds-b0 eco-check equiv-b0 signoff-b0 views-b0 test clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -128,6 +128,46 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sha256
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) \
 	  $(addprefix --black-box ,$(call design_field,macros)) --out $@ 2>&1 | tee $(PNR_DIR)/final_gds.log
 
+# B0: timing ECO on a copy of A0's routed database
+B0_DIR := build/b0
+ECO_SCRIPTS = flow/config.tcl flow/eco.tcl
+B0_SIGNOFF_CONFIG := signoff/slider_decap_b0.toml
+
+eco: $(B0_DIR)/final.def
+
+$(B0_DIR)/eco.sha256: $(PNR_DIR)/final.def FORCE
+	$(call hash_inputs,$(PNR_DIR)/final.odb $(SDC_FILES) $(ECO_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+
+$(B0_DIR)/final.def: $(B0_DIR)/eco.sha256
+	$(call place_and_route,flow/eco.tcl,$(B0_DIR)/eco.log)
+
+gds-b0: $(B0_DIR)/final.gds
+
+$(B0_DIR)/final_gds.sha256: $(B0_DIR)/final.def FORCE
+	$(call hash_inputs,$(B0_DIR)/final.def scripts/merge_gds.py $(GDS_LEFS) $(GDS_LIBRARIES),,klayout -v)
+
+$(B0_DIR)/final.gds: $(B0_DIR)/final_gds.sha256
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(B0_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) \
+	  $(addprefix --black-box ,$(call design_field,macros)) --out $@ 2>&1 | tee $(B0_DIR)/final_gds.log
+
+# The ECO's budget of changed and added cells and SLVT share, and the
+# deliberate bad case that must fail
+eco-check: $(B0_DIR)/final.def
+	python3 scripts/check_eco.py $(B0_DIR)/reports/eco.txt
+	! python3 scripts/check_eco.py tests/cases/bad_eco_summary.txt > build/checks_bad_eco.log 2>&1
+
+# Equivalence of every ECO round's netlist and of B0's final netlist with the RTL
+equiv-b0: $(B0_DIR)/final.def
+	for netlist in $(sort $(wildcard $(B0_DIR)/round*.v)) $(B0_DIR)/final.v; do \
+	  $(call prove_layout,build/equiv_b0/$$(basename $$netlist .v),$$netlist,$(RTL_FILES)) || exit 1; \
+	done
+
+# Whole sign-off of B0, then the project's own checks of the ECO
+signoff-b0: gds-b0
+	signoff run $(B0_SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) eco-check equiv-b0
+
 # Hand-off views of A0: abstract, netlist, parasitics, constraints, and a
 # timing model for each corner, each corner in a session of its own
 VIEW_DIR := build/views
@@ -143,6 +183,22 @@ $(VIEW_DIR)/slider_decap.slow.lib: $(VIEW_DIR)/views.sha256
 
 $(VIEW_DIR)/slider_decap.fast.lib: $(VIEW_DIR)/slider_decap.slow.lib
 	VIEW_CORNER=fast $(call place_and_route,flow/views.tcl,$(VIEW_DIR)/views_fast.log)
+
+# The same views of B0, at its period
+B0_VIEW_DIR := build/views_b0
+
+views-b0: $(B0_VIEW_DIR)/slider_decap.fast.lib
+
+$(B0_VIEW_DIR)/views.sha256: $(B0_DIR)/final.def FORCE
+	$(call hash_inputs,$(B0_DIR)/final.odb $(SDC_FILES) $(VIEW_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+
+$(B0_VIEW_DIR)/slider_decap.slow.lib: $(B0_VIEW_DIR)/views.sha256
+	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) CORE_PERIOD_PS=709.2 VIEW_CORNER=slow \
+	  $(call place_and_route,flow/views.tcl,$(B0_VIEW_DIR)/views_slow.log)
+
+$(B0_VIEW_DIR)/slider_decap.fast.lib: $(B0_VIEW_DIR)/slider_decap.slow.lib
+	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) CORE_PERIOD_PS=709.2 VIEW_CORNER=fast \
+	  $(call place_and_route,flow/views.tcl,$(B0_VIEW_DIR)/views_fast.log)
 
 # Constraints and taps before routing
 early: $(PNR_DIR)/2_place.def
@@ -215,7 +271,7 @@ signoff: gds
 # CI runs 'make test', which runs every check below, goes on after a failure
 # and ends with a count of passed and failed checks.
 TEST_TARGETS = signoff-function synth equiv floorplan place early layout-check cts route repair route-check \
-  finish gds equiv-layout scan-shift reset-check
+  finish gds equiv-layout scan-shift reset-check views eco eco-check equiv-b0 gds-b0 views-b0
 
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)

@@ -36,6 +36,9 @@ foreach macro $macro_masters {
 # constraints' driving cell would add its delay to every arc of the model.
 set clock_tree_built 1
 read_sdc $sdc_file
+if {$view_corner eq "slow"} {
+  write_sdc $view_dir/$design.func.sdc
+}
 set_drive 0 [all_inputs]
 
 # Parasitics
@@ -50,6 +53,5 @@ if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_verilog -remove_cells [list $tap_master FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL] \
     $view_dir/$design.v
-  file copy -force $sdc_file $view_dir/$design.func.sdc
   file copy -force $shift_sdc_file $view_dir/$design.shift.sdc
 }
