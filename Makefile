@@ -265,6 +265,8 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	python3 scripts/check_ir_b0.py build/signoff/slider_decap/report.json
 	! python3 scripts/check_ir_b0.py tests/cases/bad_ir_report.json > build/checks_bad_ir.log 2>&1
+	python3 scripts/ir_map.py build/signoff/slider_decap/ir/VDD.voltage.csv --out $(PNR_DIR)/reports/ir_vdd.png
+	python3 scripts/ir_map.py build/signoff/slider_decap/ir/VSS.voltage.csv --ground --out $(PNR_DIR)/reports/ir_vss.png
 	$(MAKE) layout-check route-check scan-shift reset-check equiv-layout
 
 # Continuous integration

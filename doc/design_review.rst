@@ -462,3 +462,40 @@ pitch, the coarse shift's longest net, the read timing of the second tier,
 the rewrite entry's distance to the buffer read addresses, the SID-to-flood
 distance, the remaining long paths, the power arithmetic and the setting of
 five engines.
+
+Review of the widened pin channels and the shift clock
+------------------------------------------------------
+
+The first routed layouts moved the bank pairs' pin channels from 5.4 to
+6.48 um, took their rows out, and put a repeater chain on ``scan_clk`` to
+both clock muxes, with hold repaired in both modes. The changed plan was
+reviewed again against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 43
+     - The floorplan section still gave the outline of the netlist before
+       freeze, a 272.16 x 136.08 um core. On that core the table group
+       (103 um) and the widened buffer row (163.5 um) leave about 5.6 um east
+       of pair 6, not the 9.4 um that the macro section states, and the
+       outline disagrees with the one stated at RTL freeze.
+     - minor
+     - The floorplan section now gives the frozen netlist's count and the
+       frozen outline, a 276.48 x 138.24 um core, on which 9.4 um is left
+       east of the row.
+     - The floorplan stage's macro band report (9.41 um east of the row in
+       run a0_route_03).
+
+The review found sound the pair pitch on the common step of sites and M5
+tracks, the column heights, the outline arithmetic with rowless channels,
+the vertical track count of a channel against its pin wires, the length and
+repeater count of the ``scan_clk`` route, the shift-mode skew between the two
+domains, which only adds hold margin at the handshake, and the SRAM clocking
+in shift mode.

@@ -266,7 +266,9 @@ Hand-off views
 --------------
 
 Each revision is handed over as its own set, built by the Makefile from the
-routed database:
+routed database (``make gds views`` for A0 into ``build/a0`` and
+``build/views``, ``make gds-b0 views-b0`` for B0 into ``build/b0`` and
+``build/views_b0``):
 
 .. list-table::
    :header-rows: 1
@@ -283,13 +285,16 @@ routed database:
        with the supply pins.
    * - Liberty
      - Timing model of the block for functional mode, at the slow corner for
-       setup and the fast corner for hold.
+       setup and the fast corner for hold. The model leaves out the
+       constraints' exceptions that name ``-through`` or ``-to`` points, so
+       it can be tighter than the block's own timing.
    * - netlist
      - The routed Verilog netlist with its scan chains.
    * - SPEF
      - Parasitics extracted from the routed layout.
    * - SDC
-     - The block's constraints for functional and scan-shift modes.
+     - The block's constraints for functional mode, written with the
+       revision's period, and for scan-shift mode.
 
 The pin order script, the ECO scripts and the run records are handed over with
 them. The SRAM views are abstract and typical only, so the Liberty and power
@@ -298,6 +303,7 @@ figures that rest on them are estimates.
 Status
 ------
 
-The layout and sign-off are not complete in this revision of the documents.
-No view above has been produced yet, the figures in these notes are the plan's
-estimates, and neither revision is signed off.
+A0's views are built from the layout of run a0_route_03, whose whole
+sign-off is run signoff_full_2. B0's are built from the ECO of that layout.
+The power and drop figures in these notes rest on the SRAMs' typical-only,
+abstract views and remain estimates.

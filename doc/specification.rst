@@ -337,9 +337,9 @@ The block is a 2:1 rectangle, long side on the south edge, sized so that
 standard cells and macros fill 60% of the core. The cell area is counted from
 the synthesized netlist with every flop at the size of its scan twin, and the
 outline is fixed from that count at RTL freeze. The plan had estimated about
-80,000 cells (12,000 um2). Synthesis with five engines gave 45,791 cells, and
-the figures below come from that netlist (run record: A0 placement on the
-reworked macro band).
+80,000 cells (12,000 um2). The frozen RTL with five engines synthesizes to
+49,342 cells, and the figures below come from that netlist (run record: A0
+from the frozen netlist to sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +349,8 @@ reworked macro band).
      - size
      - area (um2)
    * - standard cells with scan flops
-     - 45,791 cells
-     - 7,559
+     - 49,342 cells
+     - 8,578
    * - SID ways, 4 x ``fakeram_256x64``
      - 16.72 x 42 um
      - 2,809
@@ -362,11 +362,11 @@ reworked macro band).
      - 4,494
    * - total
      -
-     - 21,885
+     - 22,904
 
-At 60% this gives 36,475 um2. The outline is set on a 2.16 um grid (eight
-rows), which gives a core of 272.16 x 136.08 um at 59.1% and a die of
-276.48 x 140.40 um. Placement, repair buffers and taps raise the
+At 60% this gives 38,173 um2. The outline is set on a 2.16 um grid (eight
+rows), which gives a core of 276.48 x 138.24 um at 59.93% and a die of
+280.80 x 142.56 um. Placement, repair buffers and taps raise the
 utilization to about 62% before the clock tree.
 
 Bands
@@ -415,7 +415,7 @@ core clock enters at the middle of the block.
 Macros
 ~~~~~~
 
-The counted area gives a core 24 um narrower than the plan's, and the plan's
+The counted area gives a core about 20 um narrower than the plan's, and the plan's
 single row of five tables and sixteen buffer macros (at least 272 um with its
 channels) no longer fits it. From west to east along the north edge stand the
 split-horizon pair, the flood pair and the rewrite table. The rewrite table
@@ -427,15 +427,18 @@ from the west end of the pin row costs nothing. The table group is 103 um
 wide.
 
 The sixteen buffer macros stand east of the tables, directly behind the strip
-band, as facing bank pairs of 8.36 + 5.4 + 8.36 um. Pairs 0 to 6 stand back
-to back in one row, 155 um wide, and pair 7 stands in a second tier above pair
-6, which leaves 14 um of core east of the row. The four SID ways stand as two
+band, as facing bank pairs of 8.36 + 6.48 + 8.36 um. Pairs 0 to 6 stand back
+to back in one row, 163.5 um wide, and pair 7 stands in a second tier above
+pair 6, which leaves 9.4 um of core east of the row. A pair's channel carries
+about 400 pin wires: it holds no rows, and a soft placement blockage 5.4 um
+deep keeps the first placement off its south mouth, where the wires leave
+for the strip band. Repair buffers may still go there. The four SID ways stand as two
 facing pairs, flush with the north edge from the rewrite table's channel
 eastwards (80 um), so the SID-to-flood chain crosses only the rewrite table.
 The header engines and the lookup fill the rows between the ways and the
 buffer row, the north-east, and the bands.
 
-The macro columns fit the 136 um core with room for logic:
+The macro columns fit the 138.24 um core with room for logic:
 
 .. list-table::
    :header-rows: 1
@@ -446,19 +449,20 @@ The macro columns fit the 136 um core with room for logic:
      - rows left
    * - table
      - bands 40, rows, halo 2, table 84, edge 0.24
-     - 9.8 um
+     - 12.0 um
    * - buffer and SID way
      - bands 40, gap 3.2, buffer 33.6, halos, SID way 42, edge 1.2
-     - 12.1 um
+     - 14.2 um
    * - two tiers
      - bands 40, gap 3.2, buffer 33.6, gap 5.3, buffer 33.6, halo
-     - 18.4 um
+     - 20.6 um
 
 Every macro is placed in R0 or MY. The SRAMs have their pins on M4 along one
 vertical edge (the west edge in R0), so the left macro of a pair is MY and the
 right one R0, and the two face a shared pin channel of at least 5 um. Other
 edges keep a 2 um halo, except the back edges of pairs, which carry no pins
-and stand together. R90 is avoided because it would turn the pin edge
+and stand together, at least 24 nm apart (M4 spacing, since each SRAM's M4
+obstruction reaches its edge) and on the common step of sites and M5 tracks. R90 is avoided because it would turn the pin edge
 horizontal, with M4 pins at 48 nm spacing that only M5 could reach, one track
 per pin, which this flow has not tried. The macro and pin placement, regions
 and keep-outs are scripts that find instances and ports by query.
@@ -651,6 +655,14 @@ reaches a scan output. In shift mode the clock muxes give both domains
 ``scan_clk``, and every clock gate's test enable takes ``scan_en``, so every
 chain shifts on one clock.
 
+``scan_clk`` enters at the middle of the north edge, but the fabric clock mux
+stands by ``ahb_hclk`` at the south-east corner. The port's buffer is a
+BUFx12f, and the clock tree stage places BUFx12f repeaters about every 40 um
+along the way to each clock mux before it builds the trees, so that the
+fabric domain's shift clock does not trail the core domain's over a long
+plain net. Hold is repaired in both modes at both corners, after the tree
+and again on the global routes.
+
 Two simulations are the project's own scripts, outside the sign-off command:
 
 * a shift simulation of the routed netlist that loads a pattern into every
@@ -667,10 +679,12 @@ B0 starts from A0's routed database. A0's RTL and scripts stay as they are,
 so make still rebuilds that database, and the ECO is a script that works on a
 copy of it. B0 changes no RTL, because it only repairs timing.
 
-The ECO runs at most three rounds. Each round repairs setup at 709.2 ps and
-hold at the fast corner, first by swapping cells to a faster threshold
-voltage, then by resizing, and last by moving cells and adding buffers. It
-then legalizes, routes the changed nets, extracts and times the result.
+The ECO runs at most three rounds. Each round first repairs slew, load and
+fanout, then setup at 709.2 ps, first by swapping cells to a faster threshold
+voltage, then by resizing, and last by adding buffers, and then hold in both
+modes at both corners. It then legalizes the new and changed cells alone,
+routes their nets again, extracts and times the result. A round runs only
+while setup, hold or an electrical limit is missed.
 
 The outline, macros, pins, clock tree and grid stay frozen. The changes are
 counted against A0 over all rounds together:

@@ -72,3 +72,21 @@ this table give the causes, fixes and report lines.
      - 80 markers, 25 LVS shorts
      - 70,420
      - see its record
+   * - a0_route_03
+     - GDS
+     - +26.8 routed (flow); +31.0 sign-off
+     - 0
+     - +13.3 / +11.2 func, +13.3 / +8.9 shift (SS / FF, flow); +11.8 sign-off
+     - 0
+     - 0
+     - 73,289
+     - core 276.48 x 138.24 um, 66.0% placed
+   * - signoff_full_2
+     - whole sign-off of a0_route_03: SIGNOFF PASS
+     - +31.0
+     - 0
+     - +11.8 (FF, both modes)
+     - n/a
+     - 0 markers, 0 LVS shorts, 0 DRC
+     - 73,289
+     - see its record; figures in ``runs/signoff.csv``

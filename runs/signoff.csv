@@ -1,0 +1,15 @@
+name,figure,value
+slider_decap,bench_cycles_per_packet,2
+slider_decap,cell_area_um2,10742.7
+slider_decap,core_area_um2,38220.6
+slider_decap,die_area_um2,40030.8
+slider_decap,excepted_endpoints,3188
+slider_decap,exceptions,12
+slider_decap,hold_slack_ns,0.011765
+slider_decap,max_delays_ns,1.7
+slider_decap,period_ns,0.7407
+slider_decap,power_mw,181.086
+slider_decap,setup_slack_ns,0.030967
+slider_decap,synth_cells,49342
+slider_decap,timed_endpoints,58082
+slider_decap,wire_length_um,950416
