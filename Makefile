@@ -47,7 +47,7 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check equiv-layout signoff-function signoff views eco gds-b0 eco-check equiv-b0 signoff-b0 views-b0 test clean FORCE
+.PHONY: synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check layout-signoff equiv-layout signoff-function signoff views eco gds-b0 eco-check equiv-b0 signoff-b0 views-b0 test clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -249,6 +249,11 @@ route-check: $(PNR_DIR)/5_repair.def
 	! python3 scripts/check_route.py tests/cases/bad_route_summary.txt --pending /dev/null --electrical \
 	  > build/checks_bad_route.log 2>&1
 
+# Legal placement and macros, supplies connected and every net routed with no
+# short or rule violation, judged by the sign-off command on the final layout
+layout-signoff: $(PNR_DIR)/final.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only placement,macros,grid,routing --out build/signoff_layout
+
 # Equivalence of the routed netlist with the RTL, scan held off. A miss passes
 # only while signoff/pending lists it.
 equiv-layout: $(PNR_DIR)/final.def
@@ -273,7 +278,7 @@ signoff: gds
 # CI runs 'make test', which runs every check below, goes on after a failure
 # and ends with a count of passed and failed checks.
 TEST_TARGETS = signoff-function synth equiv floorplan place early layout-check cts route repair route-check \
-  finish gds equiv-layout scan-shift reset-check views eco eco-check equiv-b0 gds-b0 views-b0
+  finish gds layout-signoff equiv-layout scan-shift reset-check views eco eco-check equiv-b0 gds-b0 views-b0
 
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
