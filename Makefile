@@ -131,12 +131,13 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sha256
 # B0: timing ECO on a copy of A0's routed database
 B0_DIR := build/b0
 ECO_SCRIPTS = flow/config.tcl flow/eco.tcl
+B0_SDC_FILE := constraints/b0.sdc
 B0_SIGNOFF_CONFIG := signoff/slider_decap_b0.toml
 
 eco: $(B0_DIR)/final.def
 
 $(B0_DIR)/eco.sha256: $(PNR_DIR)/final.def FORCE
-	$(call hash_inputs,$(PNR_DIR)/final.odb $(SDC_FILES) $(ECO_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+	$(call hash_inputs,$(PNR_DIR)/final.odb $(SDC_FILES) $(B0_SDC_FILE) $(ECO_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
 
 $(B0_DIR)/final.def: $(B0_DIR)/eco.sha256
 	$(call place_and_route,flow/eco.tcl,$(B0_DIR)/eco.log)
@@ -190,14 +191,14 @@ B0_VIEW_DIR := build/views_b0
 views-b0: $(B0_VIEW_DIR)/slider_decap.fast.lib
 
 $(B0_VIEW_DIR)/views.sha256: $(B0_DIR)/final.def FORCE
-	$(call hash_inputs,$(B0_DIR)/final.odb $(SDC_FILES) $(VIEW_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+	$(call hash_inputs,$(B0_DIR)/final.odb $(SDC_FILES) $(B0_SDC_FILE) $(VIEW_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
 
 $(B0_VIEW_DIR)/slider_decap.slow.lib: $(B0_VIEW_DIR)/views.sha256
-	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) CORE_PERIOD_PS=709.2 VIEW_CORNER=slow \
+	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) CORE_PERIOD_PS=709.2 EXTRA_SDC=$(B0_SDC_FILE) VIEW_CORNER=slow \
 	  $(call place_and_route,flow/views.tcl,$(B0_VIEW_DIR)/views_slow.log)
 
 $(B0_VIEW_DIR)/slider_decap.fast.lib: $(B0_VIEW_DIR)/slider_decap.slow.lib
-	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) CORE_PERIOD_PS=709.2 VIEW_CORNER=fast \
+	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) CORE_PERIOD_PS=709.2 EXTRA_SDC=$(B0_SDC_FILE) VIEW_CORNER=fast \
 	  $(call place_and_route,flow/views.tcl,$(B0_VIEW_DIR)/views_fast.log)
 
 # Constraints and taps before routing

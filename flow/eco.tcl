@@ -85,7 +85,9 @@ extract
 set clock_tree_built 1
 set ::CORE_PERIOD_PS $b0_period
 set shift_sdc [setting_from_env SHIFT_SDC $project_dir/constraints/shift.sdc]
+set b0_sdc [setting_from_env B0_SDC $project_dir/constraints/b0.sdc]
 read_sdc -mode func $sdc_file
+read_sdc -mode func $b0_sdc
 read_sdc -mode shift $shift_sdc
 
 # Frozen clock tree

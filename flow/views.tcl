@@ -36,6 +36,9 @@ foreach macro $macro_masters {
 # constraints' driving cell would add its delay to every arc of the model.
 set clock_tree_built 1
 read_sdc $sdc_file
+foreach file [setting_from_env EXTRA_SDC ""] {
+  read_sdc $file
+}
 if {$view_corner eq "slow"} {
   write_sdc $view_dir/$design.func.sdc
 }

@@ -16,7 +16,7 @@ reason = "B0 is a timing ECO of A0's routed database and may change only sizes, 
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/b0.sdc"]
 vars = { CORE_PERIOD_PS = "709.2" }
 
 [[mode]]
@@ -46,8 +46,9 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the AHB-Lite slave treats every transfer as single and makes no protection checks, and it answers IDLE and BUSY alike, so burst and protection attributes and the low bit of HTRANS are not needed"
 
+# The workload runs at B0's period, so that power is judged at 1.41 GHz
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.7092"
 
 [[crossing]]
 scheme = "synchroniser"
