@@ -706,6 +706,8 @@ Each round's netlist is proved equivalent to the frozen RTL. The proof holds
 ``scan_mode`` and ``scan_en`` at 0 and leaves ``scan_out`` out, because the
 chains are stitched in the layout and the RTL drives ``scan_out`` to zero. B0
 is signed off with its own configuration, which has the same limits as A0,
-the 1.41 GHz clock and a frozen table for what the ECO may not change. If B0
+the 1.41 GHz clock and a frozen table for what the ECO may not change. Its
+setup uncertainty on ``core_clk`` is 21.3 ps, the limit's figure, since 3%
+of 709.2 ps is 21.276 ps. Power is judged on the workload run at 709.2 ps. If B0
 still misses after the third round, the miss stays listed as pending with its
 best figure, and B0 is handed over from its best routed database.

@@ -90,3 +90,12 @@ this table give the causes, fixes and report lines.
      - 0 markers, 0 LVS shorts, 0 DRC
      - 73,289
      - see its record; figures in ``runs/signoff.csv``
+   * - b0_eco_01
+     - B0 ECO and its whole sign-off: SIGNOFF PASS
+     - +12.1 at 709.2 ps (sign-off); +8.0 (flow)
+     - 0
+     - +11.7 (FF, both modes)
+     - 2 edges in the incremental route, one track each
+     - 0
+     - 73,289 (95 swapped)
+     - see its record; figures in ``runs/signoff.csv``
