@@ -99,3 +99,12 @@ this table give the causes, fixes and report lines.
      - 0
      - 73,289 (95 swapped)
      - see its record; figures in ``runs/signoff.csv``
+   * - bench_02
+     - RTL sign-off function checks, with a latency check added
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lines 100%, branches 99.8%, mutants 29/30 and 20/20

@@ -219,6 +219,7 @@ module slider_decap_tb;
   longint      last_zero_copy_sop = -100;
   int          starts_taken = 0;
   int          latency_worst[3] = '{0, 0, 0};
+  int          latency_last = -1;
   bit          gap_check = 1;
 
   // Workload measurement
@@ -437,6 +438,7 @@ module slider_decap_tb;
     int latency = int'(cycle - 1 - rx_track.sop_cycle);
     if (rx_track.unobstructed && rx_track.consecutive) begin
       int kind = rx_copy.kind;
+      latency_last = latency;
       if (latency > latency_worst[kind]) latency_worst[kind] = latency;
       if (latency > LATENCY_LIMIT)
         fail($sformatf("%s left %0d cycles after its first beat (limit %0d)", rx_track.label, latency,
@@ -1766,9 +1768,28 @@ module slider_decap_tb;
     send_alone(p, "long DT2M");
     note($sformatf("latency: worst DX2 %0d, DT2M %0d, pass-through %0d cycles", latency_worst[0],
                    latency_worst[1], latency_worst[2]));
+    same_latency_alone();
     admission_limit();
     slow_receiver();
     check_counters("latency");
+  endtask
+
+  // The same packet alone, taken by each engine in turn after gaps of
+  // different lengths, leaves after the same number of cycles every time
+  task automatic same_latency_alone();
+    int first = -1;
+    for (int index = 0; index < 12; index++) begin
+      repeat (index) @(core_sample);
+      latency_last = -1;
+      send_alone(stim.dx2('h0001, 60), $sformatf("DX2 at 40, alone %0d", index));
+      if (first < 0) begin
+        first = latency_last;
+      end else if (latency_last != first) begin
+        fail($sformatf("DX2 at 40 alone left %0d cycles after its first beat, %0d the first time", latency_last,
+                       first));
+      end
+    end
+    note($sformatf("latency: DX2 at 40 alone, 12 times: %0d cycles", first));
   endtask
 
   // One-beat packets of different kinds as fast as the ingress takes them,
