@@ -62,9 +62,9 @@ set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_SL
 
 # Capacity held back for detailed routing
-# Without adjustment the global routes fill M4 to 39% and M6 to 37%, and
+# Without adjustment the global routes fill M4 to 37% and M6 to 36%, and
 # their congestion is horizontal, in the south pin band and beside the buffer
-# row. M3 runs at 29% and gives up a twentieth of its tracks for pin access.
+# row. M3 runs at 27% and gives up a twentieth of its tracks for pin access.
 # M2, M4 and M6 keep all theirs: any cut there left global routes over the
 # reduced capacity, on M2 in the pin band once the ports had their buffers.
 # M5 keeps all its tracks too: the dense straps over the buffer SRAMs already
