@@ -1,7 +1,7 @@
 # Limits of the specification for revision B0, the timing ECO of A0
 kind = "block"
 kit = "asap7"
-cells = 160000                 # a ceiling: twice the planned 80,000 cells
+cells = 100000                 # a ceiling: about twice the 49,342 cells counted at RTL freeze
 
 [limits]
 ir_drop_pct = 3                # static drop per rail, with 1.5 mW in each SRAM
@@ -68,3 +68,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_cycles_per_packet"
 max = 2.0                      # one minimum encapsulated frame every 2 cycles
+
+[[goal]]
+figure = "die_area_um2"
+min = 40030
+max = 40032                    # outline fixed at RTL freeze: die 280.80 x 142.56 um, core 276.48 x 138.24 um at 60%
