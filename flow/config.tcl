@@ -66,14 +66,23 @@ proc read_libraries {} {
 }
 
 # Floorplan
-# The core is sized from the netlist after the scan swap, with SRAMs, and held
-# to a 2:1 rectangle. Its margin of 2.16 um is the least common step of rows
+# The outline was fixed at RTL freeze, from the frozen netlist with every flop
+# counted as its scan twin and the SRAMs at 60% of a 2:1 core, on a 2.16 um
+# grid (eight rows). It is an input now, so a change of netlist moves no pin,
+# SRAM or strap. The core margin of 2.16 um is the least common step of rows
 # (0.27), sites (0.054) and M4 tracks (0.048), so rows, SRAM pins and tracks
 # all start in step at the core corner.
-set core_utilization 0.60
-set core_aspect 2.0
+set core_width 276.48
+set core_height 138.24
 set core_margin 2.16
+set core_aspect 2.0
+set core_utilization 0.60
 set floorplan_grid 2.16
+
+# Placement, the clock tree and repair added 5.7 points of utilization from
+# the floorplan to routing on run a0_route_03, and global placement aims at a
+# density of 0.68, so the floorplan stops above 62%.
+set max_core_utilization 0.62
 
 # Bands from the south edge, and the SRAM keep-outs
 set pin_band_depth 22.0

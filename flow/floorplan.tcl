@@ -25,13 +25,9 @@ proc snap_up {value step} {
   expr {ceil($value / $step - 1e-6) * $step}
 }
 
-proc snap_nearest {value step} {
-  expr {round($value / $step) * $step}
-}
-
 # Area from the netlist
 # Every DFFHQN flop is counted at the size of its SDFH twin, which it becomes
-# below, so the outline holds the scan netlist.
+# below, so the utilization is that of the scan netlist.
 set cell_area 0.0
 set cell_count 0
 set macro_area 0.0
@@ -52,18 +48,20 @@ foreach inst [$block getInsts] {
   incr cell_count
 }
 
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap_nearest [expr {sqrt($core_area / $core_aspect)}] $floorplan_grid]
-set core_width [expr {$core_aspect * $core_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "Standard cells: %d (%d flops counted as scan flops), %.1f um2" $cell_count $scan_twins $cell_area]
 puts [format "SRAMs: %d, %.1f um2" $macro_count $macro_area]
-puts [format "Core: %.2f x %.2f um (%.1f um2), die %.2f x %.2f um" \
-  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
-puts [format "Utilization at floorplan: %.2f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+puts [format "Core: %.2f x %.2f um (%.1f um2), die %.2f x %.2f um (%.1f um2)" \
+  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "Utilization at floorplan: %.2f%% (%.0f%% at RTL freeze, at most %.0f%%)" \
+  [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $max_core_utilization}]]
+if {$utilization > $max_core_utilization} {
+  error [format "The netlist no longer fits the frozen outline: %.2f%% of the %.2f x %.2f um core, above %.0f%%" \
+    [expr {100 * $utilization}] $core_width $core_height [expr {100 * $max_core_utilization}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

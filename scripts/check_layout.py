@@ -146,6 +146,11 @@ def check_floorplan(results, layout, settings, sizes, classes, name):
     target = float(settings["core_aspect"])
     results.report("core aspect", abs(width / height - target) <= 0.01 * target,
                    f"{width:.2f} x {height:.2f} um, {width / height:.3f}:1 against {target:g}:1")
+    frozen = (float(settings["core_width"]), float(settings["core_height"]))
+    results.report(f"{name} outline frozen", abs(width - frozen[0]) < 1e-3 and abs(height - frozen[1]) < 1e-3
+                   and abs(die[0]) < 1e-3 and abs(die[1]) < 1e-3,
+                   f"core {width:.2f} x {height:.2f} um from ({die[0]:.2f}, {die[1]:.2f}), "
+                   f"frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
 
     unknown = sorted({c[0] for c in layout["components"].values() if c[0] not in sizes})
     if unknown:
@@ -529,6 +534,8 @@ def main():
     if placed is None:
         results.report("placed layout", False, f"no placed DEF {args.placed or ''}".strip())
     elif checked:
+        results.report("placed outline as at floorplan", placed["die"] == floorplan["die"],
+                       f"die {placed['die']} against {floorplan['die']}")
         unplaced = [name for name, c in placed["components"].items() if c[1] is None]
         results.report("every instance placed", not unplaced, f"{len(placed['components'])} instances" +
                        (f", {len(unplaced)} unplaced, first {unplaced[0]}" if unplaced else ""))
