@@ -47,7 +47,7 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check layout-signoff equiv-layout signoff-function signoff views eco gds-b0 eco-check equiv-b0 signoff-b0 views-b0 test clean FORCE
+.PHONY: synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check layout-signoff equiv-layout signoff-function signoff views eco gds-b0 eco-check equiv-b0 signoff-b0 signoff-a0 scan-shift-b0 reset-check-b0 views-b0 pin-table sdc-check handoff test clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -164,17 +164,34 @@ equiv-b0: $(B0_DIR)/final.def
 	  $(call prove_layout,build/equiv_b0/$$(basename $$netlist .v),$$netlist,$(RTL_FILES)) || exit 1; \
 	done
 
+# Scan shift and reset of B0's final netlist. The ECO keeps A0's chains.
+B0_DFT_DIR := build/dft_b0
+
+scan-shift-b0: $(B0_DIR)/final.def
+	@mkdir -p $(B0_DFT_DIR)
+	python3 scripts/scan_shift.py --netlist $(B0_DIR)/final.v --chains $(PNR_DIR)/scan_chains.txt --work $(B0_DFT_DIR)/scan_shift \
+	  --simulate '$(call simulate_gates,{top},{sources})' --self-test 2>&1 | tee $(B0_DFT_DIR)/scan_shift.log
+
+reset-check-b0: $(B0_DIR)/final.def
+	@mkdir -p $(B0_DFT_DIR)
+	python3 scripts/reset_check.py --netlist final_b0=$(B0_DIR)/final.v \
+	  --work $(B0_DFT_DIR)/reset_check --simulate '$(call simulate_gates,{top},{sources})' --self-test 2>&1 \
+	  | tee $(B0_DFT_DIR)/reset_check.log
+
 # Whole sign-off of B0, then the project's own checks of the ECO
 signoff-b0: gds-b0
 	signoff run $(B0_SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) eco-check equiv-b0
+	python3 scripts/ir_map.py build/signoff/slider_decap_b0/ir/VDD.voltage.csv --out $(B0_DIR)/reports/ir_vdd.png
+	python3 scripts/ir_map.py build/signoff/slider_decap_b0/ir/VSS.voltage.csv --ground --out $(B0_DIR)/reports/ir_vss.png
+	$(MAKE) eco-check equiv-b0 scan-shift-b0 reset-check-b0
 
-# Hand-off views of A0: abstract, netlist, parasitics, constraints, and a
-# timing model for each corner, each corner in a session of its own
+# Hand-off views of A0: abstract, netlist, parasitics, functional constraints,
+# and a timing model for each corner, each corner in a session of its own, and
+# the scan-shift constraints in a third
 VIEW_DIR := build/views
 VIEW_SCRIPTS = flow/config.tcl flow/views.tcl
 
-views: $(VIEW_DIR)/slider_decap.fast.lib
+views: $(VIEW_DIR)/slider_decap.fast.lib $(VIEW_DIR)/slider_decap.shift.sdc
 
 $(VIEW_DIR)/views.sha256: $(PNR_DIR)/final.def FORCE
 	$(call hash_inputs,$(PNR_DIR)/final.odb $(SDC_FILES) $(VIEW_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
@@ -185,10 +202,13 @@ $(VIEW_DIR)/slider_decap.slow.lib: $(VIEW_DIR)/views.sha256
 $(VIEW_DIR)/slider_decap.fast.lib: $(VIEW_DIR)/slider_decap.slow.lib
 	VIEW_CORNER=fast $(call place_and_route,flow/views.tcl,$(VIEW_DIR)/views_fast.log)
 
+$(VIEW_DIR)/slider_decap.shift.sdc: $(VIEW_DIR)/views.sha256
+	VIEW_MODE=shift $(call place_and_route,flow/views.tcl,$(VIEW_DIR)/views_shift.log)
+
 # The same views of B0, at its period
 B0_VIEW_DIR := build/views_b0
 
-views-b0: $(B0_VIEW_DIR)/slider_decap.fast.lib
+views-b0: $(B0_VIEW_DIR)/slider_decap.fast.lib $(B0_VIEW_DIR)/slider_decap.shift.sdc
 
 $(B0_VIEW_DIR)/views.sha256: $(B0_DIR)/final.def FORCE
 	$(call hash_inputs,$(B0_DIR)/final.odb $(SDC_FILES) $(B0_SDC_FILE) $(VIEW_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
@@ -200,6 +220,62 @@ $(B0_VIEW_DIR)/slider_decap.slow.lib: $(B0_VIEW_DIR)/views.sha256
 $(B0_VIEW_DIR)/slider_decap.fast.lib: $(B0_VIEW_DIR)/slider_decap.slow.lib
 	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) CORE_PERIOD_PS=709.2 EXTRA_SDC=$(B0_SDC_FILE) VIEW_CORNER=fast \
 	  $(call place_and_route,flow/views.tcl,$(B0_VIEW_DIR)/views_fast.log)
+
+$(B0_VIEW_DIR)/slider_decap.shift.sdc: $(B0_VIEW_DIR)/views.sha256
+	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) VIEW_MODE=shift \
+	  $(call place_and_route,flow/views.tcl,$(B0_VIEW_DIR)/views_shift.log)
+
+# Pin tables of both revisions from their routed DEFs, held to the pin order of
+# the specification and B0's to A0's, and the bad case with two pins swapped
+# that must fail
+pin-table: $(PNR_DIR)/final.pins.txt $(B0_DIR)/final.pins.txt
+	python3 scripts/pin_table.py check $^
+	! python3 scripts/pin_table.py check tests/cases/bad_pin_table.txt > build/checks_bad_pins.log 2>&1
+
+$(PNR_DIR)/final.pins.txt: $(PNR_DIR)/final.def scripts/pin_table.py
+	python3 scripts/pin_table.py write $< $@
+
+$(B0_DIR)/final.pins.txt: $(B0_DIR)/final.def scripts/pin_table.py
+	python3 scripts/pin_table.py write $< $@
+
+# Each SDC view read back alone on its revision's netlist, with no source line,
+# no path into /opt and no warning, and the bad case that must fail
+SDC_VIEWS = $(foreach dir,$(VIEW_DIR) $(B0_VIEW_DIR),$(dir)/slider_decap.func.sdc $(dir)/slider_decap.shift.sdc)
+
+sdc-check: views views-b0
+	for sdc in $(SDC_VIEWS); do \
+	  rm -f $${sdc%.sdc}_read.log; \
+	  VIEW_SDC=$$sdc NETLIST=$$(dirname $$sdc)/slider_decap.v \
+	    $(call place_and_route,flow/read_sdc_view.tcl,$${sdc%.sdc}_read.log) > /dev/null; \
+	  python3 scripts/check_sdc_view.py $$sdc $${sdc%.sdc}_read.log || exit 1; \
+	done
+	VIEW_SDC=tests/cases/bad_view.sdc NETLIST=$(VIEW_DIR)/slider_decap.v \
+	  $(call place_and_route,flow/read_sdc_view.tcl,build/checks_bad_sdc_read.log) > /dev/null 2>&1 || true
+	! python3 scripts/check_sdc_view.py tests/cases/bad_view.sdc build/checks_bad_sdc_read.log > build/checks_bad_sdc.log 2>&1
+
+# Hand-off sets
+# Each revision's set is copied into a folder of its own, with a manifest that
+# gives every file's size, hash and the target that builds it. Copies, not
+# links, so that a set can be packed and sent as it is.
+HANDOFF_DIR := build/handoff
+HANDOFF_VIEWS := lef slow.lib fast.lib v spef func.sdc shift.sdc
+
+# $(call handoff_set,REVISION,LAYOUT_DIR,VIEW_DIR,LAYOUT_TARGET,GDS_TARGET,VIEWS_TARGET)
+define handoff_set
+rm -rf $(HANDOFF_DIR)/$(1)
+mkdir -p $(HANDOFF_DIR)/$(1)
+cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/slider_decap.gds
+cp $(2)/final.odb $(HANDOFF_DIR)/$(1)/slider_decap.odb
+cp $(2)/final.def $(HANDOFF_DIR)/$(1)/slider_decap.def
+cp $(2)/final.pins.txt $(HANDOFF_DIR)/$(1)/slider_decap.pins.txt
+cp $(addprefix $(3)/slider_decap.,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(1)/
+python3 scripts/handoff_manifest.py $(HANDOFF_DIR)/$(1) slider_decap.gds=$(5) slider_decap.odb=$(4) slider_decap.def=$(4) \
+  slider_decap.pins.txt=pin-table $(foreach view,$(HANDOFF_VIEWS),slider_decap.$(view)=$(6))
+endef
+
+handoff: gds views gds-b0 views-b0 pin-table sdc-check
+	$(call handoff_set,a0,$(PNR_DIR),$(VIEW_DIR),finish,gds,views)
+	$(call handoff_set,b0,$(B0_DIR),$(B0_VIEW_DIR),eco,gds-b0,views-b0)
 
 # Constraints and taps before routing
 early: $(PNR_DIR)/2_place.def
@@ -265,9 +341,17 @@ equiv-layout: $(PNR_DIR)/final.def
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-# Whole sign-off of A0 from a clean checkout, then the project's own checks of
-# what the sign-off command does not measure
-signoff: gds
+# Whole sign-off of both revisions from a clean checkout: A0, then B0 by its
+# ECO on A0's routed database, each followed by the project's own checks of
+# what the sign-off command does not measure. B0 runs even when A0 fails, and
+# the target fails if either does.
+signoff:
+	$(MAKE) signoff-a0; a0=$$?; $(MAKE) signoff-b0; b0=$$?; \
+	  echo "A0 sign-off and checks: $$([ $$a0 = 0 ] && echo passed || echo FAILED)"; \
+	  echo "B0 sign-off and checks: $$([ $$b0 = 0 ] && echo passed || echo FAILED)"; \
+	  [ $$a0 = 0 ] && [ $$b0 = 0 ]
+
+signoff-a0: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	python3 scripts/check_ir_b0.py build/signoff/slider_decap/report.json
 	! python3 scripts/check_ir_b0.py tests/cases/bad_ir_report.json > build/checks_bad_ir.log 2>&1
@@ -279,12 +363,13 @@ signoff: gds
 # CI runs 'make test', which runs every check below, goes on after a failure
 # and ends with a count of passed and failed checks.
 TEST_TARGETS = signoff-function synth equiv floorplan place early layout-check cts route repair route-check \
-  finish gds layout-signoff equiv-layout scan-shift reset-check views eco eco-check equiv-b0 gds-b0 views-b0
+  finish gds layout-signoff equiv-layout scan-shift reset-check views eco eco-check equiv-b0 gds-b0 views-b0 \
+  pin-table sdc-check
 
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(DFT_DIR) build/bench build/signoff build/signoff_early_synth
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(B0_DIR) $(DFT_DIR) $(B0_DFT_DIR) build/bench build/signoff build/signoff_early_synth $(HANDOFF_DIR)
 
 FORCE:

@@ -266,9 +266,11 @@ Hand-off views
 --------------
 
 Each revision is handed over as its own set, built by the Makefile from the
-routed database (``make gds views`` for A0 into ``build/a0`` and
-``build/views``, ``make gds-b0 views-b0`` for B0 into ``build/b0`` and
-``build/views_b0``):
+routed database. ``make handoff`` gathers both sets, A0's into
+``build/handoff/a0`` and B0's into ``build/handoff/b0``. Each folder carries a
+manifest with every file's size, SHA-256 and the make target that builds it
+(``make gds views finish`` for A0, ``make gds-b0 views-b0 eco`` for B0, and
+``make pin-table`` for both pin tables):
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +295,19 @@ routed database (``make gds views`` for A0 into ``build/a0`` and
    * - SPEF
      - Parasitics extracted from the routed layout.
    * - SDC
-     - The block's constraints for functional mode, written with the
-       revision's period, and for scan-shift mode.
+     - The block's constraints for functional mode at the revision's period,
+       and for scan-shift mode at the period of ``scan_clk``. Each is written
+       back out of a session that read the mode's constraints on the routed
+       layout, so it stands alone and names the register that each port
+       delay counts from.
+   * - pin table
+     - Every signal pin with its direction, edge, layer, position along the
+       edge and byte lane, written from the routed DEF. ``make pin-table``
+       holds it to the order of section Pins and B0's to A0's.
+   * - routed database
+     - The router's database of the routed layout, for an ECO or a rerun of
+       the views. It is in the router's own format, so other tools take the
+       layout from the GDS and LEF.
 
 The pin order script, the ECO scripts and the run records are handed over with
 them. The SRAM views are abstract and typical only, so the Liberty and power

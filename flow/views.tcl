@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count $thread_count
 
 set view_corner [setting_from_env VIEW_CORNER slow]
+set view_mode [setting_from_env VIEW_MODE func]
 set view_dir [setting_from_env VIEW_DIR $project_dir/build/views]
 file mkdir $view_dir
 set process [dict get {slow SS fast FF} $view_corner]
@@ -32,9 +33,15 @@ foreach macro $macro_masters {
 }
 
 # Constraints
-# The model's arcs start at the ports, so the ports are driven ideally. The
-# constraints' driving cell would add its delay to every arc of the model.
+# Each mode is read into a session of its own and written back out, so that
+# the written SDC holds the port delays' reference pins as plain values. The
+# shift session stops there.
 set clock_tree_built 1
+if {$view_mode eq "shift"} {
+  read_sdc $shift_sdc_file
+  write_sdc $view_dir/$design.shift.sdc
+  exit
+}
 read_sdc $sdc_file
 foreach file [setting_from_env EXTRA_SDC ""] {
   read_sdc $file
@@ -42,6 +49,9 @@ foreach file [setting_from_env EXTRA_SDC ""] {
 if {$view_corner eq "slow"} {
   write_sdc $view_dir/$design.func.sdc
 }
+
+# The model's arcs start at the ports, so the ports are driven ideally. The
+# constraints' driving cell would add its delay to every arc of the model.
 set_drive 0 [all_inputs]
 
 # Parasitics
@@ -56,5 +66,4 @@ if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_verilog -remove_cells [list $tap_master FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL] \
     $view_dir/$design.v
-  file copy -force $shift_sdc_file $view_dir/$design.shift.sdc
 }
