@@ -108,3 +108,12 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - lines 100%, branches 99.8%, mutants 29/30 and 20/20
+   * - bench_03
+     - RTL sign-off function checks, with an input check in the register file model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lines 100%, branches 99.8%, mutants 30/30 and 20/20
