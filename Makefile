@@ -20,6 +20,10 @@ MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/slider_decap.toml
 
+# Threads of the sign-off command's partial runs, fewer where CI runs them
+# beside the layout flow. Whole sign-offs take THREADS.
+SIGNOFF_THREADS ?= $(THREADS)
+
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/slider_decap.synth.v
 PNR_DIR := build/a0
@@ -43,11 +47,11 @@ FINISH_SCRIPTS = flow/config.tcl flow/finish.tcl
 # $(call hash_inputs,FILES,SETTINGS,VERSION_COMMAND)
 define hash_inputs
 @mkdir -p $(@D)
-@{ sha256sum $(1) && echo '$(2)' && $(3); } > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+@new=$@.$$$$.new; { sha256sum $(1) && echo '$(2)' && $(3); } > $$new && \
+  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check layout-signoff equiv-layout signoff-function signoff views eco gds-b0 eco-check equiv-b0 signoff-b0 signoff-a0 scan-shift-b0 reset-check-b0 views-b0 pin-table sdc-check handoff test clean FORCE
+.PHONY: synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check layout-signoff equiv-layout signoff-function signoff views eco gds-b0 eco-check equiv-b0 signoff-b0 signoff-a0 scan-shift-b0 reset-check-b0 views-b0 pin-table sdc-check handoff hold-classes model-check test clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -277,12 +281,17 @@ handoff: gds views gds-b0 views-b0 pin-table sdc-check
 	$(call handoff_set,a0,$(PNR_DIR),$(VIEW_DIR),finish,gds,views)
 	$(call handoff_set,b0,$(B0_DIR),$(B0_VIEW_DIR),eco,gds-b0,views-b0)
 
+# Hold cells of the routed layout by class, chain and cause
+hold-classes: $(PNR_DIR)/final.def
+	HOLD_DB=$(PNR_DIR)/final.odb HOLD_OUT=$(PNR_DIR)/reports \
+	  $(call place_and_route,scripts/hold_classes.tcl,$(PNR_DIR)/reports/hold_classes.log)
+
 # Constraints and taps before routing
 early: $(PNR_DIR)/2_place.def
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $<
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $< --out build/signoff_early
 
 early-synth: $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff_early_synth
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $< --out build/signoff_early_synth
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(NETLIST)
@@ -313,7 +322,7 @@ reset-check: $(NETLIST) $(DFT_NETLIST)
 # refuse the deliberate bad case
 layout-check: $(PNR_DIR)/2_place.def
 	python3 scripts/check_layout.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def \
-	  --chains $(PNR_DIR)/scan_chains.txt
+	  --chains $(PNR_DIR)/2_scan_chains.txt
 	! python3 scripts/check_layout.py --floorplan tests/cases/bad_layout.def --placed tests/cases/bad_layout.def \
 	  > build/checks_bad_layout.log 2>&1
 
@@ -329,7 +338,7 @@ route-check: $(PNR_DIR)/5_repair.def
 # Legal placement and macros, supplies connected and every net routed with no
 # short or rule violation, judged by the sign-off command on the final layout
 layout-signoff: $(PNR_DIR)/final.def
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only placement,macros,grid,routing --out build/signoff_layout
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only placement,macros,grid,routing --out build/signoff_layout
 
 # Equivalence of the routed netlist with the RTL, scan held off. A miss passes
 # only while signoff/pending lists it.
@@ -337,9 +346,22 @@ equiv-layout: $(PNR_DIR)/final.def
 	$(call prove_layout,build/equiv_layout,$(PNR_DIR)/final.v,$(RTL_FILES)) || \
 	  { grep -q '^equiv_layout ' signoff/pending && echo "PENDING equiv_layout: $$(grep '^equiv_layout ' signoff/pending)"; }
 
+# The register file model's input check, on a copy clocked on the rising edge
+# that must pass and one clocked on the falling edge that must fail on both
+# ports
+REGFILE_CHECK = $(call simulate,bad_regfile_clock_tb,1,tests/cases/bad_regfile_clock_tb.sv tb/models/fakeregfile_128x64.sv,$(1))
+
+model-check:
+	@mkdir -p build/bench
+	$(call REGFILE_CHECK,+aligned) > build/bench/regfile_aligned.log 2>&1
+	grep -q 'BENCH PASS' build/bench/regfile_aligned.log
+	! $(call REGFILE_CHECK,) > build/bench/regfile_inverted.log 2>&1
+	grep -q 'write inputs changed' build/bench/regfile_inverted.log
+	grep -q 'read inputs changed' build/bench/regfile_inverted.log
+
 # Testbench, coverage and mutants through the sign-off command
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # Whole sign-off of both revisions from a clean checkout: A0, then B0 by its
 # ECO on A0's routed database, each followed by the project's own checks of
@@ -361,13 +383,15 @@ signoff-a0: gds
 
 # Continuous integration
 # CI runs 'make test', which runs every check below, goes on after a failure
-# and ends with a count of passed and failed checks.
-TEST_TARGETS = signoff-function synth equiv floorplan place early layout-check cts route repair route-check \
-  finish gds layout-signoff equiv-layout scan-shift reset-check views eco eco-check equiv-b0 gds-b0 views-b0 \
+# and ends with a count of passed and failed checks. Checks marked + run in
+# the background beside the layout flow, the sign-off command's with four
+# threads, so that the flow keeps its eight and its results stay the same.
+TEST_TARGETS = +signoff-function model-check synth +equiv floorplan place +early layout-check cts route repair route-check \
+  finish +gds +layout-signoff +equiv-layout scan-shift reset-check views eco eco-check +equiv-b0 +gds-b0 views-b0 \
   pin-table sdc-check
 
 test:
-	scripts/run_checks.sh $(TEST_TARGETS)
+	BACKGROUND_SETTINGS=SIGNOFF_THREADS=4 scripts/run_checks.sh $(TEST_TARGETS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(B0_DIR) $(DFT_DIR) $(B0_DFT_DIR) build/bench build/signoff build/signoff_early_synth $(HANDOFF_DIR)

@@ -192,6 +192,12 @@ set core_clock_port clk
 set place_density 0.68
 set placement_weights {-timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# Hold cells
+# The kit's hold buffers fall under *xp* above. At FF the largest gives
+# 29 ps where a BUFx4 of the same area gives 16 and a BUFx2 11, so hold
+# repair may use them, and nothing else.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin 15.0
 set b0_period 709.2
 

@@ -180,6 +180,117 @@ clock_tree_synthesis -max_skew 40 -buf_list $clock_buffers
 puts "Clock trees built after [expr {[clock seconds] - $stage_start}] s"
 estimate_parasitics -placement
 
+# Scan order by clock leaf
+# Chain neighbours on different leaves of the tree see the skew between the
+# leaves, and the derated part of the tree that they do not share, on their
+# SI hold check. On run a0_route_03 that held 7,419 of 12,737 links and 8,020
+# of the 13,270 hold buffers. The flops between the two ends of each chain
+# are grouped by the net at their clock pins, each group where its first
+# flop stood, and stitched again. The ends stay, and with them the ports and
+# the rule on synchronizer first stages.
+proc read_chains {path} {
+  set chains {}
+  set channel [open $path]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^chain (\d+) (\w+)} $line -> chain kind]} {
+      dict set chains $chain [dict create kind $kind flops {} first_stages {}]
+    } elseif {[regexp {^(\d+) (\S+) [01]( sync_first)?$} $line -> position name first_stage]} {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        error "Scan flop $name of chain $chain is not in the design"
+      }
+      dict with chains $chain {
+        lappend flops $inst
+        if {$first_stage ne ""} {
+          dict set first_stages $inst 1
+        }
+      }
+    }
+  }
+  close $channel
+  if {[dict size $chains] != $::scan_chain_count} {
+    error "$path holds [dict size $chains] chains, not $::scan_chain_count"
+  }
+  return $chains
+}
+
+proc leaf_changes {flops} {
+  set changes 0
+  foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+    if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+proc remove_unloaded_buffer {net} {
+  if {[llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  expr {1 + ($input eq "NULL" ? 0 : [remove_unloaded_buffer $input])}
+}
+
+set chains [read_chains $build_dir/2_scan_chains.txt]
+set changes_before 0
+set changes_after 0
+set removed_buffers 0
+dict for {chain entry} $chains {
+  set flops [dict get $entry flops]
+  incr changes_before [leaf_changes $flops]
+  set groups {}
+  set keyed {}
+  foreach inst [lrange $flops 1 end-1] {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $groups $leaf]} {
+      dict set groups $leaf [dict size $groups]
+    }
+    lappend keyed [list [dict get $groups $leaf] $inst]
+  }
+  set order [concat [lindex $flops 0] [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}] [lindex $flops end]]
+  set old_nets {}
+  foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+    set si [$inst findITerm SI]
+    set source [[$previous findITerm QN] getNet]
+    if {[$si getNet] ne $source} {
+      lappend old_nets [$si getNet]
+      $si disconnect
+      $si connect $source
+    }
+  }
+  foreach net [lsort -unique $old_nets] {
+    incr removed_buffers [remove_unloaded_buffer $net]
+  }
+  incr changes_after [leaf_changes $order]
+  dict set chains $chain flops $order
+}
+puts "Scan chains regrouped by clock leaf: $changes_before links between leaves before, $changes_after after,\
+  $removed_buffers buffers left without load removed"
+
+set chain_file [open $build_dir/scan_chains.txt w]
+puts $chain_file "# Scan chains of $design, written by flow/cts.tcl from the placement's order"
+puts $chain_file "# chain INDEX DOMAIN LENGTH SCAN_IN SCAN_OUT out_inverted 0|1"
+puts $chain_file "# POSITION INSTANCE INVERTED (of the value held against scan_in) \[sync_first\]"
+dict for {chain entry} $chains {
+  set flops [dict get $entry flops]
+  puts $chain_file "chain $chain [dict get $entry kind] [llength $flops] scan_in\[$chain\] scan_out\[$chain\] out_inverted [expr {[llength $flops] % 2}]"
+  set position 0
+  foreach inst $flops {
+    set mark [expr {[dict exists [dict get $entry first_stages] $inst] ? " sync_first" : ""}]
+    puts $chain_file "$position [$inst getName] [expr {$position % 2}]$mark"
+    incr position
+  }
+}
+close $chain_file
+
 # Port budgets
 # The constraints are read again with the tree in place, so that port delays
 # count from the mean arrival at the registers. SRAMs and clock gates are no
@@ -619,11 +730,15 @@ if {[lindex [corner_timing slow] 0] < 0} {
   set_dont_use *_ASAP7_75t_SL
 }
 
-set hold_margin 15.0
+# The routing stage repairs hold again on the global routes, so the margin
+# here only keeps clear misses from waiting for it.
+set hold_margin 5.0
 set before_hold [instance_count]
 set test_inputs [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_inputs
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set_case_analysis 0 $test_inputs
 set hold_cells [expr {[instance_count] - $before_hold}]
 puts "Hold repair added $hold_cells cells"

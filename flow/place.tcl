@@ -239,7 +239,7 @@ proc remove_if_unloaded {net} {
 set tie_net [$block findNet scan_si_tie]
 $tie_net setDoNotTouch 0
 [$block findInst scan_si_tie_cell] setDoNotTouch 0
-set chain_file [open $build_dir/scan_chains.txt w]
+set chain_file [open $build_dir/2_scan_chains.txt w]
 puts $chain_file "# Scan chains of $design, written by flow/place.tcl"
 puts $chain_file "# chain INDEX DOMAIN LENGTH SCAN_IN SCAN_OUT out_inverted 0|1"
 puts $chain_file "# POSITION INSTANCE INVERTED (of the value held against scan_in) \[sync_first\]"

@@ -148,7 +148,11 @@ timing_summary global
 # setup on LVT and then by threshold swap alone, and hold with both test
 # inputs free, so that the shift paths into SI count too.
 set test_inputs [get_ports {scan_en scan_mode}]
-set hold_margin 15.0
+# On run a0_route_03 sign-off's hold at FF ended 3.2 ps under the margin of
+# this repair, in both modes (15 ps here, 11.8 at sign-off), because detailed
+# routing took up to 6 ps and extraction gave up to 3 ps back. A margin of
+# 6 ps leaves about 3 ps at sign-off.
+set hold_margin 6.0
 set instances_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 unset_case_analysis $test_inputs
@@ -162,7 +166,9 @@ if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} 
   set_dont_use *_ASAP7_75t_SL
 }
 unset_case_analysis $test_inputs
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set_case_analysis 0 $test_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -1,31 +1,64 @@
 #!/usr/bin/env bash
-# Runs each make target given, goes on after a failure, and prints a summary
+# Runs each make target given, goes on after a failure, and prints a summary.
+# A target written as +NAME runs in the background, beside the targets after
+# it, with BACKGROUND_SETTINGS on its make line. Such a target must need only
+# what the targets before it have built.
 set -u
+
+mkdir -p build/checks
+background_settings=${BACKGROUND_SETTINGS:-}
+order=()
+pids=()
+run_start=$(date +%s)
+
+run_target() {
+  local target=$1
+  shift
+  local log="build/checks/$target.log"
+  local start result
+  start=$(date +%s)
+  if make --no-print-directory "$@" "$target" > "$log" 2>&1; then
+    result=PASS
+  else
+    result=FAIL
+    tail -n 30 "$log"
+  fi
+  echo "$result $target ($(( $(date +%s) - start )) s, log $log)" | tee "build/checks/$target.result"
+}
+
+for entry in "$@"; do
+  target=${entry#+}
+  order+=("$target")
+  rm -f "build/checks/$target.result"
+  if [ "$entry" != "$target" ]; then
+    echo "=== $target (background)"
+    # shellcheck disable=SC2086
+    run_target "$target" $background_settings &
+    pids+=($!)
+  else
+    echo "=== $target"
+    run_target "$target"
+  fi
+done
+for pid in "${pids[@]}"; do
+  wait "$pid"
+done
 
 passed=0
 failed=0
 failures=""
-mkdir -p build/checks
-
-for target in "$@"; do
-  log="build/checks/$target.log"
-  start=$(date +%s)
-  echo "=== $target"
-  if make --no-print-directory "$target" > "$log" 2>&1; then
-    result=PASS
+for target in "${order[@]}"; do
+  if grep -q '^PASS ' "build/checks/$target.result" 2>/dev/null; then
     passed=$((passed + 1))
   else
-    result=FAIL
     failed=$((failed + 1))
     failures="$failures $target"
-    tail -n 30 "$log"
   fi
-  echo "$result $target ($(( $(date +%s) - start )) s, log $log)"
 done
 
 echo
 if [ -n "$failures" ]; then
   echo "failed:$failures"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(( $(date +%s) - run_start )) s"
 [ "$failed" -eq 0 ]
