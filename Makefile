@@ -260,7 +260,8 @@ sdc-check: views views-b0
 # Hand-off sets
 # Each revision's set is copied into a folder of its own, with a manifest that
 # gives every file's size, hash and the target that builds it. Copies, not
-# links, so that a set can be packed and sent as it is.
+# links, so that a set can be packed and sent as it is. B0 keeps A0's scan
+# chains.
 HANDOFF_DIR := build/handoff
 HANDOFF_VIEWS := lef slow.lib fast.lib v spef func.sdc shift.sdc
 
@@ -272,9 +273,10 @@ cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/slider_decap.gds
 cp $(2)/final.odb $(HANDOFF_DIR)/$(1)/slider_decap.odb
 cp $(2)/final.def $(HANDOFF_DIR)/$(1)/slider_decap.def
 cp $(2)/final.pins.txt $(HANDOFF_DIR)/$(1)/slider_decap.pins.txt
+cp $(PNR_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(1)/slider_decap.scan_chains.txt
 cp $(addprefix $(3)/slider_decap.,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(1)/
 python3 scripts/handoff_manifest.py $(HANDOFF_DIR)/$(1) slider_decap.gds=$(5) slider_decap.odb=$(4) slider_decap.def=$(4) \
-  slider_decap.pins.txt=pin-table $(foreach view,$(HANDOFF_VIEWS),slider_decap.$(view)=$(6))
+  slider_decap.pins.txt=pin-table slider_decap.scan_chains.txt=cts $(foreach view,$(HANDOFF_VIEWS),slider_decap.$(view)=$(6))
 endef
 
 handoff: gds views gds-b0 views-b0 pin-table sdc-check

@@ -369,6 +369,12 @@ rows), which gives a core of 276.48 x 138.24 um at 59.93% and a die of
 280.80 x 142.56 um. Placement, repair buffers and taps raise the
 utilization to about 62% before the clock tree.
 
+Since freeze the outline is an input of the layout flow, not a result. The
+floorplan stage reports the utilization that the netlist gives on the frozen
+core and stops above 62%, because placement, the clock tree and repair added
+5.7 points on the layout of run a0_route_03 and placement aims at a density
+of 68%. The die area of 40,030.8 um2 is one of the specification's limits.
+
 Bands
 ~~~~~
 
@@ -493,11 +499,14 @@ registers has 687.9 ps. A0 is built against 740.7 - 22.2 - 15 = 703.5 ps, with
 the 15 ps of extra margin explained below.
 
 The SRAM views are typical only and are derated by 10%, so the clock-to-output
-delay of 218 ps becomes 240 ps and the 50 ps setup becomes 55 ps. The SRAM
-clock pins are tapped about 40 ps ahead of their input registers, which saves
-many of the hold buffers at the SRAM inputs (about 3,300 by estimate). It
-costs 40 ps of setup on every path into an SRAM and gives 40 ps to every path
-out of one.
+delay of 218 ps becomes 240 ps and the 50 ps setup becomes 55 ps. The plan
+tapped every SRAM clock about 40 ps ahead of its input registers, to save
+hold buffers at the SRAM inputs. The layout does that for the four flood and
+split-horizon tables only, where their inputs miss hold and setup can pay
+(up to 40 ps each). The rewrite table, SID ways and buffer SRAMs are clocked
+with their input registers, because the rewrite table's address ends the
+tightest path. An early clock costs its lead on every path into the SRAM and
+gives it to every path out of one.
 
 .. list-table::
    :header-rows: 1
@@ -561,10 +570,11 @@ The only paths between ``core_clk`` and ``fabric_clk`` are the handshake lines
 and the held address, data, read data and error. The core acts on the held
 lines no earlier than the second core edge after its synchronizer first
 samples the request, so they must settle within two core periods of the
-request, 1,418 ps at B0. The limit of 1.4 ns stays under that, and the constraints use 700 ps, under one B0 period, to keep a whole
-cycle for setup, skew and variation. The lines back to the fabric have two
-fabric cycles (8 ns) and take the same bound. The ``rst_n`` wiring to the two
-reset synchronizers is bounded by 700 ps as well.
+request, 1,418 ps at B0. The limit of 1.4 ns stays under that, and the
+constraints use 1,000 ps, which leaves the held lines more than half a B0
+period to settle before the core acts on them. The lines back to the fabric
+have two fabric cycles (8 ns) and take the same bound. The ``rst_n`` wiring to
+the two reset synchronizers is bounded by 700 ps, under one B0 period.
 
 Margin for the B0 ECO
 ~~~~~~~~~~~~~~~~~~~~~
@@ -643,11 +653,20 @@ Test
 Every flop is a scan flop except those of the two reset synchronizers, which
 have an asynchronous clear that ASAP7's scan flops lack. The two plain flops
 after each reset synchronizer are on the chains, and ``scan_mode`` holds their
-output inactive. There are 16 chains, stitched by placement to keep the scan
-wires and their hold repair short. Core flops take chains 0 to 14 and fabric
-flops chain 15, so no chain crosses a domain. With 10,550 scan flops in the
-counted netlist, a core chain holds about 700 flops and takes about 7 us to
-load at 100 MHz. Chain 15 is much shorter.
+output inactive. There are 16 chains. Core flops take chains 0 to 14 and fabric
+flops chain 15, so no chain crosses a domain. The 13,038 scan flops of the
+frozen netlist give core chains of 862 or 863 flops, which load in 8.6 us at
+100 MHz, and chain 15 holds the 95 fabric flops.
+
+Placement stitches the chains by location, in stripes that run down and back
+up the core. Once the clock tree is built, the flops between each chain's two
+ends are grouped by the clock-tree leaf that drives them, each group where its
+first flop stood, and stitched again. A link between two leaves carries the
+skew between them and the 5% derate on the part of the tree that they do not
+share, 13 ps at FF on average, and on the layout before this step 5,540 of
+the 6,357 links that needed hold cells were such links. Regrouping leaves
+about 1,300 links between leaves, and the same-leaf links need no hold cell.
+The ends stay where placement put them.
 
 No chain ends on the first stage of a synchronizer, because a value that this
 stage captures from the other domain must pass one more flop before it
@@ -661,7 +680,11 @@ BUFx12f, and the clock tree stage places BUFx12f repeaters about every 40 um
 along the way to each clock mux before it builds the trees, so that the
 fabric domain's shift clock does not trail the core domain's over a long
 plain net. Hold is repaired in both modes at both corners, after the tree
-and again on the global routes.
+and again on the global routes. The second repair aims at 6 ps over the
+constraints' 8 ps uncertainty: on the earlier layout sign-off's hold ended
+3.2 ps under the flow's figure at that repair, in both modes. Hold repair
+may use the kit's hold buffers (HB1xp67 to HB4xp67), which the flow bars
+elsewhere. They give two to three times the delay of a BUFx2 for their area.
 
 Two simulations are the project's own scripts, outside the sign-off command:
 
