@@ -184,7 +184,7 @@ reset-check-b0: $(B0_DIR)/final.def
 
 # Whole sign-off of B0, then the project's own checks of the ECO
 signoff-b0: gds-b0
-	signoff run $(B0_SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(B0_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD)
 	python3 scripts/ir_map.py build/signoff/slider_decap_b0/ir/VDD.voltage.csv --out $(B0_DIR)/reports/ir_vdd.png
 	python3 scripts/ir_map.py build/signoff/slider_decap_b0/ir/VSS.voltage.csv --ground --out $(B0_DIR)/reports/ir_vss.png
 	$(MAKE) eco-check equiv-b0 scan-shift-b0 reset-check-b0
@@ -368,7 +368,10 @@ signoff-function:
 # Whole sign-off of both revisions from a clean checkout: A0, then B0 by its
 # ECO on A0's routed database, each followed by the project's own checks of
 # what the sign-off command does not measure. B0 runs even when A0 fails, and
-# the target fails if either does.
+# the target fails if either does. The sign-off command holds the main
+# figures to runs/signoff.csv, so after a change that moves them the run is
+# made with RECORD=--record, which writes the file anew for commit.
+RECORD ?=
 signoff:
 	$(MAKE) signoff-a0; a0=$$?; $(MAKE) signoff-b0; b0=$$?; \
 	  echo "A0 sign-off and checks: $$([ $$a0 = 0 ] && echo passed || echo FAILED)"; \
@@ -376,7 +379,7 @@ signoff:
 	  [ $$a0 = 0 ] && [ $$b0 = 0 ]
 
 signoff-a0: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(RECORD)
 	python3 scripts/check_ir_b0.py build/signoff/slider_decap/report.json
 	! python3 scripts/check_ir_b0.py tests/cases/bad_ir_report.json > build/checks_bad_ir.log 2>&1
 	python3 scripts/ir_map.py build/signoff/slider_decap/ir/VDD.voltage.csv --out $(PNR_DIR)/reports/ir_vdd.png
