@@ -4,78 +4,227 @@ Slider-DECAP integration notes
 Slider-DECAP is delivered as one hard block, ``slider_decap``, placed once at
 the egress of each of the chip's 16 packet pipes. It sits against the pipe
 spine with every wide port on its south edge, takes one clock from the pipe and
-one from the configuration fabric, and is configured over AHB-Lite. Revision A0
-runs at 1.35 GHz. Revision B0 is a timing ECO of A0 for 1.41 GHz with the same
-outline, pins and grid, so it drops into the same place.
+one from the configuration fabric, and is configured over AHB-Lite. It has one
+supply, and its die is 280.80 x 142.56 um.
 
 The ports, registers and ordering rules are given in the Slider-DECAP
 interface, and the design behind them in the Slider-DECAP specification. These
-notes collect what the chip has to provide.
+notes give what the chip has to provide and what it gets in each revision's
+hand-off set. A figure that a run measured names that run. The power and drop
+figures rest on the SRAMs' typical-only views and are estimates.
+
+Revisions
+---------
+
+Revision A0 is built by the layout flow from the frozen RTL. Revision B0 is a
+timing ECO of A0's routed database for a shorter period, with the same
+outline, pins, clock tree and grid, so it drops into the same place. Both are
+signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - A0
+     - B0
+     - run
+   * - ``core_clk`` period
+     - 740.7 ps (1.35 GHz)
+     - 709.2 ps (1.41 GHz)
+     -
+   * - layout
+     - flow from the frozen netlist
+     - ECO of A0's routed layout
+     - a0_route_05, b0_eco_02
+   * - whole sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - signoff_full_3
+   * - setup WNS at SS, func
+     - +28.1 ps
+     - +11.5 ps
+     - signoff_full_3
+   * - hold WNS at FF, func and shift
+     - +8.0 ps
+     - +8.0 ps
+     - signoff_full_3
+   * - cells after the tree and repair
+     - 64,846, 4,943 of them hold cells
+     - 64,846, 101 of them swapped or resized
+     - a0_route_05, b0_eco_02
+   * - SLVT share of cells
+     - 0.18%
+     - 0.33% (215 cells)
+     - a0_route_05, b0_eco_02
+
+The ECO may change cell sizes and threshold voltages and add buffers, within
+4% of A0's instances changed and 1,500 added. At 709.2 ps, A0's routed wires
+missed setup by 10.2 ps (TNS -34.1 ps) in the flow's own extraction, and one
+round of threshold swaps and sizing repaired that (run b0_eco_02). It turned
+91 cells from LVT to SLVT and resized 10, and added, moved or removed no
+cell. The 344 nets of the changed cells were routed again, and the fill was
+placed anew. Sign-off's frozen check found no change to the clock tree,
+ports, pins, pin order, outline or logic (run signoff_full_3). The RTL, the
+grid and the scan chains are A0's.
+
+B0's functional constraints differ from A0's in the period and in the setup
+uncertainty on ``core_clk``, which is 21.3 ps instead of 3% of the period.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 60
+   :widths: 14 14 24 22 26
 
    * - port
-     - frequency
-     - relation
+     - clock
+     - period
+     - uncertainty (hold, setup)
+     - use
    * - ``clk``
-     - 1.35 GHz (A0), 1.41 GHz (B0)
-     - Pipe clock, from the pipe spine. It must run during and after every
-       core reset, because all core flops reset synchronously.
+     - core_clk
+     - 740.7 ps (A0), 709.2 ps (B0)
+     - 8 ps, 22.2 ps (A0), 21.3 ps (B0)
+     - Pipe clock, from the pipe spine.
    * - ``ahb_hclk``
-     - 250 MHz
-     - Fabric clock, asynchronous to ``clk``. The block synchronizes every
-       crossing itself, so the chip declares the two clocks asynchronous and
-       times no path between them at the block's pins.
+     - fabric_clk
+     - 4.0 ns (250 MHz)
+     - 8 ps, 120 ps
+     - Fabric clock, asynchronous to ``clk``.
    * - ``scan_clk``
-     - 100 MHz
-     - Used only when ``scan_mode`` is high. It then clocks both domains.
+     - scan_clk
+     - 10.0 ns (100 MHz)
+     - 8 ps, 300 ps
+     - Shift clock of both domains, used only while ``scan_mode`` is high.
 
-Both functional clocks may run slower than the figures above. ``scan_mode`` is
-static and is tied low in functional use.
+Both functional clocks may run slower than these figures. Each domain's clock
+root is a clock mux that passes ``scan_clk`` when ``scan_mode`` is high. The
+block was timed with ``scan_clk`` held low in functional mode and with
+``clk`` and ``ahb_hclk`` held low in shift mode. Synthesis builds each mux
+with a consensus term, so the select alone does not remove the other clock in
+a timer. The chip keeps the unused clocks low in each mode and sets the same
+cases in its own constraints.
+
+Integrated clock gates cover the header engines' windows, the lookup and
+pruner stages, the strip pipeline, the configuration registers and each table
+SRAM's clock. Their test enable is ``scan_en``, so every gate is open in
+shift. The sixteen replication-buffer SRAMs are clocked ungated.
+
+The clock arrival at the block's registers is given below as the clock tree
+stage of run a0_route_05 measured it, with placement parasitics. B0 keeps
+this tree. On the extracted layout sign-off found a mean arrival of 347.7 ps
+at SS and 208.1 ps at FF for ``core_clk`` (run signoff_full_3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - clock
+     - registers
+     - mean
+     - skew
+     - scene
+   * - core_clk
+     - 12,945
+     - 350.2 ps
+     - 25.8 ps
+     - func, SS
+   * - fabric_clk
+     - 97
+     - 233.9 ps
+     - 2.1 ps
+     - func, SS
+   * - scan_clk
+     - 13,042
+     - 358.2 ps
+     - 71.9 ps
+     - shift, SS
+   * - scan_clk
+     - 13,042
+     - 215.2 ps
+     - 68.5 ps
+     - shift, FF
+
+The shift tree's skew lies between the two domains, and no scan chain crosses
+a domain. The Liberty models carry the insertion delay, so a chip timing run
+that uses them includes it.
+
+Crossings
+~~~~~~~~~
+
+No path between ``core_clk`` and ``fabric_clk`` starts or ends at a port, so
+the chip declares ``clk`` and ``ahb_hclk`` asynchronous and times nothing
+between them at the block's pins. Inside, the configuration handshake is the
+only crossing. Its request and acknowledge each pass a two-stage
+synchronizer, and the address, data, direction, read data and error are held
+in registers while they are sampled. The core acts on the held lines two core
+periods after the request at the earliest (1,418 ps at B0's period). The
+block's constraints bound every crossing path to 1,000 ps each way, with clock
+latency ignored and hold not checked, so the held lines settle first. The
+wires from ``rst_n`` to the two reset synchronizers are bounded to 700 ps.
+Both bounds lie within the sign-off limit of 1.4 ns and are in the functional
+SDC view.
 
 Resets
 ------
 
-``rst_n`` resets the core domain. It may be asserted at any time, because the
-block's reset synchronizer asserts asynchronously, and it may be released at
-any time. While it is low ``in_ready`` is low, and ``out_restart`` rises within
-three cycles. A core reset drops every packet in the block, a copy in
-mid-frame included, and clears the locators, ``CONTROL``, the counters and the
-credit count. The table SRAMs keep their contents.
+``rst_n`` resets the core domain. It goes to two reset synchronizers, one on
+each clock, and clears both of them asynchronously. Each is released on the
+second edge of its clock and followed by two plain flops, so both edges of the
+reset reach the logic synchronously. The core synchronizer resets the core
+logic, and the fabric one tells the AHB-Lite slave that the core is, or has
+just been, in reset. Every core flop resets synchronously, so ``clk`` must
+run during and after every core reset. ``rst_n`` is not timed against a
+clock and may rise or fall at any time, but it must be free of glitches,
+because any low pulse resets the core.
 
-``ahb_hresetn`` resets the fabric domain. It must be released synchronously to
-``ahb_hclk``, as AHB-Lite requires, because the block takes it as a
-synchronous reset timed like any other bus input. A fabric reset alone idles
-the AHB-Lite slave and leaves traffic running.
+A core reset drops every packet in the block, a copy in mid-frame included,
+and clears the locators, ``CONTROL``, the counters and the credit count. The
+table SRAMs keep their contents. While the core is in reset, and for up to 24
+``ahb_hclk`` cycles after ``rst_n`` rises, every access to registers or tables
+ends with an ERROR response. A write that ends with ERROR may or may not have
+taken effect and should be repeated.
 
-The two resets need no order. Either can be applied alone, at bring-up or
-later. While the core is in reset, and for up to 24 ``ahb_hclk`` cycles after
-``rst_n`` rises, every access to registers or tables ends with an ERROR
-response, so the fabric master must handle ERROR. A write that ends with ERROR
-may or may not have taken effect and should be repeated.
+``ahb_hresetn`` resets the fabric domain. The block takes it as a synchronous
+reset, timed like any other AHB-Lite input, so it must be released
+synchronously to ``ahb_hclk`` as AHB-Lite requires, and ``ahb_hclk`` must run
+while it is low. A fabric reset alone idles the AHB-Lite slave and leaves
+traffic running.
 
-Egress credits and restart
---------------------------
+The two resets need no order, and either can be applied alone. ``scan_mode``
+holds every reset inactive, both synchronizers included.
 
-The egress sends a beat only against a credit and starts with none, so the
-receiver on the pipe spine must give credits (``out_credit``, one beat a cycle)
-before anything leaves. It must follow the rule in the Slider-DECAP interface,
-section Credits and restart:
+Power-up
+~~~~~~~~
 
-* drop any open frame when ``out_restart`` rises,
-* send no credit while ``out_restart`` is high,
-* return all of its free space, up to 32 beats, as credits after
-  ``out_restart`` falls,
-* keep the credit round trip under 60 ``clk`` cycles.
+At power-up the chip:
 
-``out_restart`` stays high until 64 cycles after the core leaves reset, so a
-credit that was on its way when the reset began arrives while it is still high
-and is ignored.
+1. holds ``scan_mode``, ``scan_en`` and ``scan_clk`` low,
+2. holds ``rst_n`` and ``ahb_hresetn`` low while ``clk`` and ``ahb_hclk``
+   start,
+3. releases both resets once both clocks run, ``ahb_hresetn`` on an
+   ``ahb_hclk`` edge,
+4. runs the bring-up below before the pipe spine offers traffic.
+
+The SRAMs hold unknown data after power-up and no reset clears them, so the
+bring-up clears them.
+
+Test mode
+~~~~~~~~~
+
+In scan shift, ``scan_mode`` and ``scan_en`` are high and static, ``clk`` and
+``ahb_hclk`` are held low, and ``scan_clk`` runs at up to 100 MHz. ``rst_n``
+and ``ahb_hresetn`` have no effect then. Capture is not a signed-off mode,
+and the views give no timing for ``scan_en`` switching.
+
+After a test, ``scan_mode`` returns low while all three clocks are low, and
+the chip applies both resets and the whole bring-up, the table clear
+included.
+Shift leaves pattern data in every flop, and it clocks every SRAM while
+nothing holds their enables, so the tables hold unknown data as after
+power-up.
 
 Bring-up
 --------
@@ -90,8 +239,7 @@ it is done:
 2. Write the locators. For each locator used, write ``LOC_PREFIX0`` to
    ``LOC_PREFIX3`` and ``LOC_FIELDS`` first and ``LOC_CONTROL`` with ``VALID``
    last, so that a half-written locator never matches.
-3. Clear the tables. The SRAMs are not cleared by any reset and hold unknown
-   data after power-up, so software writes ``CONTROL`` with ``CLEAR`` and the
+3. Clear the tables. Software writes ``CONTROL`` with ``CLEAR`` and the
    pass-through port, and polls ``CONTROL`` until ``CLEAR`` reads 0 (about
    4,900 core cycles). Then the SID entries, flood bitmaps, split-horizon
    masks and rewrite entries in use are written.
@@ -159,42 +307,29 @@ this SID an End.DT2M service for bridge domain 5 in way 1, the entry is
 ``TBL_DATA0``, 0xA000_0123 to ``TBL_DATA1``, and then 0x8000_0148 to
 ``TBL_COMMAND`` (``WRITE``, ``TABLE`` 1, ``INDEX`` 0x48).
 
-Power and grid
---------------
+Egress credits and restart
+--------------------------
 
-The block has one supply, VDD and VSS, with no power switch. Its supply pins
-are M9 straps. The block routes its signals on M1 to M7. The M8 and M9 straps
-over it belong to the chip's grid. Their pitch and offset are given in the LEF
-and must line up with the chip's straps, and the chip runs no signal over the
-block on M8 or M9.
+The egress sends a beat only against a credit and starts with none, so the
+receiver on the pipe spine must give credits (``out_credit``, one beat a cycle)
+before anything leaves. It must follow the rule in the Slider-DECAP interface,
+section Credits and restart:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
+* drop any open frame when ``out_restart`` rises,
+* send no credit while ``out_restart`` is high,
+* return all of its free space, up to 32 beats, as credits after
+  ``out_restart`` falls,
+* keep the credit round trip under 60 ``clk`` cycles.
 
-   * - item (estimates)
-     - A0, 1.35 GHz
-     - B0, 1.41 GHz
-   * - 25 SRAMs, clocks running, with 1.5 mW each on top of Liberty
-     - 190 mW
-     - 196 mW
-   * - whole block, used to size the grid
-     - 250 mW
-     - 260 mW
-   * - current per rail at 0.7 V
-     - 360 mA
-     - 370 mA
-
-The chip's own power analysis should count the same 1.5 mW per SRAM macro on
-top of its Liberty power. The block keeps its static drop within 3% per rail
-(21 mV at 0.7 V) from its M9 pins to its cells. The chip's drop to those pins
-adds to it, so it must fit the chip's own share of the supply budget.
+``out_restart`` stays high until 64 cycles after the core leaves reset, so a
+credit that was on its way when the reset began arrives while it is still high
+and is ignored. Full egress rate needs a round trip of at most 32 cycles.
 
 Pins
 ----
 
-All 1,165 wide-interface pins sit on the south edge, in the order of the pipe
-spine, west to east:
+All 1,165 wide-interface pins sit on the south edge on M5, in the order of the
+pipe spine, west to east:
 
 .. list-table::
    :header-rows: 1
@@ -218,105 +353,278 @@ spine, west to east:
    * - east end
      - The AHB-Lite group (99 pins) with ``ahb_hclk`` and ``ahb_hresetn``.
 
-``clk``, ``rst_n`` and the 35 test pins sit in the middle of the north edge.
-The order inside each group and every pin's position are given by the LEF.
+The other 37 pins sit in the middle of the north edge, west to east
+``scan_in``, ``scan_clk``, ``scan_mode``, ``clk``, ``rst_n``, ``scan_en`` and
+``scan_out``. Every pin's position is given by the LEF and the pin table, and
+B0's pins are A0's.
 
 Port timing
 -----------
 
-The block takes the budgets below. Input figures are the delay outside the
-block, output figures the time the chip needs after the block's output, both
-counted from the mean arrival of the clock at the block's registers. The
-Liberty model carries the block's clock insertion delay, so the chip's timing
-includes it. Every port is timed with a BUFx4 driver and a 5 fF load.
+The chip budgets each port against the figures below. An input figure is the
+delay outside the block, from the clock edge to the data at the block's pin.
+An output figure is the time the chip needs after the block's output. Both
+count from the mean arrival of the clock at the block's registers, not from
+the clock pin. In the SDC views each port delay names a reference pin, the
+clock pin of the register whose arrival lies nearest that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 18 18
+
+   * - ports
+     - clock
+     - budget (max)
+     - A0
+     - B0
+   * - ingress inputs (``in_valid``, ``in_sop``, ``in_eop``, ``in_bytes``,
+       ``in_data``) and ``out_credit``
+     - core_clk
+     - 40% of period
+     - 296 ps
+     - 284 ps
+   * - ``in_ready`` and the egress outputs (``out_valid`` to
+       ``out_restart``)
+     - core_clk
+     - 45% of period
+     - 333 ps
+     - 319 ps
+   * - AHB-Lite inputs, ``ahb_hresetn`` included
+     - fabric_clk
+     - 2.0 ns
+     - 2.0 ns
+     - 2.0 ns
+   * - AHB-Lite outputs
+     - fabric_clk
+     - 2.0 ns
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]`` in functional mode
+     - core_clk
+     - 40% in, 45% out
+     - 296 ps, 333 ps
+     - 284 ps, 319 ps
+   * - ``scan_in[15]``, ``scan_out[15]`` in functional mode
+     - fabric_clk
+     - 40% in, 45% out
+     - 1.6 ns, 1.8 ns
+     - 1.6 ns, 1.8 ns
+   * - every port but the clocks, ``scan_mode`` and ``scan_en``, in shift
+     - scan_clk
+     - 4.0 ns
+     - 4.0 ns
+     - 4.0 ns
+
+The minimum delay is 0 on every port. An input may therefore change right at
+the mean clock arrival at the block's registers, and no earlier. An output of
+the block may change as early as that arrival, so the chip's flop that takes
+it must need no hold time beyond it. ``rst_n`` is asynchronous and is not timed
+against a clock. ``scan_mode`` and ``scan_en`` are held constant in each mode.
+
+Every port was timed with a BUFx4 driver and a 5 fF load. A slower edge at an
+input pin or a larger load on an output spends part of the chip's budget.
+Every ingress and egress port is registered at its pin, so the budgets rest
+on how closely the port registers' clocks follow the mean arrival. Sign-off's
+port skew check gave 9.5 ps on ``core_clk`` over 1,095 port registers,
+against a limit of 37.0 ps, and 59.1 ps on ``scan_clk`` over 1,180, against
+500 ps, for A0 (run signoff_full_3).
+
+Power and grid
+--------------
+
+The block has one supply, VDD and VSS, with no power switch. Its supply pins
+are M9 straps. The block routes its signals on M1 to M7, which the LEF
+blocks, and the chip runs no signal over the block on M8 or M9. The M8 and M9
+straps over it belong to the chip's grid. They are 1.6 um wide every
+10.8 um, at an offset of 2.7 um, as the LEF gives them, and must line up with
+the chip's straps.
+
+The block's static analysis feeds each rail at its 78 M9 pin shapes (run
+signoff_full_3), so the chip's grid must reach every one of them. The block
+keeps its own drop within 3% per rail (21 mV at 0.7 V) from those pins to its
+cells. The chip's drop to the pins comes on top, out of the chip's own share
+of the supply budget. The grid was sized for about 250 mW, 360 mA a rail at
+0.7 V, with every SRAM clock running (estimate, Slider-DECAP specification,
+section Power).
+
+Power is taken at the typical corner on the testbench's workload run, at each
+revision's period, with each SRAM at its Liberty power plus 1.5 mW. The
+chip's own power analysis should count the same 1.5 mW per SRAM on top of its
+Liberty power. All figures below are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - ports
-     - budget
+   * - figure (estimates)
      - A0
      - B0
-   * - ingress and ``out_credit`` inputs
-     - 40% of period
-     - 296 ps
-     - 284 ps
-   * - egress and ``in_ready`` outputs
-     - 45% of period
-     - 333 ps
-     - 319 ps
-   * - AHB-Lite inputs, ``ahb_hresetn`` included
-     - 2.0 ns
-     - 2.0 ns
-     - 2.0 ns
-   * - AHB-Lite outputs
-     - 2.0 ns
-     - 2.0 ns
-     - 2.0 ns
-   * - every port in scan shift
-     - 4.0 ns
-     - 4.0 ns
-     - 4.0 ns
+     - run
+   * - power on the workload, TT
+     - 180.7 mW
+     - 186.9 mW
+     - signoff_full_3
+   * - static drop, VDD
+     - 8.80 mV (1.26%)
+     - 9.12 mV (1.30%)
+     - signoff_full_3
+   * - static drop, VSS
+     - 6.52 mV (0.93%)
+     - 6.80 mV (0.97%)
+     - signoff_full_3
 
-The minimum delay is 0 on every port, so inputs may change right at the clock
-edge. ``rst_n`` is asynchronous and is not timed against a clock.
+Of A0's 180.7 mW, 161.4 mW is in the SRAMs, 8.6 mW sequential, 5.7 mW
+clock, 5.0 mW combinational and 3.3 mW leakage (run signoff_full_3). The
+worst drop on VDD lies at the even bank of buffer pair 4 in both revisions.
+The grid is frozen for B0, so A0's drop is also scaled to B0's power in
+``make signoff``, which gave 1.31% (run signoff_full_3).
+
+Scan test
+---------
+
+Every flop is a scan flop except the four of the two reset synchronizers,
+which have an asynchronous clear. Of the 13,042 flops, 13,038 are scan flops
+on 16 chains (run a0_route_05).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - chains
+     - ports
+     - domain
+     - length
+   * - 0 to 14
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - core, behind the ``clk`` mux
+     - 862 or 863 flops each, the core's scan flops in 15 equal shares.
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - fabric, behind the ``ahb_hclk`` mux
+     - 95 flops, every fabric scan flop.
+
+Chain 15 is the only chain on the fabric clock, and no chain crosses a
+domain. In shift both muxes pass ``scan_clk`` and every clock gate is open,
+so all 16 chains shift together on ``scan_clk`` at 10 ns. Loading a pattern
+takes as many ``scan_clk`` cycles as the longest chain has flops. No chain
+ends on the first stage of a synchronizer, so a ``scan_out`` never carries a
+value fresh from the other domain.
+
+The scan flops are SDFH cells with only a QN output, and each flop's scan
+input takes the QN of the flop before it. Every stage therefore inverts. A
+flop at an odd position from ``scan_in`` holds the complement of the bit
+shifted in, and ``scan_out`` gives the complement of the chain's input when
+the chain has an odd number of flops. Pattern tools must take the chain file
+below for this, and not assume a plain shift register.
+
+The clock tree stage regroups each chain's flops by clock leaf, keeping each
+chain's two ends and ports, and writes the final order to
+``build/a0/scan_chains.txt`` (``make cts``). The order that placement writes
+to ``build/a0/2_scan_chains.txt`` comes before that regrouping and does not
+match the routed netlist. B0 keeps A0's chains, so A0's chain file serves
+both revisions and is in both hand-off sets as ``slider_decap.scan_chains.txt``. For each chain it
+gives a line with the index, the domain, the length, the two ports and
+whether ``scan_out`` is inverted, and then one line per flop with its
+position (0 next to ``scan_in``), its instance, whether it holds the
+complement, and a ``sync_first`` mark on a synchronizer's first stage:
+
+.. code-block:: text
+
+   chain INDEX DOMAIN LENGTH SCAN_IN SCAN_OUT out_inverted 0|1
+   POSITION INSTANCE INVERTED [sync_first]
+
+``make scan-shift`` loads a pattern into every chain of A0's routed netlist in
+the simulator, checks it at every ``scan_out`` against this file, and must
+fail on a copy with two links swapped. It passed on all 16 chains of A0 and
+of B0 in the project's own checks of run signoff_full_3.
 
 Hand-off views
 --------------
 
 Each revision is handed over as its own set, built by the Makefile from the
 routed database. ``make handoff`` gathers both sets, A0's into
-``build/handoff/a0`` and B0's into ``build/handoff/b0``. Each folder carries a
-manifest with every file's size, SHA-256 and the make target that builds it
-(``make gds views finish`` for A0, ``make gds-b0 views-b0 eco`` for B0, and
-``make pin-table`` for both pin tables):
+``build/handoff/a0`` and B0's into ``build/handoff/b0``. Each folder carries
+``manifest.txt``, which gives every file's size, SHA-256 and the make target
+that builds it (``make gds``, ``make finish`` and ``make views`` for A0,
+``make gds-b0``, ``make eco`` and ``make views-b0`` for B0, and
+``make pin-table`` for both pin tables).
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 28 72
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - The block's layout, merged with the standard cells. The PDK's SRAM
-       macros are abstracts without layout, so they appear as references
-       only.
-   * - LEF
-     - Outline, pins, routing blockages on M1 to M7, and the M8 and M9 straps
-       with the supply pins.
-   * - Liberty
-     - Timing model of the block for functional mode, at the slow corner for
-       setup and the fast corner for hold. The model leaves out the
-       constraints' exceptions that name ``-through`` or ``-to`` points, so
-       it can be tighter than the block's own timing.
-   * - netlist
-     - The routed Verilog netlist with its scan chains.
-   * - SPEF
+   * - ``slider_decap.gds``
+     - The block's layout, merged with the standard cells.
+   * - ``slider_decap.lef``
+     - Abstract with the outline, the pins, routing blockages on M1 to M7,
+       and the M8 and M9 straps with the supply pins.
+   * - ``slider_decap.slow.lib``, ``slider_decap.fast.lib``
+     - Timing models of the block in functional mode, at the slow corner
+       (SS) for setup and the fast corner (FF) for hold.
+   * - ``slider_decap.v``
+     - The routed netlist with its scan chains, without tap and filler
+       cells.
+   * - ``slider_decap.spef``
      - Parasitics extracted from the routed layout.
-   * - SDC
-     - The block's constraints for functional mode at the revision's period,
-       and for scan-shift mode at the period of ``scan_clk``. Each is written
-       back out of a session that read the mode's constraints on the routed
-       layout, so it stands alone and names the register that each port
-       delay counts from.
-   * - pin table
-     - Every signal pin with its direction, edge, layer, position along the
-       edge and byte lane, written from the routed DEF. ``make pin-table``
-       holds it to the order of section Pins and B0's to A0's.
-   * - routed database
+   * - ``slider_decap.func.sdc``
+     - Constraints of functional mode at the revision's period.
+   * - ``slider_decap.shift.sdc``
+     - Constraints of scan-shift mode at the period of ``scan_clk``.
+   * - ``slider_decap.def``
+     - The routed layout in DEF.
+   * - ``slider_decap.odb``
      - The router's database of the routed layout, for an ECO or a rerun of
-       the views. It is in the router's own format, so other tools take the
-       layout from the GDS and LEF.
+       the views.
+   * - ``slider_decap.pins.txt``
+     - Every signal pin with its direction, edge, layer, position along the
+       edge and byte lane, written from the routed DEF.
 
-The pin order script, the ECO scripts and the run records are handed over with
-them. The SRAM views are abstract and typical only, so the Liberty and power
-figures that rest on them are estimates.
+Each SDC view is written back out of a session that read the mode's
+constraints on the routed layout, so it stands alone and names the reference
+pins of its own revision's netlist. ``make handoff`` first runs
+``make sdc-check``, which reads every SDC view back alone on its revision's
+netlist and fails on a ``source`` line, a path into ``/opt`` or a warning,
+and ``make pin-table``, which holds each pin table to the order of section
+Pins and B0's to A0's. Both checks fail on bad cases of their own.
 
-Status
-------
+The pin order script, the ECO scripts and the run records are handed over
+beside the sets.
 
-A0's views are built from the layout of run a0_route_03, whose whole
-sign-off is run signoff_full_2. B0's are built from the ECO of that layout.
-The power and drop figures in these notes rest on the SRAMs' typical-only,
-abstract views and remain estimates.
+Limits of the views
+-------------------
+
+The timing models and the SPEF rest on these choices:
+
+* Each corner's model is written in a session that holds only that corner's
+  libraries, so the fast model's clock-to-output arcs are the fast corner's.
+  There is no typical-corner model.
+* The SRAMs have a typical view only. Their cell delays are derated by 10%
+  each way (0.90 early, 1.10 late) at both corners, where the other cells
+  take the 5% on-chip variation derate. Paths through an SRAM are therefore
+  estimates at both corners.
+* The models cover functional mode only. Shift mode is given by its SDC view,
+  to be timed with the netlist and SPEF.
+* The model's arcs start at the ports, which are driven ideally, so the
+  BUFx4 driving cell of the constraints is not in them. The chip's own
+  drivers and wires are timed by the chip.
+* One set of RC rules serves the slow and the fast corner, in the SPEF and in
+  sign-off (run signoff_full_3).
+
+The views also leave out these parts of the block:
+
+* The PDK's SRAM macros are abstracts without layout, so in the GDS they are
+  empty cells of their own names (``fakeram_256x64``, ``fakeram_256x128``,
+  ``fakeregfile_128x64``). The chip's DRC and LVS cannot see inside them.
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device. Its DRC deck ran on 87 of the die's
+  435 windows, and 100,140 markers in 15 rules that stock blocks also break
+  were not judged, for A0 (run signoff_full_3).
+* The RTL drives ``scan_out`` to zero, because the chains are stitched in the
+  layout. Each revision's routed netlist was proved equivalent to the RTL
+  with ``scan_mode`` and ``scan_en`` held at 0 and the 16 scan outputs left
+  out (run signoff_full_3), and a chip-level equivalence check
+  must do the same.
+* The routed database is in the router's own format. Other tools take the
+  layout from the GDS, DEF and LEF.

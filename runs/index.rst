@@ -117,3 +117,57 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - lines 100%, branches 99.8%, mutants 30/30 and 20/20
+   * - a0_route_04 (tree trial)
+     - GDS; not taken
+     - -3.1 routed (flow)
+     - -3.1
+     - +9.9 FF (flow)
+     - 0
+     - 0
+     - 65,336
+     - B0 readiness -33.7 ps, 1,715 instances; see a0_route_05
+   * - a0_route_05
+     - GDS
+     - +20.4 routed (flow); +28.1 sign-off
+     - 0
+     - +8.4 FF, both modes (flow); +8.0 sign-off
+     - 0
+     - 0
+     - 64,846 (4,943 hold cells)
+     - core 276.48 x 138.24 um, 64.1% routed
+   * - a0_route_06, a0_route_07 (hold split trials)
+     - global routing; stopped
+     - -95.6 (06), +9.4 (07) after repair
+     - n/a
+     - +10.8, +11.9 FF after repair
+     - n/a
+     - n/a
+     - about 5,800 hold cells in 07
+     - see a0_route_05
+   * - signoff_full_3 (first try, commit fc463e9)
+     - whole sign-off of a0_route_05: SIGNOFF FAIL on the record check alone
+     - +28.1
+     - 0
+     - +8.0 (FF, both modes)
+     - n/a
+     - 0
+     - 64,846
+     - cell area 10,026 um2 against 10,743 recorded; stopped in B0
+   * - signoff_full_3
+     - ``make signoff RECORD=--record`` from a clean checkout at 2da2b2e: SIGNOFF PASS for A0 and B0
+     - +28.1 (A0), +11.5 at 709.2 ps (B0)
+     - 0
+     - +8.0 (FF, both modes, both revisions)
+     - n/a
+     - 0 markers, 0 LVS shorts, 0 DRC
+     - 64,846
+     - see its record; figures in ``runs/signoff.csv``
+   * - b0_eco_02
+     - B0 ECO on a0_route_05, signed off in signoff_full_3
+     - +11.5 at 709.2 ps (sign-off); +9.5 (flow)
+     - 0
+     - +8.0 (FF, both modes)
+     - 7 edges in the incremental route, one track each
+     - 0
+     - 64,846 (91 swapped, 10 resized)
+     - see its record
