@@ -171,3 +171,12 @@ this table give the causes, fixes and report lines.
      - 0
      - 64,846 (91 swapped, 10 resized)
      - see its record
+   * - ci_01
+     - ``.ci/run`` on a clean clone at 5e159b5, checks beside the flow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26 passed, 0 failed in 1,527 s (46 to 57 minutes before)
