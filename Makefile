@@ -35,9 +35,9 @@ DFT_NETLIST := $(DFT_DIR)/$(DFT_STAGE).v
 
 # Stage scripts, each with the scripts that it sources
 FLOORPLAN_SCRIPTS = flow/config.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/config.tcl flow/place.tcl
+PLACE_SCRIPTS = flow/config.tcl flow/place.tcl flow/spares.tcl
 CTS_SCRIPTS = flow/config.tcl flow/cts.tcl
-ROUTE_SCRIPTS = flow/config.tcl flow/route.tcl
+ROUTE_SCRIPTS = flow/config.tcl flow/route.tcl flow/decap.tcl flow/cell_capacitance.csv
 REPAIR_SCRIPTS = flow/config.tcl flow/repair.tcl
 FINISH_SCRIPTS = flow/config.tcl flow/finish.tcl
 
@@ -51,7 +51,7 @@ define hash_inputs
   if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check layout-signoff equiv-layout signoff-function signoff views eco gds-b0 eco-check equiv-b0 signoff-b0 signoff-a0 scan-shift-b0 reset-check-b0 views-b0 pin-table sdc-check handoff hold-classes model-check test clean FORCE
+.PHONY: spare-check spare-check-b0 decap-check cell-capacitance synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check layout-signoff equiv-layout signoff-function signoff views eco gds-b0 eco-check equiv-b0 signoff-b0 signoff-a0 scan-shift-b0 reset-check-b0 views-b0 pin-table sdc-check handoff hold-classes model-check test clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -187,7 +187,7 @@ signoff-b0: gds-b0
 	signoff run $(B0_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD)
 	python3 scripts/ir_map.py build/signoff/slider_decap_b0/ir/VDD.voltage.csv --out $(B0_DIR)/reports/ir_vdd.png
 	python3 scripts/ir_map.py build/signoff/slider_decap_b0/ir/VSS.voltage.csv --ground --out $(B0_DIR)/reports/ir_vss.png
-	$(MAKE) eco-check equiv-b0 scan-shift-b0 reset-check-b0
+	$(MAKE) eco-check equiv-b0 scan-shift-b0 reset-check-b0 spare-check-b0
 
 # Hand-off views of A0: abstract, netlist, parasitics, functional constraints,
 # and a timing model for each corner, each corner in a session of its own, and
@@ -265,7 +265,7 @@ sdc-check: views views-b0
 HANDOFF_DIR := build/handoff
 HANDOFF_VIEWS := lef slow.lib fast.lib v spef func.sdc shift.sdc
 
-# $(call handoff_set,REVISION,LAYOUT_DIR,VIEW_DIR,LAYOUT_TARGET,GDS_TARGET,VIEWS_TARGET)
+# $(call handoff_set,REVISION,LAYOUT_DIR,VIEW_DIR,LAYOUT_TARGET,GDS_TARGET,VIEWS_TARGET,SPARES_TARGET)
 define handoff_set
 rm -rf $(HANDOFF_DIR)/$(1)
 mkdir -p $(HANDOFF_DIR)/$(1)
@@ -274,14 +274,52 @@ cp $(2)/final.odb $(HANDOFF_DIR)/$(1)/slider_decap.odb
 cp $(2)/final.def $(HANDOFF_DIR)/$(1)/slider_decap.def
 cp $(2)/final.pins.txt $(HANDOFF_DIR)/$(1)/slider_decap.pins.txt
 cp $(PNR_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(1)/slider_decap.scan_chains.txt
+cp $(2)/final.spares.txt $(HANDOFF_DIR)/$(1)/slider_decap.spares.txt
 cp $(addprefix $(3)/slider_decap.,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(1)/
 python3 scripts/handoff_manifest.py $(HANDOFF_DIR)/$(1) slider_decap.gds=$(5) slider_decap.odb=$(4) slider_decap.def=$(4) \
-  slider_decap.pins.txt=pin-table slider_decap.scan_chains.txt=cts $(foreach view,$(HANDOFF_VIEWS),slider_decap.$(view)=$(6))
+  slider_decap.pins.txt=pin-table slider_decap.scan_chains.txt=cts slider_decap.spares.txt=$(7) $(foreach view,$(HANDOFF_VIEWS),slider_decap.$(view)=$(6))
 endef
 
-handoff: gds views gds-b0 views-b0 pin-table sdc-check
-	$(call handoff_set,a0,$(PNR_DIR),$(VIEW_DIR),finish,gds,views)
-	$(call handoff_set,b0,$(B0_DIR),$(B0_VIEW_DIR),eco,gds-b0,views-b0)
+handoff: gds views gds-b0 views-b0 pin-table sdc-check spare-check spare-check-b0
+	$(call handoff_set,a0,$(PNR_DIR),$(VIEW_DIR),finish,gds,views,spare-check)
+	$(call handoff_set,b0,$(B0_DIR),$(B0_VIEW_DIR),eco,gds-b0,views-b0,spare-check-b0)
+
+# Spare cells of each revision: the table from its routed DEF, the checks of
+# ties, loads, reach, units and share, and the bad case with an open input and
+# a loaded output that must fail on both
+SPARE_LEFS := $(foreach flavour,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+# $(call spare_table,DEF,TABLE,SUMMARY)
+define spare_table
+python3 scripts/spare_cells.py $(1) $(SPARE_LEFS) --table $(2).new --summary $(3) && mv $(2).new $(2)
+endef
+
+spare-check: $(PNR_DIR)/final.spares.txt
+	! python3 scripts/spare_cells.py tests/cases/bad_spares.def $(SPARE_LEFS) > build/checks_bad_spares.log 2>&1
+	grep -q '^FAIL  a ' build/checks_bad_spares.log && grep -q '^FAIL  b ' build/checks_bad_spares.log
+
+spare-check-b0: $(B0_DIR)/final.spares.txt
+
+$(PNR_DIR)/final.spares.txt: $(PNR_DIR)/final.def scripts/spare_cells.py
+	$(call spare_table,$<,$@,$(PNR_DIR)/reports/spares.txt)
+
+$(B0_DIR)/final.spares.txt: $(B0_DIR)/final.def scripts/spare_cells.py
+	$(call spare_table,$<,$@,$(B0_DIR)/reports/spares.txt)
+
+# Quiet capacitance and leakage of the cells of A0's layout at each corner,
+# simulated, for the decap stage. The table is committed, and this target
+# writes it anew by hand only, since the routing stage reads it.
+cell-capacitance:
+	python3 scripts/cell_capacitance.py --def $(PNR_DIR)/final.def --output flow/cell_capacitance.csv \
+	  --work build/cell_capacitance
+
+# Decap of A0 by tile against its derived need, with its map, and the bad
+# case with one tile short that must fail
+decap-check: $(PNR_DIR)/final.def
+	python3 scripts/decap_map.py --def $< --report $(PNR_DIR)/reports/4_route_decap.txt $(SPARE_LEFS) \
+	  $(foreach macro,$(call design_field,macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef) --out $(PNR_DIR)/reports/decap_map.png
+	! python3 scripts/decap_map.py --def $< --report tests/cases/bad_decap_report.txt > build/checks_bad_decap.log 2>&1
+	grep -q 'tiles short of their decap need' build/checks_bad_decap.log
 
 # Hold cells of the routed layout by class, chain and cause
 hold-classes: $(PNR_DIR)/final.def
@@ -384,7 +422,7 @@ signoff-a0: gds
 	! python3 scripts/check_ir_b0.py tests/cases/bad_ir_report.json > build/checks_bad_ir.log 2>&1
 	python3 scripts/ir_map.py build/signoff/slider_decap/ir/VDD.voltage.csv --out $(PNR_DIR)/reports/ir_vdd.png
 	python3 scripts/ir_map.py build/signoff/slider_decap/ir/VSS.voltage.csv --ground --out $(PNR_DIR)/reports/ir_vss.png
-	$(MAKE) layout-check route-check scan-shift reset-check equiv-layout
+	$(MAKE) layout-check route-check scan-shift reset-check equiv-layout spare-check decap-check
 
 # Continuous integration
 # CI runs 'make test', which runs every check below, goes on after a failure
@@ -392,8 +430,8 @@ signoff-a0: gds
 # the background beside the layout flow, the sign-off command's with four
 # threads, so that the flow keeps its eight and its results stay the same.
 TEST_TARGETS = +signoff-function model-check synth +equiv floorplan place +early layout-check cts route repair route-check \
-  finish +gds +layout-signoff +equiv-layout scan-shift reset-check views eco eco-check +equiv-b0 +gds-b0 views-b0 \
-  pin-table sdc-check
+  finish spare-check decap-check +gds +layout-signoff +equiv-layout scan-shift reset-check views eco eco-check spare-check-b0 \
+  +equiv-b0 +gds-b0 views-b0 pin-table sdc-check
 
 test:
 	BACKGROUND_SETTINGS=SIGNOFF_THREADS=4 scripts/run_checks.sh $(TEST_TARGETS)

@@ -193,6 +193,46 @@ set place_density 0.68
 set placement_weights {-timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
+# Spare cells
+# About 1% of the placed cells, in clusters of 20 on an 8 by 4 grid over the
+# core, one beside each unit and more where a register would be farther than
+# spare_reach um from any. The mix follows the fixes that this design is likely
+# to need: compares (XOR2, XNOR2, NAND2, NOR2), mask and enable terms (AOI21,
+# OAI21, AOI22, OAI22), field selects (AO22 with an inverter, as the kit has
+# no MUX2), drive (inverters and buffers in two strengths) and state bits
+# (scan flops, reset through a gate on D, as every other register has).
+set spare_kinds {
+  inv2 INVx2_ASAP7_75t_L 2
+  inv4 INVx4_ASAP7_75t_L 1
+  buf2 BUFx2_ASAP7_75t_L 1
+  buf4 BUFx4f_ASAP7_75t_L 1
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 2
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  ao22 AO22x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  xnor2 XNOR2x1_ASAP7_75t_L 1
+  sdff SDFHx1_ASAP7_75t_L 2
+}
+set spare_ties {tiehi TIEHIx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L}
+set spare_grid {8 4}
+set spare_reach 30.0
+set spare_search 20.0
+set spare_units {
+  {^u_ingress\.} ingress
+  {^g_engine|u_header_engine} {header engines}
+  {^u_sid_lookup\.} {SID lookup}
+  {^u_flood_pruner\.} {flood pruner}
+  {^u_copy_sequencer\.} {copy sequencer}
+  {^u_repl_buffer\.} {replication buffer}
+  {^u_strip_rewrite\.} {strip and rewrite}
+  {^u_cfg_regs\.} {configuration registers}
+  {^u_ahb_slave\.} {AHB-Lite slave}
+}
+
 # Hold cells
 # The kit's hold buffers fall under *xp* above. At FF the largest gives
 # 29 ps where a BUFx4 of the same area gives 16 and a BUFx2 11, so hold
@@ -219,6 +259,37 @@ proc late_instances {margin} {
     }
   }
   return $found
+}
+
+# Decoupling capacitance
+# The specification derives these. Sign-off's power on the workload at TT
+# (run signoff_full_3, at A0's period) gives the charge per cycle of each
+# class. The decap must hold the share that is drawn faster than the grid
+# delivers its mean current. The clock tree and the registers' clock pins
+# draw theirs in two bursts, at the rising and the falling edge, half a cycle
+# apart, and the tree's burst spreads over its insertion delay (about 200 ps
+# at FF on run a0_route_05). The logic switches over the cycle after the
+# rising edge, and we count half of its charge as local.
+set cell_capacitance_file [setting_from_env CELL_CAPACITANCE $flow_dir/cell_capacitance.csv]
+set decap_workload_mw {clock 5.7 sequential 8.6 combinational 5.0}
+set decap_workload_period 740.7
+set decap_local_share [list clock [expr {0.5 * (1 - 200.0 / $b0_period)}] sequential 0.5 combinational 0.5]
+set decap_supply 0.70
+set decap_slow_supply 0.63
+set decap_fast_supply 0.77
+set decap_droop 0.07
+set decap_tiles {8 4}
+set decap_clock_reach 5.0
+set decap_channel_width 10.0
+set decap_reserve 1
+set decap_headroom 0.05
+set decap_share_reach 3
+set decap_masters {
+  DECAPx10_ASAP7_75t_L 10
+  DECAPx6_ASAP7_75t_L 6
+  DECAPx4_ASAP7_75t_L 4
+  DECAPx2_ASAP7_75t_L 2
+  DECAPx1_ASAP7_75t_L 1
 }
 
 # Settings of the tool's own, outside OpenROAD's commands, come from the file

@@ -217,7 +217,12 @@ set rounds 0
 set route_seconds 0
 
 timing_summary a0
-remove_fillers
+# Fill goes, decap stays with A0's base
+foreach inst [$block getInsts] {
+  if {[is_filler $inst]} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 set test_inputs [get_ports {scan_en scan_mode}]
 while {$rounds < $round_limit && (![timing_met] || [llength [electrical_violators]])} {
@@ -306,7 +311,7 @@ while {$rounds < $round_limit && (![timing_met] || [llength [electrical_violator
     }
   }
   incr route_seconds [expr {[clock seconds] - $route_start}]
-  write_verilog -remove_cells [list $tap_master] $eco_dir/round$rounds.v
+  write_verilog -remove_cells [concat [list $tap_master] [dict keys $decap_masters]] $eco_dir/round$rounds.v
 
   extract
   timing_summary round$rounds
@@ -329,7 +334,7 @@ global_connect
 
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
-write_verilog -remove_cells [concat $filler_masters [list $tap_master]] $eco_dir/final.v
+write_verilog -remove_cells [concat $filler_masters [list $tap_master] [dict keys $decap_masters]] $eco_dir/final.v
 
 # Changes against A0
 # A cell of A0 counts as changed when its master, place or orientation
@@ -375,13 +380,13 @@ dict for {name state} $a0_states {
   }
 }
 
-# Cells by threshold flavour, taps and fill aside, as at routing
+# Cells by threshold flavour, taps, fill and decap aside, as at routing
 proc logic_cells {states} {
   set cells 0
   set slvt 0
   dict for {name state} $states {
     set master [lindex $state 0]
-    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![string match TAPCELL* $master]} {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![string match TAPCELL* $master] && ![string match DECAP* $master]} {
       incr cells
       if {$flavour eq "SL"} {
         incr slvt

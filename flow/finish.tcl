@@ -10,8 +10,9 @@ set block [ord::get_db_block]
 # Fill
 # Every gap in the rows gets a filler, down to one site. The placer matches a
 # filler's threshold implant to its neighbours, so each flavour in the design
-# brings its own pair. Decap cells are left out, because placed after routing
-# they can break spacing to the wires.
+# brings its own pair. Decap cells stand already, placed to their need before
+# detailed routing, because placed after routing they can break spacing to
+# the wires.
 set flavours {}
 foreach inst [$block getInsts] {
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
@@ -39,5 +40,5 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
 # The netlist leaves out the cells that have no logic
-write_verilog -remove_cells [concat $filler_masters [list $tap_master]] $build_dir/final.v
+write_verilog -remove_cells [concat $filler_masters [list $tap_master] [dict keys $decap_masters]] $build_dir/final.v
 puts "Stage done after [expr {[clock seconds] - $stage_start}] s"

@@ -305,6 +305,9 @@ set port_buffer_cells [get_cells [lmap inst $port_buffers {$inst getName}]]
 set_dont_touch $port_buffer_cells
 puts "Port buffers: [llength $port_buffers]"
 
+# Spare cells
+source $flow_dir/spares.tcl
+
 # Repair
 # The functional constraints hold scan_en constant, and a constant net keeps
 # its loads. Its case is lifted for repair_design, so that scan_en gets its
@@ -369,6 +372,11 @@ proc swap_to_slvt {margin} {
   repair_timing -setup -setup_margin $margin -sequence vt_swap
   unset_dont_touch [get_cells *]
   set_dont_touch $::port_buffer_cells
+  foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
   set_dont_use *_ASAP7_75t_SL
 }
 

@@ -180,6 +180,11 @@ if {[file exists $congestion_report]} {
 estimate_parasitics -global_routing
 timing_summary repaired
 
+write_db $build_dir/4_route_global.odb
+
+# Decoupling capacitance
+source $flow_dir/decap.tcl
+
 # Detailed routing
 set drc_report $report_dir/4_route_drc.rpt
 set detailed_start [clock seconds]
@@ -234,7 +239,7 @@ set cell_count 0
 set slvt_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![string match TAPCELL* $master]} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![string match TAPCELL* $master] && ![string match DECAP* $master]} {
     incr cell_count
     if {$flavour eq "SL"} {
       incr slvt_count

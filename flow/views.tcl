@@ -64,6 +64,6 @@ write_timing_model -library_name ${design}_$view_corner $view_dir/$design.$view_
 if {$view_corner eq "slow"} {
   write_spef $view_dir/$design.spef
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  write_verilog -remove_cells [list $tap_master FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL] \
+  write_verilog -remove_cells [concat [list $tap_master FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL] [dict keys $decap_masters]] \
     $view_dir/$design.v
 }

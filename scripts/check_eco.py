@@ -16,12 +16,12 @@ args = parser.parse_args()
 if bool(args.start) != bool(args.final) or bool(args.summary) == bool(args.start):
     parser.error("give either the summary or both --start and --final")
 
-# A cell is a standard cell of the kit that is neither tap nor fill
+# A cell is a standard cell of the kit that is neither tap, fill nor decap
 CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
 
 def is_cell(master):
-    return bool(CELL.search(master)) and not master.startswith(("TAPCELL", "FILLER"))
+    return bool(CELL.search(master)) and not master.startswith(("TAPCELL", "FILLER", "DECAP"))
 
 
 def read_summary(path):

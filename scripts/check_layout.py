@@ -430,11 +430,15 @@ def check_chains(results, layout, settings, directions, chains_path):
     core = domain_of(settings.get("core_clock_port", "clk"))
     fabric = domain_of(settings.get("fabric_clock_port", "ahb_hclk"))
     scan_flops = {name for name, c in components.items() if "SI" in directions.get(c[0], {})}
+    # Spare flops stay off the chains, and none may be listed on one
+    spares = {name for name in scan_flops if re.match(r"spare_c\d+_", name)}
+    scan_flops -= spares
     listed = [flop for chain in chains.values() for flop in chain["flops"]]
     missing = scan_flops - set(listed)
     twice = len(listed) - len(set(listed))
     results.report("every scan flop on one chain", not missing and not twice and set(listed) <= scan_flops,
-                   f"{len(scan_flops)} scan flops, {len(missing)} off the chains, {twice} listed twice")
+                   f"{len(scan_flops)} scan flops, {len(missing)} off the chains, {twice} listed twice, "
+                   f"{len(spares)} spare flops apart")
 
     split = []
     for index, chain in chains.items():
