@@ -499,3 +499,132 @@ the vertical track count of a channel against its pin wires, the length and
 repeater count of the ``scan_clk`` route, the shift-mode skew between the two
 domains, which only adds hold margin at the handshake, and the SRAM clocking
 in shift mode.
+
+Review of the spare cells and decap
+-----------------------------------
+
+Release 1.1 added spare-cell clusters and decap to A0's base layers. The
+changed plan (the specification's sections Spare cells and Decoupling
+capacitance, and the integration notes on both) was reviewed against the
+requirements alone, after run a0_route_08 and before the whole sign-off
+signoff_full_4. There was no time in that release to change the layout
+again, so most findings stand open, and the README lists them as
+weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 44
+     - The droop budget counts the static drop once. The limit is 3% per
+       rail, so with both rails at their limit the cells lose 6% of the 10%
+       that SS allows, which leaves 4%, and the need becomes about 249 pF.
+       The chip gets no share.
+     - major
+     - Open. The budget now states its condition: the block's measured
+       static drops (1.26% on VDD, 0.93% on VSS in signoff_full_3) add to
+       under 3%, so 7% stands while their sum does. At 4% the need (about
+       249 pF) is more than the frozen outline holds (about 101 pF with one
+       site free in each gap).
+     - The static drops of both rails in signoff_full_4.
+   * - 45
+     - The local shares do not follow from one model. Under the grid's
+       mean current the tree keeps 0.22, not 0.36. A buffer tree draws most
+       of its charge from VDD at the rising edge, so halving it per edge
+       understates the tree's burst (96 to 134 pF against 48 pF). The
+       0.17 Ohm between tiles counts one rail of one layer and no vias.
+     - major
+     - Open. 0.36 lies above the 0.22 of the consistent model. The per-edge
+       halving and the shares of the registers and the logic rest on
+       reasoning only, with no current waveform by tile.
+     - Nothing yet; a supply current waveform by tile from a timed gate
+       simulation would settle it.
+   * - 46
+     - The SRAMs draw about twice the standard cells' charge and are left
+       out.
+     - major
+     - Open. The SRAM views model neither internal capacitance nor peak
+       charge per access, so the macros' decoupling is unknown.
+     - Nothing yet.
+   * - 47
+     - The decap takes most of the free area, first in the strip band,
+       where B0's ECO needs room, and one free site holds no cell.
+     - major
+     - Partly answered. The free site is for the size-up of a neighbour.
+       B0's ECO on this layout needed one round, changed 73 cells and added
+       1, and routed clean. 2,603 um2 of fill is left. No rule yet lets a
+       later ECO replace decap with logic.
+     - Run b0_eco_03 and signoff_full_4.
+   * - 48
+     - The quiet-cell credit (102.3 pF) rests on subtracting switched
+       capacitance, which is mostly wire and pin load, from the cells' own
+       capacitance, which bounds nothing. The method and corner are not
+       stated.
+     - major
+     - Method now stated in the table's header: ngspice, TT, small signal
+       between VDD and VSS, inputs on the rails, outputs open. The bound
+       stays loose, and the credit is open.
+     - ``flow/cell_capacitance.csv``; nothing yet for the bound.
+   * - 49
+     - The charge comes from the workload's mean, not its worst cycle or a
+       clock-gate wake-up, at mixed corners.
+     - minor
+     - Open.
+     - Nothing yet.
+   * - 50
+     - Spare flops stand off the chains, so a fix that adds state is not
+       testable unless the chains are stitched again.
+     - major
+     - The integration notes now say that a fix which uses a spare flop
+       also stitches it into the nearest chain in metal. Test coverage of a
+       fix stays a weakness.
+     - Nothing yet.
+   * - 51
+     - The mix does not match the stated fixes: one AO22 per cluster, 35 in
+       all, where a 12-bit field change needs 12, and no delay cell for
+       hold. No fix has been tried and timed.
+     - major
+     - Open.
+     - Nothing yet; a trial fix in metal per unit would settle it.
+   * - 52
+     - Spare flops hang on the ungated root while their neighbours are
+       gated. The table gives no clock domain, and one reset gate gives one
+       reset value per polarity.
+     - minor
+     - Open. The domain of each spare flop follows from its clock net in
+       the DEF.
+     - Nothing yet.
+   * - 53
+     - One tie pair holds up to 41 inputs over up to ten rows. Long tie nets
+       may break fanout, load or antenna rules, and a metal fix cannot add
+       a diode.
+     - minor
+     - Tie nets are held by sign-off's electrical check. The kit has no
+       antenna rules. Reach per cell kind is open.
+     - signoff_full_4 electrical and antenna.
+   * - 54
+     - Spare flops are not dont-touch, and the proofs do not say how they
+       are matched.
+     - minor
+     - The repairs leave them alone because they lie on no timing path,
+       and B0's spare check finds all 35 clusters as placed in A0. The
+       equivalence proofs leave registers free rather than paired, so an
+       unloaded spare flop cannot affect them, while a spare that a fix
+       wires is compared like any other register.
+     - ``make spare-check-b0``, ``make equiv-layout`` and ``make
+       equiv-b0`` in signoff_full_4.
+   * - 55
+     - The counting rules are not stated, and the hand-off lacks the
+       block's total capacitance, its charge by tile and the decap leakage.
+     - minor
+     - Spares and ties are LVT and count as cells in the spare share, the
+       SLVT share and the ECO's budget. Decap, fill and taps do not. The
+       record gives the decap's capacitance and leakage at each corner and
+       the need by tile.
+     - Run a0_route_08.
+

@@ -479,6 +479,49 @@ worst drop on VDD lies at the even bank of buffer pair 4 in both revisions.
 The grid is frozen for B0, so A0's drop is also scaled to B0's power in
 ``make signoff``, which gave 1.31% (run signoff_full_3).
 
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+A0 carries about 100 pF of the kit's decap cells beside its logic, placed to
+the need that the Slider-DECAP specification (section Decoupling
+capacitance) derives for each 35 um tile, first beside the clock tree's
+buffers and clock gates, in the strip band and in the bank-pair channels
+(run a0_route_08). The need allows a droop of 7% of VDD within a cycle on
+top of the block's 3% static drop, which holds while the chip keeps the
+block's M9 supply pins at nominal. A chip whose own droop at those pins
+exceeds that must take it out of the block's 7%, or add decap at the top.
+The decap serves the standard cells and the clock tree only. The SRAMs'
+supply currents, most of the block's power, are the macros' own to decouple.
+The decap is part of A0's base layers and stays unchanged in B0.
+
+Spare cells and fixes in metal
+------------------------------
+
+A0's base layers hold 35 clusters of spare cells, about 1% of the standard
+cells, so that a functional fix can be made in metal alone (run
+a0_route_08). No register of the block lies more than 30 um from a cluster,
+and every unit has a cluster beside it. Each cluster holds two INVx2, an
+INVx4, a BUFx2, a BUFx4f, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an
+AOI22x1, an OAI22x1, an AO22x1, an XOR2x1, an XNOR2x1 and two SDFHx1 scan
+flops, with a TIEHIx1 and a TIELOx1 that hold every spare input. Every spare
+output is open. The hand-off set lists every spare in
+``slider_decap.spares.txt`` (instance, master, location, cluster and nearest
+unit).
+
+A fix in metal takes the gates that it needs from the clusters nearest the
+logic that changes. Each input that the fix uses is cut from the cluster's
+tie net and wired to its new net, and the output is wired to its loads. The
+unused spares stay on their ties. A spare flop is already a sink of its
+domain's clock tree, with D, SI and SE tied low, so a fix wires only D and the
+QN output and leaves the tree as signed off. QN is the inverted state, and
+the reset comes through a spare NAND2 or NOR2 on D from the domain's
+synchronized reset, as for the block's other registers. Spare flops are on
+no scan chain, so a fix that uses one should also stitch it into the
+nearest chain in metal (one SI link cut and rewired through the spare's SI
+and QN, with SE moved to the scan enable), or its state is unknown to the
+test patterns. A fix changes the netlist, so it is proved equal to its new
+RTL and signed off like an ECO, with the base layers frozen.
+
 Scan test
 ---------
 

@@ -491,6 +491,178 @@ whole.
 The strap pitches are set in the grid script and confirmed by the static IR
 analysis.
 
+Spare cells
+~~~~~~~~~~~
+
+A0's base layers carry spare gates, so that a functional fix after tapeout
+needs new metal masks only. The spares stand in clusters of 20 cells. Each
+cluster holds the gates that the likely fixes need: a changed compare in a
+header engine or the SID lookup (XOR2, XNOR2, NAND2, NOR2), a mask or enable
+bit in the flood pruner or the copy sequencer (AOI21, OAI21, AOI22, OAI22), a
+changed field in strip and rewrite (AO22 with an inverter as a 2:1 select,
+since the kit has no MUX2), drive for a longer wire (inverters and buffers in
+two strengths) and new state bits (scan flops).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - cell
+     - per cluster
+     - use in a fix
+   * - INVx2, INVx4
+     - 2, 1
+     - inversion, select polarity, drive
+   * - BUFx2, BUFx4f
+     - 1, 1
+     - drive and delay
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - compare reduction, masks, the reset term of a spare flop
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - enable and mask terms
+   * - AO22x1
+     - 1
+     - 2:1 select, with a spare inverter
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - compare bits, parity
+   * - SDFHx1
+     - 2
+     - new state bits
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - hold every spare input of the cluster
+
+The placement stage places the clusters after global placement, as fixed
+cells. One cluster goes near each point of an 8 by 4 grid over the core where
+a register lies within 30 um, one beside each unit that has none yet, and
+more until no register is farther than 30 um from a cluster's centre. In the
+channels between SRAMs a cluster is cut into up to ten narrower rows. Each
+unit (ingress, header engines, SID lookup, flood pruner, copy sequencer,
+replication buffer, strip and rewrite, configuration registers and AHB-Lite
+slave) must be the nearest unit of at least one cluster, where the nearest
+unit of a place is the unit of the nearest cell that carries a unit's name.
+The spares come to about 1% of the placed standard cells.
+
+Every spare input is on the cluster's tie-high or tie-low net and every
+spare output is open. The logic spares and both tie nets are dont-touch, so
+no repair sizes, buffers or removes them.
+
+A spare flop is a clock-tree sink from the start. Its clock pin joins the
+root clock net of the nearest registers' domain before the tree is built, so
+the tree builder balances it with its neighbours, and D, SI and SE are tied
+low. A fix in metal then rewires only D and the QN output, and the clock tree
+and its timing stay as signed off. Apart from the reset synchronizers, the
+block's registers take their reset through their D logic from the domain's
+synchronized reset, and a spare flop does the same through a spare NAND2 or
+NOR2 on D (QN inverts, so the reset value sets the choice). The spare flops stay off the scan chains, and
+the scan checks count them apart.
+
+``make spare-check`` writes each revision's spare table from its routed DEF
+(instance, master, location, cluster and nearest unit) and checks the ties,
+the open outputs, the tie nets, the 30 um reach, the units and the share.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The decap that A0 carries is derived from the charge that its standard cells
+and clock tree draw in a core cycle at B0's period (709.2 ps), the droop that
+the cells may see within a cycle, and the capacitance that the cells at rest
+already hold between the rails. The SRAMs are left out: their charge is the
+macros' own to decouple, and the fakeram views model no internal
+capacitance.
+
+*Charge.* Sign-off's power on the workload at TT (run signoff_full_3) gives
+5.7 mW in the clock tree, 8.6 mW in the registers and 5.0 mW in the logic at
+A0's period. Divided by V² f, that is a switched capacitance of 8.62, 13.00
+and 7.56 pF a cycle, which holds at any period. The flow prices every cell at
+SS and FF with the same activity, and where FF switches more (by 9%, 5% and
+3%) the need takes the FF figure.
+
+*The share that must come from decap.* The grid delivers the mean current,
+as the static analysis assumes, so the decap must hold the charge that is
+drawn faster than that. The clock tree and the registers' clock pins draw
+theirs in two bursts, at the rising and the falling edge, half a cycle
+apart, so one burst is half the charge. The tree's burst spreads over its
+insertion delay (about 200 ps at FF), and the grid delivers 200/709 of it in
+that time, which leaves 0.36 of the tree's charge and 0.50 of the registers'.
+The logic switches over the cycle after the rising edge, and we count half
+of it as local.
+
+*Droop.* Sign-off times the block at SS, 0.63 V, 10% under the nominal 0.70 V,
+so the cells may see up to 10% less than nominal. We take 3% for the static
+drop between the rails, which leaves 7% for the droop within a cycle. The
+limit is 3% on each rail, but the two rails' measured drops add to under 3%
+(1.26% on VDD and 0.93% on VSS in run signoff_full_3), and the budget holds
+only while they do. With both rails at their limit the droop allowed would
+be 4% and the need about 249 pF, more than the frozen outline holds. The
+budget also holds only while the chip keeps the block's M9 supply pins at
+nominal, as the static analysis assumes. A chip that cannot must take its
+own droop out of the block's 7%, and the integration notes say so.
+
+*Quiet cells.* ngspice gives each cell's small-signal capacitance between
+VDD and VSS at rest, at 100 MHz and 1 GHz and at each corner (TT counts
+here), with its inputs on the rails and its outputs open, from the kit's
+extracted netlists and BSIM-CMG models (``flow/cell_capacitance.csv``, made
+by ``make cell-capacitance``). The registers hold 52.9 pF and the logic
+70.8 pF. A class's switched capacitance is at most the part of its own that
+moves in a cycle, so 0.74 of the registers' and 0.89 of the logic's stays at
+rest and counts. The clock tree's cells count for nothing, and the wires'
+capacitance is not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 14 18 16
+
+   * - class
+     - switched, TT
+     - FF over SS
+     - local share
+     - against 7% droop
+     - quiet cells
+   * - clock tree
+     - 8.62 pF
+     - 1.09
+     - 0.36
+     - 48.1 pF
+     - none
+   * - registers
+     - 13.00 pF
+     - 1.05
+     - 0.50
+     - 97.3 pF
+     - 39.1 pF
+   * - logic
+     - 7.56 pF
+     - 1.03
+     - 0.50
+     - 55.6 pF
+     - 63.0 pF
+   * - total
+     -
+     -
+     -
+     - 201.0 pF
+     - 102.3 pF
+
+The need is therefore about 99 pF of decap for the whole block. The routing
+stage computes it per tile of 34.56 x 34.56 um (8 by 4 over the core), from
+each tile's share of each class's power at SS, less its quiet cells, after
+the repairs on the global routes and before detailed routing. Decap cells
+(DECAPx10 down to DECAPx1, 9.7 to 16.9 fF per um2 at TT) then go into the
+tile's gaps with 5% headroom: first beside the clock tree's buffers and clock
+gates (within 5 um), then in the strip band and the bank-pair channels (row
+pieces under 10 um wide), then anywhere. Every gap keeps one site free for
+later sizing and hold cells. A tile whose gaps cannot hold its need, as in
+the dense strip band or beside the clock root under the tables, takes the
+gaps left in the tiles up to three away. The M8 and M9 straps (1.6 um every
+10.8 um, 8.4 and 8.9 mOhm a square) join tiles 104 um apart through about
+0.17 Ohm, so 10 pF there answers within about 2 ps, far inside the clock's
+burst. Fillers take what is left. ``make decap-check`` holds every tile's
+decap to its need and draws the map.
+
 Timing budgets
 --------------
 

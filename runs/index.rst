@@ -180,3 +180,21 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 26 passed, 0 failed in 1,527 s (46 to 57 minutes before)
+   * - a0_route_08
+     - GDS, with 35 spare-cell clusters and decap to the derived need
+     - +17.9 (flow)
+     - 0
+     - +6.5 (FF, flow)
+     - 0
+     - 0
+     - 65,584 (700 spares and ties, 5,097 hold cells)
+     - 33,941 decap cells, 6,373 um2, 101.0 pF against a need of 98.7 pF
+   * - b0_eco_03
+     - B0 ECO on a0_route_08
+     - +10.1 at 709.2 ps (flow)
+     - 0
+     - +6.5 (FF, flow)
+     - 0 edges in the incremental route
+     - 0
+     - 65,585 (67 swapped, 5 resized, 1 moved, 1 added)
+     - spares and decap as in A0
