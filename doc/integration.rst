@@ -36,37 +36,38 @@ signed off.
    * - layout
      - flow from the frozen netlist
      - ECO of A0's routed layout
-     - a0_route_05, b0_eco_02
+     - a0_route_08, b0_eco_03
    * - whole sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - signoff_full_3
+     - signoff_full_4
    * - setup WNS at SS, func
-     - +28.1 ps
-     - +11.5 ps
-     - signoff_full_3
+     - +22.0 ps
+     - +8.8 ps
+     - signoff_full_4
    * - hold WNS at FF, func and shift
-     - +8.0 ps
-     - +8.0 ps
-     - signoff_full_3
+     - +8.2 ps
+     - +8.2 ps
+     - signoff_full_4
    * - cells after the tree and repair
-     - 64,846, 4,943 of them hold cells
-     - 64,846, 101 of them swapped or resized
-     - a0_route_05, b0_eco_02
+     - 65,584, 5,097 of them hold cells and 700 spares and ties
+     - 65,585, 73 of them swapped, resized or moved, 1 added
+     - a0_route_08, b0_eco_03
    * - SLVT share of cells
-     - 0.18%
-     - 0.33% (215 cells)
-     - a0_route_05, b0_eco_02
+     - 0.36%
+     - 0.47% (306 cells)
+     - a0_route_08, b0_eco_03
 
 The ECO may change cell sizes and threshold voltages and add buffers, within
 4% of A0's instances changed and 1,500 added. At 709.2 ps, A0's routed wires
-missed setup by 10.2 ps (TNS -34.1 ps) in the flow's own extraction, and one
-round of threshold swaps and sizing repaired that (run b0_eco_02). It turned
-91 cells from LVT to SLVT and resized 10, and added, moved or removed no
-cell. The 344 nets of the changed cells were routed again, and the fill was
-placed anew. Sign-off's frozen check found no change to the clock tree,
-ports, pins, pin order, outline or logic (run signoff_full_3). The RTL, the
-grid and the scan chains are A0's.
+missed setup by 12.7 ps (TNS -29.8 ps) in the flow's own extraction, and one
+round of threshold swaps and sizing repaired that (run b0_eco_03). It turned
+67 cells from LVT to SLVT, resized 5, moved one flop by one site and added
+one buffer. The 244 nets of the changed cells were routed again, and the
+fill was placed anew. The spare cells and the decap are A0's, unchanged.
+Sign-off's frozen check found no change to the clock tree, ports, pins, pin
+order, outline or logic (run signoff_full_4). The RTL, the grid and the scan
+chains are A0's.
 
 B0's functional constraints differ from A0's in the period and in the setup
 uncertainty on ``core_clk``, which is 21.3 ps instead of 3% of the period.
@@ -113,9 +114,10 @@ SRAM's clock. Their test enable is ``scan_en``, so every gate is open in
 shift. The sixteen replication-buffer SRAMs are clocked ungated.
 
 The clock arrival at the block's registers is given below as the clock tree
-stage of run a0_route_05 measured it, with placement parasitics. B0 keeps
-this tree. On the extracted layout sign-off found a mean arrival of 347.7 ps
-at SS and 208.1 ps at FF for ``core_clk`` (run signoff_full_3).
+stage of run a0_route_08 measured it, with placement parasitics. B0 keeps
+this tree. On the extracted layout sign-off found a mean arrival of 345.7 ps
+at SS and 208.7 ps at FF for ``core_clk`` (run signoff_full_4). The counts
+include the 70 spare flops, which are sinks of the trees.
 
 .. list-table::
    :header-rows: 1
@@ -127,24 +129,24 @@ at SS and 208.1 ps at FF for ``core_clk`` (run signoff_full_3).
      - skew
      - scene
    * - core_clk
-     - 12,945
-     - 350.2 ps
-     - 25.8 ps
+     - 13,013
+     - 345.2 ps
+     - 37.2 ps
      - func, SS
    * - fabric_clk
-     - 97
-     - 233.9 ps
-     - 2.1 ps
+     - 99
+     - 223.8 ps
+     - 3.3 ps
      - func, SS
    * - scan_clk
-     - 13,042
-     - 358.2 ps
-     - 71.9 ps
+     - 13,112
+     - 369.2 ps
+     - 53.4 ps
      - shift, SS
    * - scan_clk
-     - 13,042
-     - 215.2 ps
-     - 68.5 ps
+     - 13,112
+     - 223.2 ps
+     - 52.6 ps
      - shift, FF
 
 The shift tree's skew lies between the two domains, and no scan chain crosses
@@ -425,9 +427,8 @@ Every port was timed with a BUFx4 driver and a 5 fF load. A slower edge at an
 input pin or a larger load on an output spends part of the chip's budget.
 Every ingress and egress port is registered at its pin, so the budgets rest
 on how closely the port registers' clocks follow the mean arrival. Sign-off's
-port skew check gave 9.5 ps on ``core_clk`` over 1,095 port registers,
-against a limit of 37.0 ps, and 59.1 ps on ``scan_clk`` over 1,180, against
-500 ps, for A0 (run signoff_full_3).
+port skew check gave 20.6 ps on ``core_clk`` over 1,095 port registers,
+against a limit of 37.0 ps, for A0 (run signoff_full_4).
 
 Power and grid
 --------------
@@ -440,7 +441,7 @@ straps over it belong to the chip's grid. They are 1.6 um wide every
 the chip's straps.
 
 The block's static analysis feeds each rail at its 78 M9 pin shapes (run
-signoff_full_3), so the chip's grid must reach every one of them. The block
+signoff_full_4), so the chip's grid must reach every one of them. The block
 keeps its own drop within 3% per rail (21 mV at 0.7 V) from those pins to its
 cells. The chip's drop to the pins comes on top, out of the chip's own share
 of the supply budget. The grid was sized for about 250 mW, 360 mA a rail at
@@ -461,23 +462,24 @@ Liberty power. All figures below are estimates.
      - B0
      - run
    * - power on the workload, TT
-     - 180.7 mW
-     - 186.9 mW
-     - signoff_full_3
+     - 180.6 mW
+     - 186.8 mW
+     - signoff_full_4
    * - static drop, VDD
      - 8.80 mV (1.26%)
      - 9.12 mV (1.30%)
-     - signoff_full_3
+     - signoff_full_4
    * - static drop, VSS
-     - 6.52 mV (0.93%)
-     - 6.80 mV (0.97%)
-     - signoff_full_3
+     - 6.54 mV (0.93%)
+     - 6.82 mV (0.97%)
+     - signoff_full_4
 
-Of A0's 180.7 mW, 161.4 mW is in the SRAMs, 8.6 mW sequential, 5.7 mW
-clock, 5.0 mW combinational and 3.3 mW leakage (run signoff_full_3). The
-worst drop on VDD lies at the even bank of buffer pair 4 in both revisions.
-The grid is frozen for B0, so A0's drop is also scaled to B0's power in
-``make signoff``, which gave 1.31% (run signoff_full_3).
+Of A0's 180.6 mW, 161.4 mW is in the SRAMs, 8.8 mW sequential, 5.5 mW
+clock, 5.0 mW combinational and 3.3 mW leakage (run signoff_full_4). The
+decap adds under 1 uW of gate leakage by simulation, which sign-off does not
+see. The worst drop on VDD lies at the even bank of buffer pair 4 in both
+revisions. The grid is frozen for B0, so A0's drop is also scaled to B0's
+power in ``make signoff``, which gave 1.31% (run signoff_full_4).
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -527,7 +529,7 @@ Scan test
 
 Every flop is a scan flop except the four of the two reset synchronizers,
 which have an asynchronous clear. Of the 13,042 flops, 13,038 are scan flops
-on 16 chains (run a0_route_05).
+on 16 chains (run a0_route_08). The 70 spare flops stand off the chains.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +581,7 @@ complement, and a ``sync_first`` mark on a synchronizer's first stage:
 ``make scan-shift`` loads a pattern into every chain of A0's routed netlist in
 the simulator, checks it at every ``scan_out`` against this file, and must
 fail on a copy with two links swapped. It passed on all 16 chains of A0 and
-of B0 in the project's own checks of run signoff_full_3.
+of B0 in the project's own checks of run signoff_full_4.
 
 Hand-off views
 --------------
@@ -653,7 +655,7 @@ The timing models and the SPEF rest on these choices:
   BUFx4 driving cell of the constraints is not in them. The chip's own
   drivers and wires are timed by the chip.
 * One set of RC rules serves the slow and the fast corner, in the SPEF and in
-  sign-off (run signoff_full_3).
+  sign-off (run signoff_full_4).
 
 The views also leave out these parts of the block:
 
@@ -662,12 +664,12 @@ The views also leave out these parts of the block:
   ``fakeregfile_128x64``). The chip's DRC and LVS cannot see inside them.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device. Its DRC deck ran on 87 of the die's
-  435 windows, and 100,140 markers in 15 rules that stock blocks also break
-  were not judged, for A0 (run signoff_full_3).
+  435 windows, and 100,199 markers in 15 rules that stock blocks also break
+  were not judged, for A0 (run signoff_full_4).
 * The RTL drives ``scan_out`` to zero, because the chains are stitched in the
   layout. Each revision's routed netlist was proved equivalent to the RTL
   with ``scan_mode`` and ``scan_en`` held at 0 and the 16 scan outputs left
-  out (run signoff_full_3), and a chip-level equivalence check
+  out (run signoff_full_4), and a chip-level equivalence check
   must do the same.
 * The routed database is in the router's own format. Other tools take the
   layout from the GDS, DEF and LEF.

@@ -11,8 +11,9 @@ routing (``flow/decap.tcl``). The Slider-DECAP specification (sections Spare
 cells and Decoupling capacitance) gives both plans and their reasons. This
 is the layout that the whole sign-off signoff_full_4 was run on.
 
-Stages took 89 s (placement), 311 s (clock tree), 383 s (routing, 215 s of
-it detailed routing, 41 s the decap step) and 22 s (electrical repair).
+Stages took 89 s (placement), 311 s (clock tree), 402 s (routing, 226 s of
+it detailed routing, against 336 and 159 s in run a0_route_05) and 22 s
+(electrical repair) on 8 threads.
 
 Spare cells
 -----------
@@ -141,9 +142,44 @@ Before and after
    * - SLVT share (flow)
      - 0.18%
      - 0.36%
+   * - setup WNS, sign-off, func (SS, FF)
+     - +28.1, +171.1 ps
+     - +22.0, +193.8 ps
+   * - hold WNS, sign-off, func and shift (SS, FF)
+     - +19.2, +8.0 ps
+     - +17.3, +8.2 ps
+   * - utilization (cells, taps and SRAMs over the core, sign-off)
+     - 64.1% (from its cell area)
+     - 64.3%
+   * - cell area (sign-off, no fill, decap or tap)
+     - 10,026 um2
+     - 10,099 um2
+   * - power on the workload, TT
+     - 180.7 mW (5.7 clock, 8.6 sequential, 5.0 combinational)
+     - 180.6 mW (5.5 clock, 8.8 sequential, 5.0 combinational)
+   * - static drop, VDD and VSS
+     - 1.26%, 0.93%
+     - 1.26%, 0.93%
 
 The tree builder clustered the 70 new sinks with their neighbours, so the
 mean insertion fell by 5 ps and the skew at SS rose by 11 ps, between a
 configuration register of the locators (earliest) and the flood pruner's
 head registers (latest), none of them spares. Hold cells rose by 154 with
 the skew.
+
+The sign-off figures come from signoff_full_3 and signoff_full_4, which
+rebuilt this layout from a clean checkout, byte for byte the same final DEF.
+The decap drew no power that sign-off can see, since the kit's Liberty has
+no view of it, and the static drop did not move. The drop on VDD from
+signoff_full_4 is ``doc/images/a0_route_08_ir_vdd.png``.
+
+What was not done
+-----------------
+
+The review of the changed plan (Slider-DECAP design review, findings 44 to
+55) found the decap derivation optimistic in its droop budget and its local
+shares, the SRAMs left out, the spare flops off the scan chains and the
+cluster mix thin for wide fixes. There was no time for another layout in
+this release, so those findings stand open with their figures in the
+review. No fix in metal was tried on the spares, and the need was not
+checked against a supply current waveform by tile.

@@ -15,7 +15,7 @@ The ECO
 A0's routed wires read setup -12.7 ps at SS against 709.2 ps (TNS -29.8 ps).
 One round repaired it: 67 threshold swaps, 5 resized cells, one flop moved by
 one site to make room, and one buffer added by the slew repair. The round
-routed 235 nets again.
+routed 244 nets again.
 
 .. code-block:: text
 
@@ -67,7 +67,9 @@ routed 235 nets again.
 spare-check-b0`` found the 35 clusters, their ties and open outputs as in
 A0. A comparison of the two final DEFs found one flop moved by one site and
 one buffer added, and no other cell moved, added or removed, so no spare or
-decap cell changed. The stage took 83 s on 4 threads, 20 s of it detailed routing.
+decap cell changed. The stage took 83 s on 4 threads, 20 s of it detailed
+routing. The whole sign-off signoff_full_4 ran it again in its clean
+checkout and got the same final DEF, byte for byte.
 
 The cells of A0 now count 65,584 with the 700 spares and ties, so the budget
 of 4% is 2,623 cells.

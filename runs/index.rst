@@ -198,3 +198,21 @@ this table give the causes, fixes and report lines.
      - 0
      - 65,585 (67 swapped, 5 resized, 1 moved, 1 added)
      - spares and decap as in A0
+   * - signoff_full_4
+     - ``make signoff RECORD=--record`` from a clean checkout at 43c935f: SIGNOFF PASS for A0 and B0 (release 1.1)
+     - +22.0 (A0), +8.8 at 709.2 ps (B0)
+     - 0
+     - +8.2 (FF, both modes, both revisions)
+     - n/a
+     - 0 markers, 0 LVS shorts, 0 DRC
+     - 65,584
+     - see its record; figures in ``runs/signoff.csv``
+   * - ci_02
+     - ``.ci/run`` on a clean clone at 5c51e13, with the spare and decap checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 passed, 0 failed in 1,529 s

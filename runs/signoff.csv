@@ -1,29 +1,29 @@
 name,figure,value
 slider_decap,bench_cycles_per_packet,2
-slider_decap,cell_area_um2,10025.7
+slider_decap,cell_area_um2,10099.1
 slider_decap,core_area_um2,38220.6
 slider_decap,die_area_um2,40030.8
 slider_decap,excepted_endpoints,3188
 slider_decap,exceptions,12
-slider_decap,hold_slack_ns,0.008041
+slider_decap,hold_slack_ns,0.008175
 slider_decap,max_delays_ns,1.7
 slider_decap,period_ns,0.7407
-slider_decap,power_mw,180.707
-slider_decap,setup_slack_ns,0.02812
+slider_decap,power_mw,180.588
+slider_decap,setup_slack_ns,0.022005
 slider_decap,synth_cells,49342
 slider_decap,timed_endpoints,58082
-slider_decap,wire_length_um,967483
+slider_decap,wire_length_um,961392
 slider_decap_b0,bench_cycles_per_packet,2
-slider_decap_b0,cell_area_um2,10025.7
+slider_decap_b0,cell_area_um2,10099.2
 slider_decap_b0,core_area_um2,38220.6
 slider_decap_b0,die_area_um2,40030.8
 slider_decap_b0,excepted_endpoints,3188
 slider_decap_b0,exceptions,12
-slider_decap_b0,hold_slack_ns,0.008041
+slider_decap_b0,hold_slack_ns,0.008193
 slider_decap_b0,max_delays_ns,1.7
 slider_decap_b0,period_ns,0.7092
-slider_decap_b0,power_mw,186.939
-slider_decap_b0,setup_slack_ns,0.011469
+slider_decap_b0,power_mw,186.812
+slider_decap_b0,setup_slack_ns,0.008784
 slider_decap_b0,synth_cells,49342
 slider_decap_b0,timed_endpoints,58082
-slider_decap_b0,wire_length_um,967576
+slider_decap_b0,wire_length_um,961417
