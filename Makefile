@@ -285,25 +285,26 @@ handoff: gds views gds-b0 views-b0 pin-table sdc-check spare-check spare-check-b
 	$(call handoff_set,b0,$(B0_DIR),$(B0_VIEW_DIR),eco,gds-b0,views-b0,spare-check-b0)
 
 # Spare cells of each revision: the table from its routed DEF, the checks of
-# ties, loads, reach, units and share, and the bad case with an open input and
-# a loaded output that must fail on both
+# ties, loads, reach, units, share and the likely fixes' gates within reach,
+# and the bad case with an open input, a loaded output and a fix whose gates
+# are missing, that must fail on all three
 SPARE_LEFS := $(foreach flavour,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
 # $(call spare_table,DEF,TABLE,SUMMARY)
 define spare_table
-python3 scripts/spare_cells.py $(1) $(SPARE_LEFS) --table $(2).new --summary $(3) && mv $(2).new $(2)
+python3 scripts/spare_cells.py $(1) $(SPARE_LEFS) --fixes flow/spare_fixes.txt --table $(2).new --summary $(3) && mv $(2).new $(2)
 endef
 
 spare-check: $(PNR_DIR)/final.spares.txt
-	! python3 scripts/spare_cells.py tests/cases/bad_spares.def $(SPARE_LEFS) > build/checks_bad_spares.log 2>&1
-	grep -q '^FAIL  a ' build/checks_bad_spares.log && grep -q '^FAIL  b ' build/checks_bad_spares.log
+	! python3 scripts/spare_cells.py tests/cases/bad_spares.def $(SPARE_LEFS) --fixes tests/cases/bad_spare_fixes.txt > build/checks_bad_spares.log 2>&1
+	grep -q '^FAIL  a ' build/checks_bad_spares.log && grep -q '^FAIL  b ' build/checks_bad_spares.log && grep -q '^FAIL  h ' build/checks_bad_spares.log
 
 spare-check-b0: $(B0_DIR)/final.spares.txt
 
-$(PNR_DIR)/final.spares.txt: $(PNR_DIR)/final.def scripts/spare_cells.py
+$(PNR_DIR)/final.spares.txt: $(PNR_DIR)/final.def scripts/spare_cells.py flow/spare_fixes.txt
 	$(call spare_table,$<,$@,$(PNR_DIR)/reports/spares.txt)
 
-$(B0_DIR)/final.spares.txt: $(B0_DIR)/final.def scripts/spare_cells.py
+$(B0_DIR)/final.spares.txt: $(B0_DIR)/final.def scripts/spare_cells.py flow/spare_fixes.txt
 	$(call spare_table,$<,$@,$(B0_DIR)/reports/spares.txt)
 
 # Quiet capacitance and leakage of the cells of A0's layout at each corner,

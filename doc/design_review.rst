@@ -589,15 +589,20 @@ weaknesses.
        all, where a 12-bit field change needs 12, and no delay cell for
        hold. No fix has been tried and timed.
      - major
-     - Open.
-     - Nothing yet; a trial fix in metal per unit would settle it.
+     - Open in the layout. The likely fixes and their gates are now listed
+       in ``flow/spare_fixes.txt``, and the spare-cell check finds 6 of 11
+       within 30 um on A0's layout; the five misses (header engines 1 to 3,
+       the 12-bit tag field, a hold fix) are listed. The mix that meets all
+       eleven needs the base layers again.
+     - ``make spare-check`` (likely fixes), listing 5 misses; a trial fix in
+       metal would settle the timing.
    * - 52
      - Spare flops hang on the ungated root while their neighbours are
        gated. The table gives no clock domain, and one reset gate gives one
        reset value per polarity.
      - minor
-     - Open. The domain of each spare flop follows from its clock net in
-       the DEF.
+     - Open for the gated neighbours and the reset values. The spare-cell
+       table now gives each spare flop's clock net.
      - Nothing yet.
    * - 53
      - One tie pair holds up to 41 inputs over up to ten rows. Long tie nets

@@ -507,8 +507,18 @@ INVx4, a BUFx2, a BUFx4f, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an
 AOI22x1, an OAI22x1, an AO22x1, an XOR2x1, an XNOR2x1 and two SDFHx1 scan
 flops, with a TIEHIx1 and a TIELOx1 that hold every spare input. Every spare
 output is open. The hand-off set lists every spare in
-``slider_decap.spares.txt`` (instance, master, location, cluster and nearest
-unit).
+``slider_decap.spares.txt`` (instance, master, location, cluster, nearest
+unit and, for a spare flop, its clock net).
+
+The likely fixes that the mix was chosen for, and the gates that each needs,
+are listed in ``flow/spare_fixes.txt``, and ``make spare-check`` finds each
+fix's gates in the clusters within 30 um of its registers. On A0's layout of
+release 1.1, 6 of the 11 fixes find their gates. Three header engines (1 to
+3) have two clusters within reach, which hold 4 of the 8 XOR or XNOR bits of
+a changed 8-bit compare, the tag field of the rewrite finds 8 of its 12 AO22,
+and no cluster holds a delay cell for a hold fix. Such a fix must take gates
+from farther clusters, with the longer wires timed, or wait for base layers
+again. The check lists these five as known misses.
 
 A fix in metal takes the gates that it needs from the clusters nearest the
 logic that changes. Each input that the fix uses is cut from the cluster's

@@ -561,8 +561,26 @@ NOR2 on D (QN inverts, so the reset value sets the choice). The spare flops stay
 the scan checks count them apart.
 
 ``make spare-check`` writes each revision's spare table from its routed DEF
-(instance, master, location, cluster and nearest unit) and checks the ties,
-the open outputs, the tie nets, the 30 um reach, the units and the share.
+(instance, master, location, cluster, nearest unit and a spare flop's clock
+net) and checks the ties, the open outputs, the tie nets, the 30 um reach,
+the units, the share and the likely fixes.
+
+*Likely fixes.* ``flow/spare_fixes.txt`` lists the fixes that the mix is
+meant for, each with the registers whose D logic it changes and the gates it
+needs: a changed 8-bit compare in each header engine and in the SID lookup
+(8 XOR or XNOR, 5 NAND2, 2 NOR2, an inverter), a mask of one port byte in the
+flood pruner (8 NOR2, AOI21 or OAI21 and an inverter), a 12-bit field of the
+rewrite (12 AO22 and an inverter), an enable term of the copy sequencer, a
+new configuration bit (a scan flop, an AO22 and a reset gate) and a hold fix
+(two delay cells). A fix is met when the clusters within 30 um of at least
+one of its registers hold its gates. The mix above meets 6 of the 11 on A0's
+layout of release 1.1. The other five are listed misses of that layout: three
+header engines find 4 of 8 XOR or XNOR bits in their two clusters, the tag
+field finds 8 of 12 AO22, and no cluster holds a delay cell. By count at the same
+cluster places, two XOR2, two XNOR2, three NAND2, two AO22 and one HB1 delay
+cell a cluster (23 gates, about 1.2% of the cells) would meet all eleven; it
+needs the base layers laid out again, was not laid out and is not in this
+release.
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~

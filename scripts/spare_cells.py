@@ -233,6 +233,52 @@ class Nearest:
         return best, best_distance
 
 
+# Likely fixes
+#
+# One fix a line: a name, a regular expression over register instance names
+# (the registers whose D logic the fix changes), the reach in um and the gates
+# that it needs, each as MASTERS:COUNT, where MASTERS names one or more cell
+# masters without the library suffix, joined by '|'. A fix is met when the
+# clusters whose centre lies within its reach of at least one of its registers
+# hold its gates, each gate counted once, taken in the order given. Each fix
+# is judged alone, as the plan is for one fix in metal at a time.
+#
+# A line 'miss NAME REASON' lists a fix that the layout is known to miss. A
+# listed miss is reported and does not fail the check; a listed fix that is
+# met, or a miss of a fix not given, fails it.
+def read_fixes(path):
+    fixes = []
+    misses = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "miss":
+                if len(words) < 3:
+                    raise ReadError(f"{path} line {number}: a listed miss needs a fix name and a reason")
+                misses[words[1]] = " ".join(words[2:])
+                continue
+            if len(words) < 4:
+                raise ReadError(f"{path} line {number}: a fix needs a name, a pattern, a reach and gates")
+            try:
+                pattern = re.compile(words[1])
+                reach = float(words[2])
+                needs = []
+                for word in words[3:]:
+                    kinds, count = word.rsplit(":", 1)
+                    needs.append((kinds.split("|"), int(count)))
+            except (re.error, ValueError) as error:
+                raise ReadError(f"{path} line {number}: {error}")
+            fixes.append((words[0], pattern, reach, needs))
+    if not fixes:
+        raise ReadError(f"{path}: no fix given")
+    unknown = sorted(set(misses) - {fix[0] for fix in fixes})
+    if unknown:
+        raise ReadError(f"{path}: listed misses of fixes not given: {', '.join(unknown)}")
+    return fixes, misses
+
+
 class Results:
     def __init__(self):
         self.failed = []
@@ -257,11 +303,13 @@ def main():
                         help="most um from a register to its nearest cluster")
     parser.add_argument("--min-pct", type=float, default=0.8)
     parser.add_argument("--max-pct", type=float, default=1.5)
+    parser.add_argument("--fixes", help="likely fixes: name, register pattern, reach in um and the gates they need")
     args = parser.parse_args()
 
     start = time.time()
     try:
         masters = read_lefs(args.lef)
+        fixes, misses = read_fixes(args.fixes) if args.fixes else ([], {})
         units, components, nets = read_def(args.def_file)
     except (OSError, ValueError, IndexError, ReadError) as error:
         print(f"FAIL  cannot read the inputs: {error}")
@@ -517,20 +565,64 @@ def main():
                        f"cluster{'s' if len(clusters) > 1 else ''}",
                        problems)
 
+    # h. likely fixes within reach
+    def kind_of(master):
+        return master.split("_ASAP7")[0]
+
+    fix_rows = []
+    listed = []
+    if fixes:
+        problems = []
+        cluster_kinds = {cluster: Counter(kind_of(components[name][0]) for name in names if name not in ties)
+                         for cluster, names in clusters.items()}
+        for name, pattern, reach, needs in fixes:
+            targets = [(x, y) for x, y, register, _ in registers if pattern.search(register)]
+            if not targets:
+                problems.append(f"{name}: no register matches {pattern.pattern}")
+                fix_rows.append((name, 0, 0, "no registers"))
+                continue
+            near = sorted(cluster for cluster, (cx, cy) in places.items()
+                          if any(math.hypot(cx - x, cy - y) <= reach for x, y in targets))
+            pool = Counter()
+            for cluster in near:
+                pool.update(cluster_kinds[cluster])
+            short = []
+            for kinds, count in needs:
+                have = 0
+                for kind in kinds:
+                    take = min(pool[kind], count - have)
+                    pool[kind] -= take
+                    have += take
+                if have < count:
+                    short.append(f"{'|'.join(kinds)} {have} of {count}")
+            found = f"{len(near)} clusters within {reach:g} um of {len(targets)} registers"
+            if short and name in misses:
+                listed.append(f"{name}: {found}, short of {', '.join(short)} (listed miss: {misses[name]})")
+            elif short:
+                problems.append(f"{name}: {found}, short of {', '.join(short)}")
+            elif name in misses:
+                problems.append(f"{name}: {found}, met, but listed as a miss")
+            fix_rows.append((name, len(targets), len(near), ", ".join(short) or "met"))
+        met = sum(1 for row in fix_rows if row[3] == "met")
+        results.report("h", "likely fixes within reach", not problems,
+                       f"{met} of {len(fixes)} fixes find their gates, {len(listed)} listed misses",
+                       problems + listed)
+
     # Table
     if args.table:
         try:
             with open(args.table, "w") as table:
                 table.write(f"# Spare cell table written by scripts/spare_cells.py from {args.def_file}\n")
-                table.write("instance master x_um y_um cluster nearest_unit\n")
+                table.write("instance master x_um y_um cluster nearest_unit clock_net\n")
                 digits = max(3, math.ceil(math.log10(units)))
                 for name in sorted(spares, key=lambda name: (spares[name], name)):
                     master, _, x, y, _ = components[name]
+                    clock = net_of.get((name, "CLK"), "-")
                     if x is None:
-                        table.write(f"{name} {master} n/a n/a c{spares[name]} none\n")
+                        table.write(f"{name} {master} n/a n/a c{spares[name]} none {clock}\n")
                         continue
                     table.write(f"{name} {master} {x / units:.{digits}f} {y / units:.{digits}f} "
-                                f"c{spares[name]} {nearest_unit(*centre(name))}\n")
+                                f"c{spares[name]} {nearest_unit(*centre(name))} {clock}\n")
         except OSError as error:
             print(f"FAIL  cannot write the table: {error}")
             sys.exit(2)
@@ -550,6 +642,8 @@ def main():
         *((f"registers.{unit}", unit_registers[unit]) for _, unit in UNITS),
         ("registers.no_unit", unit_registers[None]),
         ("no_unit_prefixes", ",".join(f"{scope}:{count}" for scope, count in sorted(unmapped.items())) or "none"),
+        *((f"fix.{name}", f"{count} registers, {near} clusters, {state}".replace(" ", "_"))
+          for name, count, near, state in fix_rows),
         ("checks_failed", ",".join(results.failed) or "none"),
     ]
     print()
