@@ -216,3 +216,12 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 29 passed, 0 failed in 1,529 s
+   * - ci_03
+     - ``.ci/run`` on a clean clone at 86e548f, on a replaced machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 passed, 0 failed in 1,378 s
