@@ -225,3 +225,12 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 29 passed, 0 failed in 1,378 s
+   * - ci_04
+     - ``.ci/run`` on a clean clone at 2ec3d8c, with the likely-fix item
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 passed, 0 failed in 1,675 s
