@@ -23,7 +23,7 @@ its data bus, byte 63 in bits 511:504.
    * - ``clk``
      - in
      - core_clk
-     - Core clock, 1.35 GHz in A0 and 1.41 GHz in B0.
+     - Core clock, 1.35 GHz in A0 and A1, 1.41 GHz in B0 and B1.
    * - ``rst_n``
      - in
      - async
@@ -181,13 +181,54 @@ payload-length drop and cap apply to IP version 6 only.
        window or beyond the end of the packet as capped.
    * - 6
      - The chain meets a next header other than 0, 43, 60 or 143, or a routing
-       header whose routing type is not 4.
+       header whose routing type is not 4 and whose Segments Left is not zero.
+       In A0 and B0, and in A1 and B1 with ``CONTROL.RH_STRICT`` at 1, every
+       routing header whose routing type is not 4 gives code 6, whatever its
+       Segments Left.
    * - 7
-     - An SRH has Segments Left other than zero.
+     - An SRH (routing type 4) has Segments Left other than zero.
    * - 2
      - The SID misses in all four ways.
    * - 3
      - The SID entry's behavior is neither End.DX2 nor End.DT2M.
+
+*Routing headers by revision.* In A1 and B1 with ``CONTROL.RH_STRICT`` at 0
+(the reset value), a routing header (next header 43) whose routing type (its
+byte 2) is not 4 and whose Segments Left (its byte 3) is zero is walked like
+the other extension headers, as "Internet Protocol, Version 6 (IPv6)
+Specification" (RFC 8200), section 4.4, asks: its Hdr Ext Len (byte 1) gives
+its length, its next header (byte 0) is followed, it counts toward the seventh
+extension header of code 4, and its bytes 0 to 3 must lie inside the window
+and the packet (code 5). Such a header never gives code 7, which belongs to
+routing type 4. A routing header of any type other than 4 with Segments Left
+not zero gives code 6, and an SRH with Segments Left not zero code 7, in every
+revision. A0 and B0, and A1 and B1 with ``RH_STRICT`` at 1, end the walk with
+code 6 at every routing header whose type is not 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - routing header at the walk position
+     - A0, B0
+     - A1, B1, ``RH_STRICT`` = 0
+     - A1, B1, ``RH_STRICT`` = 1
+   * - type 4, Segments Left 0
+     - walked
+     - walked
+     - walked
+   * - type 4, Segments Left not 0
+     - code 7
+     - code 7
+     - code 7
+   * - type not 4, Segments Left 0
+     - code 6
+     - walked
+     - code 6
+   * - type not 4, Segments Left not 0
+     - code 6
+     - code 6
+     - code 6
 
 Credits and restart
 -------------------
@@ -244,6 +285,13 @@ get a zero-wait OKAY response.
        [16] ``CLEAR``: writing 1 starts writing zero to every entry of the
        nine tables. It reads as 1 until the last entry is written (about
        4,900 core cycles, two to three cycles an entry), then as 0. Writing 0 has no effect.
+       [17] ``RH_STRICT`` (A1 and B1; read-write, reset 0): at 1 a routing
+       header whose routing type is not 4 gives code 6 whatever its Segments
+       Left, as in A0 and B0; at 0 one with Segments Left zero is walked
+       (section Pass-through reason codes). It is written with the rest of
+       ``CONTROL`` and reads back what was written. In A0 and B0 the bit does
+       not exist: it reads 0 and writing it has no effect, so software tells
+       A1 or B1 from A0 or B0 by writing 1 and reading it back.
    * - 0x0008
      - ``STATUS``
      - RO
@@ -444,6 +492,15 @@ Ordering where requests meet
    * - A ``CONTROL`` write and a packet in flight
      - A packet whose beat 0 is taken after the write's completion uses the
        new ``PASS_PORT``. An earlier one may use either.
+   * - A ``CONTROL`` write that changes ``RH_STRICT`` and a packet in flight
+       (A1, B1)
+     - A packet whose beat 0 is taken after the write's completion is walked
+       with the new ``RH_STRICT``. An earlier one may be walked with either,
+       and a walk may meet two routing headers on either side of the change.
+   * - A core reset and ``RH_STRICT`` (A1, B1)
+     - The core reset clears ``RH_STRICT`` with the rest of ``CONTROL``. A
+       read of ``CONTROL`` after the core side is available again returns 0
+       in bit 17 until software writes it.
    * - A locator write and a packet in flight
      - A packet whose beat 0 is taken after the write's completion uses the new
        value. An earlier one may use either.
