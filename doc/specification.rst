@@ -42,6 +42,8 @@ step, with the current next header ``nh`` at byte position ``pos``:
    inside the window and the packet. Byte ``pos`` is the next ``nh`` and the
    header is ``8 * (byte pos+1 + 1)`` bytes long. A routing header must have
    routing type 4 (SRH, byte ``pos + 2``) and Segments Left 0 (byte ``pos + 3``).
+   In A1 and B1 a routing header of another type with Segments Left 0 is
+   walked too, unless ``CONTROL.RH_STRICT`` is 1 (section Revisions A1 and B1).
 3. Any other ``nh`` fails the walk with code 6, wherever ``pos`` lies.
 
 The walk takes one header a cycle and at most six extension headers. Meeting a
@@ -924,3 +926,124 @@ setup uncertainty on ``core_clk`` is 21.3 ps, the limit's figure, since 3%
 of 709.2 ps is 21.276 ps. Power is judged on the workload run at 709.2 ps. If B0
 still misses after the third round, the miss stays listed as pending with its
 best figure, and B0 is handed over from its best routed database.
+
+Revisions A1 and B1
+-------------------
+
+A0 and B0 end the walk with code 6 at every routing header whose routing type
+is not 4. "Internet Protocol, Version 6 (IPv6) Specification" (RFC 8200),
+section 4.4, asks a node to skip a routing header of an unrecognized type
+whose Segments Left is zero and go on to the next header, so a packet whose
+inner frame follows a type 0, 2 or 3 header with Segments Left 0 is passed
+through where it should be decapsulated. A1 and B1 correct that in metal
+alone, on the spare cells that A0's base layers carry. A1 is A0's routed
+database with the fix, at 1.35 GHz, and B1 is B0's with the same fix, at
+1.41 GHz. A0 and B0 stay as released.
+
+The behaviour is in the interface document (sections Pass-through reason
+codes and Registers). A skipped routing header is walked like any other
+extension header: its length, its next header, the seventh-header rule and
+the window rule all apply. ``CONTROL[17]`` ``RH_STRICT`` (reset 0) brings back
+A0's behaviour. A0 and B0 read the bit as 0, so software tells the revisions
+apart by writing 1 and reading it back.
+
+*Logic.* In the header engine the code 6 condition of a routing header was
+``cur_routing & ~type_ok`` at the walk position. It becomes
+``cur_routing & ~type_ok & (~sl_zero | RH_STRICT)``. The layout already holds
+both roots of the walk step, ``cur_routing & ~type_ok`` and
+``cur_routing & ~sl_zero``, so each engine needs one more gate level,
+``root6 & (root7 | RH_STRICT)``, after them. ``RH_STRICT`` is a new register in
+the configuration registers, loaded from write data bit 17 whenever the
+control word loads (a core reset loads zero) and read back in bit 17 of
+``CONTROL``. The RTL change and the matching testbench change are patches
+(``eco/rtl.patch`` and ``eco/bench.patch``) that make applies to a copy of the
+frozen sources. The patched RTL is synthesized only to prove the layouts
+against.
+
+*Gates.* The fix uses spare cells only, and changes metal and vias alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - function
+     - spares
+     - placed
+   * - each engine's select, ``~((root7 | RH_STRICT) & root6)`` and an
+       inverter that drives the old root's three loads
+     - OAI21x1 and INVx4 (AOI22x1 or OAI22x1 where a cluster's OAI21 is
+       taken)
+     - the cluster with the least distance to the root's driver and loads,
+       engines with the least walk-step slack choosing first
+   * - ``RH_STRICT`` flop, holding its inverse so that QN gives the bit:
+       ``D = ~(load & write17 | ~load & QN)``
+     - SDFHx1, AOI22x1, INVx2
+     - the cluster nearest the engines, because the walk step is a one-cycle
+       loop and the configuration path has hundreds of ps to spare
+   * - drive of the bit to the five engines, and back to the read select
+     - BUFx4f, BUFx2
+     - the flop's cluster
+   * - read back: ``D(ack_rdata[17]) | page0 & word1 & load & ~write & RH_STRICT``
+     - two NAND2x1, NOR2x1, AO22x1
+     - the cluster nearest the read data register
+
+The flop takes its reset as every other register does, through its D logic:
+the control word's clock gate opens on a core reset, and the write value is
+then zero. The flop's clock pin stayed on the core clock tree where A0 put
+it, so the tree is unchanged. The stage finds every net by query on the
+routed database, not by name: it takes each engine's roots as the first nets
+that see all 27 slots of a field and checks their function by simulating
+their cone from the cells' Liberty functions, finds the read data register's
+load condition as the net that equals "D no longer follows the register",
+and the address decodes by their function. The equivalence proof of each
+layout against the patched RTL then checks the whole. The flop joins the core
+scan chain whose link passes nearest, in metal, and the revision's chain file
+records it.
+
+*Timing.* The walk step of each engine is a one-cycle loop, so the stage
+times it before it chooses the gates. Setup slack through the two roots at SS
+before the fix, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - start
+     - engine 0
+     - engine 1
+     - engine 2
+     - engine 3
+     - engine 4
+   * - A0 (740.7 ps)
+     - 103.8
+     - 71.6
+     - 113.0
+     - 132.4
+     - 101.0
+   * - B0 (709.2 ps)
+     - 73.2
+     - 40.8
+     - 82.4
+     - 101.8
+     - 70.4
+
+The select and the wire to a cluster up to 35 um away cost 40 to 80 ps, so
+B0's tightest engines come close to zero. The fix's nets may use every
+signal layer up to M7: the incremental detailed router reroutes neighbours on
+M5 to M7 in any case, and the low resistance of M5 and M6 is worth 10 to 20
+ps on these selects. Hold is not at risk on these paths (over 60 ps at FF).
+The runs of each revision give the slack after the fix.
+
+*Masks.* No cell is added, removed, moved, resized or swapped, and decap, fill
+and taps stay. The base layers are therefore A0's (B0's for B1). M1 to M7 and
+the vias between them change: M1 to M4 for the spare inputs and outputs, and
+M5 to M7 because the router reroutes the touched nets and some of their
+neighbours there. The grid on M8 and M9 does not change. Holding M5 to M7
+would take routing the fix's nets in a separate session with every other net
+held as fixed special wiring, which was not done in this release.
+
+*Sign-off.* A1 and B1 have configurations of their own with the same limits
+as A0 and B0, which sign off the patched RTL and its netlist, and a frozen
+table on A0's and B0's final layouts for the base layers, clock tree, ports,
+pins, pin order and outline.
+
