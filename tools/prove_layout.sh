@@ -30,15 +30,21 @@ library_words=()
 for library in "${libraries[@]}"; do
   library_words+=(--lib "$library")
 done
-sed "s/parameter int ENGINES = [0-9]*/parameter int ENGINES = $engines/" rtl/slider_decap.sv > "$out_dir/golden/slider_decap_top.sv"
+top_file=
 sources=()
 for source in "$@"; do
   if [ "$(basename "$source")" = slider_decap.sv ]; then
+    top_file=$source
     sources+=("$out_dir/golden/slider_decap_top.sv")
   else
     sources+=("$source")
   fi
 done
+if [ -z "$top_file" ]; then
+  echo "FAIL  no slider_decap.sv among the RTL files" >&2
+  exit 1
+fi
+sed "s/parameter int ENGINES = [0-9]*/parameter int ENGINES = $engines/" "$top_file" > "$out_dir/golden/slider_decap_top.sv"
 gatesyn ref --top slider_decap "${library_words[@]}" --remove-port scan_out \
   --findings "$out_dir/golden/ref.findings" -o "$out_dir/golden/ref.v" "${sources[@]}" > "$out_dir/ref.log" 2>&1
 
@@ -48,7 +54,11 @@ if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$out_dir/golden/ref.findi
 fi
 
 # Layout side, with physical-only cells out and scan_out internal
-python3 scripts/netlist_for_equiv.py "$netlist" "$out_dir/layout/slider_decap.v" --internal-port scan_out
+rename_words=()
+if [ -n "${RENAMES:-}" ]; then
+  rename_words=(--renames "$RENAMES")
+fi
+python3 scripts/netlist_for_equiv.py "$netlist" "$out_dir/layout/slider_decap.v" --internal-port scan_out "${rename_words[@]}"
 
 # Hints from the synthesis run guide the search
 if [ -n "${HINTS_DIR:-}" ] && [ -d "$HINTS_DIR" ]; then

@@ -2,6 +2,11 @@
 
 THREADS := 8
 
+# Threads of the simulations and layout proofs. CI gives them fewer where they
+# run beside the layout flow. Their results do not depend on it, unlike the
+# layout stages', whose stamps hold THREADS.
+CHECK_THREADS ?= $(THREADS)
+
 # Synthesis
 # $(call synthesize,OUT_DIR,SOURCES)
 synthesize = gatesyn tools/synth.tcl $(1) $(ENGINES) $(THREADS) $(2)
@@ -14,7 +19,7 @@ place_and_route_version = laypnr --version
 
 # Simulation
 # $(call simulate,TOP,SEED,SOURCES,PLUSARGS)
-simulate = poppy sim --threads $(THREADS) --top $(1) --seed $(2) $(3) $(4)
+simulate = poppy sim --threads $(CHECK_THREADS) --top $(1) --seed $(2) $(3) $(4)
 
 # Equivalence, on the job file that synthesis writes into OUT_DIR
 # $(call prove_equal,OUT_DIR)
@@ -29,6 +34,7 @@ write_netlist = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl && 
 # $(call simulate_gates,TOP,SOURCES)
 simulate_gates = $(call simulate,$(1),1,-nospecify $(2),)
 
-# Equivalence of a layout netlist with the RTL
-# $(call prove_layout,OUT_DIR,NETLIST,RTL_FILES)
-prove_layout = HINTS_DIR=$(SYNTH_DIR)/stages tools/prove_layout.sh $(1) $(2) $(ENGINES) $(THREADS) $(3)
+# Equivalence of a layout netlist with the RTL, with the stages of the
+# synthesis run of the same RTL as hints (A0's unless HINTS_DIR is given)
+# $(call prove_layout,OUT_DIR,NETLIST,RTL_FILES[,HINTS_DIR])
+prove_layout = HINTS_DIR=$(or $(4),$(SYNTH_DIR)/stages) tools/prove_layout.sh $(1) $(2) $(ENGINES) $(CHECK_THREADS) $(3)
