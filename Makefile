@@ -10,7 +10,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
 # Design description
-design_field = $(shell python3 -c 'import functools, json, sys; value = functools.reduce(lambda part, key: part[key], sys.argv[1:], json.load(open("design.json"))); print(" ".join(value) if isinstance(value, list) else value)' $(1))
+# $(call design_value,DESIGN_FILE,KEYS)
+design_value = $(shell python3 -c 'import functools, json, sys; value = functools.reduce(lambda part, key: part[key], sys.argv[2:], json.load(open(sys.argv[1]))); print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
+design_field = $(call design_value,design.json,$(1))
 
 RTL_FILES := $(call design_field,files)
 BENCH_TOP := $(call design_field,bench top)
@@ -51,6 +53,8 @@ define hash_inputs
   if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
+.PHONY: a1-src a1-synth equiv-a1-synth a1 b1 gds-a1 gds-b1 equiv-a1 equiv-b1 scan-shift-a1 scan-shift-b1 \
+  reset-check-a1 reset-check-b1 views-a1 views-b1 spare-check-a1 spare-check-b1 signoff-a1 signoff-b1
 .PHONY: spare-check spare-check-b0 decap-check cell-capacitance synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check layout-signoff equiv-layout signoff-function signoff views eco gds-b0 eco-check equiv-b0 signoff-b0 signoff-a0 scan-shift-b0 reset-check-b0 views-b0 pin-table sdc-check handoff hold-classes model-check test clean FORCE
 
 # Synthesis
@@ -122,20 +126,28 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(call design_field,macros),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_LIBRARIES := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
+# $(call gds_inputs,LAYOUT_DIR) and $(call merge_gds,LAYOUT_DIR)
+gds_inputs = $(call hash_inputs,$(1)/final.def scripts/merge_gds.py $(GDS_LEFS) $(GDS_LIBRARIES),,klayout -v)
+
+define merge_gds
+$(PYTHON_EXE) scripts/merge_gds.py --def $(1)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) \
+  $(addprefix --black-box ,$(call design_field,macros)) --out $(1)/final.gds 2>&1 | tee $(1)/final_gds.log
+endef
+
 gds: $(PNR_DIR)/final.gds
 
 $(PNR_DIR)/final_gds.sha256: $(PNR_DIR)/final.def FORCE
-	$(call hash_inputs,$(PNR_DIR)/final.def scripts/merge_gds.py $(GDS_LEFS) $(GDS_LIBRARIES),,klayout -v)
+	$(call gds_inputs,$(PNR_DIR))
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.sha256
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) \
-	  $(addprefix --black-box ,$(call design_field,macros)) --out $@ 2>&1 | tee $(PNR_DIR)/final_gds.log
+	$(call merge_gds,$(PNR_DIR))
 
 # B0: timing ECO on a copy of A0's routed database
 B0_DIR := build/b0
 ECO_SCRIPTS = flow/config.tcl flow/eco.tcl
 B0_SDC_FILE := constraints/b0.sdc
+B0_PERIOD_PS := 709.2
 B0_SIGNOFF_CONFIG := signoff/slider_decap_b0.toml
 
 eco: $(B0_DIR)/final.def
@@ -149,12 +161,10 @@ $(B0_DIR)/final.def: $(B0_DIR)/eco.sha256
 gds-b0: $(B0_DIR)/final.gds
 
 $(B0_DIR)/final_gds.sha256: $(B0_DIR)/final.def FORCE
-	$(call hash_inputs,$(B0_DIR)/final.def scripts/merge_gds.py $(GDS_LEFS) $(GDS_LIBRARIES),,klayout -v)
+	$(call gds_inputs,$(B0_DIR))
 
 $(B0_DIR)/final.gds: $(B0_DIR)/final_gds.sha256
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(B0_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) \
-	  $(addprefix --black-box ,$(call design_field,macros)) --out $@ 2>&1 | tee $(B0_DIR)/final_gds.log
+	$(call merge_gds,$(B0_DIR))
 
 # The ECO's budget of changed and added cells and SLVT share, and the
 # deliberate bad case that must fail
@@ -189,6 +199,149 @@ signoff-b0: gds-b0
 	python3 scripts/ir_map.py build/signoff/slider_decap_b0/ir/VSS.voltage.csv --ground --out $(B0_DIR)/reports/ir_vss.png
 	$(MAKE) eco-check equiv-b0 scan-shift-b0 reset-check-b0 spare-check-b0
 
+# A1 and B1: a functional fix in metal
+# The fix is made on copies of A0's and B0's routed databases. Its RTL and
+# testbench changes are patches on a copy of the frozen sources, which the
+# fixed netlists are proved and signed off against. A1 runs at A0's period
+# and B1 at B0's.
+A1_SRC_DIR := build/a1_src
+A1_DESIGN := $(A1_SRC_DIR)/design.json
+A1_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
+A1_RTL_FILES = $(call design_value,$(A1_DESIGN),files)
+A1_SYNTH_DIR := build/a1_synth
+A1_NETLIST := $(A1_SYNTH_DIR)/slider_decap.synth.v
+A1_DIR := build/a1
+B1_DIR := build/b1
+A1_DFT_DIR := build/dft_a1
+B1_DFT_DIR := build/dft_b1
+A1_SIGNOFF_CONFIG := signoff/slider_decap_a1.toml
+B1_SIGNOFF_CONFIG := signoff/slider_decap_b1.toml
+FIX_SCRIPTS = $(sort flow/config.tcl flow/metal_fix.tcl scripts/layer_changes.py $(wildcard flow/metal_fix* scripts/metal_fix*))
+FIX_OUTPUTS := final.odb final.v scan_chains.txt reports/used_spares.txt
+
+# Patched sources
+# The testbench patch is applied once it exists. Hunks must match exactly, so
+# that a patch made against other sources stops here rather than landing in
+# the wrong place. A patch may also change the copied design.json.
+a1-src: $(A1_DESIGN)
+
+$(A1_SRC_DIR)/inputs.sha256: FORCE
+	$(call hash_inputs,design.json $(sort $(shell find rtl tb -type f)) $(A1_PATCHES) scripts/relocate_design.py,patches=$(strip $(A1_PATCHES)),patch --version | sed -n 1p)
+
+$(A1_DESIGN): $(A1_SRC_DIR)/inputs.sha256
+	rm -rf $(A1_SRC_DIR)/rtl $(A1_SRC_DIR)/tb $@
+	cp -R rtl tb design.json $(A1_SRC_DIR)/
+	for patch_file in $(A1_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(A1_SRC_DIR) < $$patch_file || exit 1; \
+	done
+	python3 scripts/relocate_design.py $(A1_SRC_DIR) $@ $(A1_SRC_DIR)/tb/*.f
+
+# Synthesis of the patched RTL, for the proofs only
+a1-synth: $(A1_NETLIST)
+
+$(A1_SYNTH_DIR)/inputs.sha256: $(A1_DESIGN) FORCE
+	$(call hash_inputs,$(A1_DESIGN) $(A1_RTL_FILES) constraints/func.sdc tools/synth.tcl,ENGINES=$(ENGINES),$(synthesis_version))
+
+$(A1_NETLIST): $(A1_SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(A1_SYNTH_DIR),$(A1_RTL_FILES)) > $(A1_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(A1_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(A1_SYNTH_DIR)/slider_decap.area.rpt
+
+equiv-a1-synth: $(A1_NETLIST)
+	$(call prove_equal,$(A1_SYNTH_DIR))
+
+# Fix stages
+# Both read A0's scan chains, which B0 kept. A run that leaves any of
+# FIX_OUTPUTS missing or empty fails, because the later checks would
+# otherwise read what an earlier run left.
+# $(call metal_fix,START_DIR,FIX_DIR[,SETTINGS])
+define metal_fix
+rm -f $(addprefix $(2)/,$(FIX_OUTPUTS))
+FIX_START=$(1)/final.odb FIX_DIR=$(2) ENGINES=$(ENGINES) $(3) $(call place_and_route,flow/metal_fix.tcl,$(2)/metal_fix.log)
+for file in $(FIX_OUTPUTS); do \
+  [ -s $(2)/$$file ] || { echo "FAIL  the fix left no $(2)/$$file"; exit 1; }; \
+done
+endef
+
+a1: $(A1_DIR)/final.def
+
+$(A1_DIR)/fix.sha256: $(PNR_DIR)/final.def FORCE
+	$(call hash_inputs,$(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt $(SDC_FILES) $(FIX_SCRIPTS),THREADS=$(THREADS) ENGINES=$(ENGINES),$(place_and_route_version))
+
+$(A1_DIR)/final.def: $(A1_DIR)/fix.sha256
+	$(call metal_fix,$(PNR_DIR),$(A1_DIR))
+
+b1: $(B1_DIR)/final.def
+
+$(B1_DIR)/fix.sha256: $(B0_DIR)/final.def FORCE
+	$(call hash_inputs,$(B0_DIR)/final.odb $(PNR_DIR)/scan_chains.txt $(SDC_FILES) $(B0_SDC_FILE) $(FIX_SCRIPTS),THREADS=$(THREADS) ENGINES=$(ENGINES) CORE_PERIOD_PS=$(B0_PERIOD_PS),$(place_and_route_version))
+
+$(B1_DIR)/final.def: $(B1_DIR)/fix.sha256
+	$(call metal_fix,$(B0_DIR),$(B1_DIR),CORE_PERIOD_PS=$(B0_PERIOD_PS) EXTRA_SDC=$(B0_SDC_FILE))
+
+gds-a1: $(A1_DIR)/final.gds
+
+$(A1_DIR)/final_gds.sha256: $(A1_DIR)/final.def FORCE
+	$(call gds_inputs,$(A1_DIR))
+
+$(A1_DIR)/final.gds: $(A1_DIR)/final_gds.sha256
+	$(call merge_gds,$(A1_DIR))
+
+gds-b1: $(B1_DIR)/final.gds
+
+$(B1_DIR)/final_gds.sha256: $(B1_DIR)/final.def FORCE
+	$(call gds_inputs,$(B1_DIR))
+
+$(B1_DIR)/final.gds: $(B1_DIR)/final_gds.sha256
+	$(call merge_gds,$(B1_DIR))
+
+# Equivalence of each fix's final netlist with the patched RTL, with the
+# patched RTL's synthesis stages as hints
+equiv-a1: $(A1_DIR)/final.def $(A1_NETLIST)
+	RENAMES=$(A1_DIR)/reports/register_names.txt $(call prove_layout,build/equiv_a1,$(A1_DIR)/final.v,$(A1_RTL_FILES),$(A1_SYNTH_DIR)/stages)
+
+equiv-b1: $(B1_DIR)/final.def $(A1_NETLIST)
+	RENAMES=$(B1_DIR)/reports/register_names.txt $(call prove_layout,build/equiv_b1,$(B1_DIR)/final.v,$(A1_RTL_FILES),$(A1_SYNTH_DIR)/stages)
+
+# Scan shift and reset of each fix's final netlist, on the chains that the fix
+# left and with the patched tree's SRAM models
+# $(call fix_scan_shift,FIX_DIR,DFT_DIR) and $(call fix_reset_check,LABEL,FIX_DIR,DFT_DIR)
+define fix_scan_shift
+@mkdir -p $(2)
+python3 scripts/scan_shift.py --netlist $(1)/final.v --chains $(1)/scan_chains.txt --models $(A1_SRC_DIR)/tb/models \
+  --work $(2)/scan_shift --simulate '$(call simulate_gates,{top},{sources})' --self-test 2>&1 | tee $(2)/scan_shift.log
+endef
+
+define fix_reset_check
+@mkdir -p $(3)
+python3 scripts/reset_check.py --netlist $(1)=$(2)/final.v --models $(A1_SRC_DIR)/tb/models \
+  --work $(3)/reset_check --simulate '$(call simulate_gates,{top},{sources})' --self-test 2>&1 | tee $(3)/reset_check.log
+endef
+
+scan-shift-a1: $(A1_DIR)/final.def $(A1_DESIGN)
+	$(call fix_scan_shift,$(A1_DIR),$(A1_DFT_DIR))
+
+scan-shift-b1: $(B1_DIR)/final.def $(A1_DESIGN)
+	$(call fix_scan_shift,$(B1_DIR),$(B1_DFT_DIR))
+
+reset-check-a1: $(A1_DIR)/final.def $(A1_DESIGN)
+	$(call fix_reset_check,final_a1,$(A1_DIR),$(A1_DFT_DIR))
+
+reset-check-b1: $(B1_DIR)/final.def $(A1_DESIGN)
+	$(call fix_reset_check,final_b1,$(B1_DIR),$(B1_DFT_DIR))
+
+# Whole sign-off of each fix, then the project's own checks of it
+signoff-a1: gds-a1 a1-synth
+	signoff run $(A1_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD)
+	python3 scripts/ir_map.py build/signoff/slider_decap_a1/ir/VDD.voltage.csv --out $(A1_DIR)/reports/ir_vdd.png
+	python3 scripts/ir_map.py build/signoff/slider_decap_a1/ir/VSS.voltage.csv --ground --out $(A1_DIR)/reports/ir_vss.png
+	$(MAKE) equiv-a1-synth equiv-a1 scan-shift-a1 reset-check-a1 spare-check-a1
+
+signoff-b1: gds-b1 a1-synth
+	signoff run $(B1_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD)
+	python3 scripts/ir_map.py build/signoff/slider_decap_b1/ir/VDD.voltage.csv --out $(B1_DIR)/reports/ir_vdd.png
+	python3 scripts/ir_map.py build/signoff/slider_decap_b1/ir/VSS.voltage.csv --ground --out $(B1_DIR)/reports/ir_vss.png
+	$(MAKE) equiv-a1-synth equiv-b1 scan-shift-b1 reset-check-b1 spare-check-b1
+
 # Hand-off views of A0: abstract, netlist, parasitics, functional constraints,
 # and a timing model for each corner, each corner in a session of its own, and
 # the scan-shift constraints in a third
@@ -218,35 +371,72 @@ $(B0_VIEW_DIR)/views.sha256: $(B0_DIR)/final.def FORCE
 	$(call hash_inputs,$(B0_DIR)/final.odb $(SDC_FILES) $(B0_SDC_FILE) $(VIEW_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
 
 $(B0_VIEW_DIR)/slider_decap.slow.lib: $(B0_VIEW_DIR)/views.sha256
-	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) CORE_PERIOD_PS=709.2 EXTRA_SDC=$(B0_SDC_FILE) VIEW_CORNER=slow \
+	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) CORE_PERIOD_PS=$(B0_PERIOD_PS) EXTRA_SDC=$(B0_SDC_FILE) VIEW_CORNER=slow \
 	  $(call place_and_route,flow/views.tcl,$(B0_VIEW_DIR)/views_slow.log)
 
 $(B0_VIEW_DIR)/slider_decap.fast.lib: $(B0_VIEW_DIR)/slider_decap.slow.lib
-	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) CORE_PERIOD_PS=709.2 EXTRA_SDC=$(B0_SDC_FILE) VIEW_CORNER=fast \
+	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) CORE_PERIOD_PS=$(B0_PERIOD_PS) EXTRA_SDC=$(B0_SDC_FILE) VIEW_CORNER=fast \
 	  $(call place_and_route,flow/views.tcl,$(B0_VIEW_DIR)/views_fast.log)
 
 $(B0_VIEW_DIR)/slider_decap.shift.sdc: $(B0_VIEW_DIR)/views.sha256
 	BUILD=$(B0_DIR) VIEW_DIR=$(B0_VIEW_DIR) VIEW_MODE=shift \
 	  $(call place_and_route,flow/views.tcl,$(B0_VIEW_DIR)/views_shift.log)
 
-# Pin tables of both revisions from their routed DEFs, held to the pin order of
-# the specification and B0's to A0's, and the bad case with two pins swapped
-# that must fail
-pin-table: $(PNR_DIR)/final.pins.txt $(B0_DIR)/final.pins.txt
+# The same views of A1 at A0's period and of B1 at B0's
+A1_VIEW_DIR := build/views_a1
+B1_VIEW_DIR := build/views_b1
+
+views-a1: $(A1_VIEW_DIR)/slider_decap.fast.lib $(A1_VIEW_DIR)/slider_decap.shift.sdc
+
+$(A1_VIEW_DIR)/views.sha256: $(A1_DIR)/final.def FORCE
+	$(call hash_inputs,$(A1_DIR)/final.odb $(SDC_FILES) $(VIEW_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+
+$(A1_VIEW_DIR)/slider_decap.slow.lib: $(A1_VIEW_DIR)/views.sha256
+	BUILD=$(A1_DIR) VIEW_DIR=$(A1_VIEW_DIR) VIEW_CORNER=slow \
+	  $(call place_and_route,flow/views.tcl,$(A1_VIEW_DIR)/views_slow.log)
+
+$(A1_VIEW_DIR)/slider_decap.fast.lib: $(A1_VIEW_DIR)/slider_decap.slow.lib
+	BUILD=$(A1_DIR) VIEW_DIR=$(A1_VIEW_DIR) VIEW_CORNER=fast \
+	  $(call place_and_route,flow/views.tcl,$(A1_VIEW_DIR)/views_fast.log)
+
+$(A1_VIEW_DIR)/slider_decap.shift.sdc: $(A1_VIEW_DIR)/views.sha256
+	BUILD=$(A1_DIR) VIEW_DIR=$(A1_VIEW_DIR) VIEW_MODE=shift \
+	  $(call place_and_route,flow/views.tcl,$(A1_VIEW_DIR)/views_shift.log)
+
+views-b1: $(B1_VIEW_DIR)/slider_decap.fast.lib $(B1_VIEW_DIR)/slider_decap.shift.sdc
+
+$(B1_VIEW_DIR)/views.sha256: $(B1_DIR)/final.def FORCE
+	$(call hash_inputs,$(B1_DIR)/final.odb $(SDC_FILES) $(B0_SDC_FILE) $(VIEW_SCRIPTS),THREADS=$(THREADS),$(place_and_route_version))
+
+$(B1_VIEW_DIR)/slider_decap.slow.lib: $(B1_VIEW_DIR)/views.sha256
+	BUILD=$(B1_DIR) VIEW_DIR=$(B1_VIEW_DIR) CORE_PERIOD_PS=$(B0_PERIOD_PS) EXTRA_SDC=$(B0_SDC_FILE) VIEW_CORNER=slow \
+	  $(call place_and_route,flow/views.tcl,$(B1_VIEW_DIR)/views_slow.log)
+
+$(B1_VIEW_DIR)/slider_decap.fast.lib: $(B1_VIEW_DIR)/slider_decap.slow.lib
+	BUILD=$(B1_DIR) VIEW_DIR=$(B1_VIEW_DIR) CORE_PERIOD_PS=$(B0_PERIOD_PS) EXTRA_SDC=$(B0_SDC_FILE) VIEW_CORNER=fast \
+	  $(call place_and_route,flow/views.tcl,$(B1_VIEW_DIR)/views_fast.log)
+
+$(B1_VIEW_DIR)/slider_decap.shift.sdc: $(B1_VIEW_DIR)/views.sha256
+	BUILD=$(B1_DIR) VIEW_DIR=$(B1_VIEW_DIR) VIEW_MODE=shift \
+	  $(call place_and_route,flow/views.tcl,$(B1_VIEW_DIR)/views_shift.log)
+
+# Pin tables of every revision from its routed DEF, held to the pin order of
+# the specification and the later revisions' to A0's, and the bad case with
+# two pins swapped that must fail
+PIN_TABLES := $(foreach dir,$(PNR_DIR) $(B0_DIR) $(A1_DIR) $(B1_DIR),$(dir)/final.pins.txt)
+
+pin-table: $(PIN_TABLES)
 	python3 scripts/pin_table.py check $^
 	! python3 scripts/pin_table.py check tests/cases/bad_pin_table.txt > build/checks_bad_pins.log 2>&1
 
-$(PNR_DIR)/final.pins.txt: $(PNR_DIR)/final.def scripts/pin_table.py
-	python3 scripts/pin_table.py write $< $@
-
-$(B0_DIR)/final.pins.txt: $(B0_DIR)/final.def scripts/pin_table.py
+$(PIN_TABLES): %/final.pins.txt: %/final.def scripts/pin_table.py
 	python3 scripts/pin_table.py write $< $@
 
 # Each SDC view read back alone on its revision's netlist, with no source line,
 # no path into /opt and no warning, and the bad case that must fail
-SDC_VIEWS = $(foreach dir,$(VIEW_DIR) $(B0_VIEW_DIR),$(dir)/slider_decap.func.sdc $(dir)/slider_decap.shift.sdc)
+SDC_VIEWS = $(foreach dir,$(VIEW_DIR) $(B0_VIEW_DIR) $(A1_VIEW_DIR) $(B1_VIEW_DIR),$(dir)/slider_decap.func.sdc $(dir)/slider_decap.shift.sdc)
 
-sdc-check: views views-b0
+sdc-check: views views-b0 views-a1 views-b1
 	for sdc in $(SDC_VIEWS); do \
 	  rm -f $${sdc%.sdc}_read.log; \
 	  VIEW_SDC=$$sdc NETLIST=$$(dirname $$sdc)/slider_decap.v \
@@ -261,11 +451,13 @@ sdc-check: views views-b0
 # Each revision's set is copied into a folder of its own, with a manifest that
 # gives every file's size, hash and the target that builds it. Copies, not
 # links, so that a set can be packed and sent as it is. B0 keeps A0's scan
-# chains.
+# chains, and A1 and B1 carry the chains that their fix left. A1 and B1 also
+# carry the fix's patches and stage script under their own names, which the
+# manifest gives with the target that reads them.
 HANDOFF_DIR := build/handoff
 HANDOFF_VIEWS := lef slow.lib fast.lib v spef func.sdc shift.sdc
 
-# $(call handoff_set,REVISION,LAYOUT_DIR,VIEW_DIR,LAYOUT_TARGET,GDS_TARGET,VIEWS_TARGET,SPARES_TARGET)
+# $(call handoff_set,REVISION,LAYOUT_DIR,VIEW_DIR,LAYOUT_TARGET,GDS_TARGET,VIEWS_TARGET,SPARES_TARGET,CHAINS_DIR,CHAINS_TARGET[,SOURCE=TARGET ...])
 define handoff_set
 rm -rf $(HANDOFF_DIR)/$(1)
 mkdir -p $(HANDOFF_DIR)/$(1)
@@ -273,39 +465,57 @@ cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/slider_decap.gds
 cp $(2)/final.odb $(HANDOFF_DIR)/$(1)/slider_decap.odb
 cp $(2)/final.def $(HANDOFF_DIR)/$(1)/slider_decap.def
 cp $(2)/final.pins.txt $(HANDOFF_DIR)/$(1)/slider_decap.pins.txt
-cp $(PNR_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(1)/slider_decap.scan_chains.txt
+cp $(8)/scan_chains.txt $(HANDOFF_DIR)/$(1)/slider_decap.scan_chains.txt
 cp $(2)/final.spares.txt $(HANDOFF_DIR)/$(1)/slider_decap.spares.txt
-cp $(addprefix $(3)/slider_decap.,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(1)/
+cp $(addprefix $(3)/slider_decap.,$(HANDOFF_VIEWS)) $(foreach source,$(10),$(firstword $(subst =, ,$(source)))) $(HANDOFF_DIR)/$(1)/
 python3 scripts/handoff_manifest.py $(HANDOFF_DIR)/$(1) slider_decap.gds=$(5) slider_decap.odb=$(4) slider_decap.def=$(4) \
-  slider_decap.pins.txt=pin-table slider_decap.scan_chains.txt=cts slider_decap.spares.txt=$(7) $(foreach view,$(HANDOFF_VIEWS),slider_decap.$(view)=$(6))
+  slider_decap.pins.txt=pin-table slider_decap.scan_chains.txt=$(9) slider_decap.spares.txt=$(7) \
+  $(foreach view,$(HANDOFF_VIEWS),slider_decap.$(view)=$(6)) $(notdir $(10))
 endef
 
-handoff: gds views gds-b0 views-b0 pin-table sdc-check spare-check spare-check-b0
-	$(call handoff_set,a0,$(PNR_DIR),$(VIEW_DIR),finish,gds,views,spare-check)
-	$(call handoff_set,b0,$(B0_DIR),$(B0_VIEW_DIR),eco,gds-b0,views-b0,spare-check-b0)
+# $(call fix_sources,LAYOUT_TARGET)
+fix_sources = eco/rtl.patch=a1-src $(addsuffix =a1-src,$(wildcard eco/bench.patch)) flow/metal_fix.tcl=$(1)
+
+handoff: gds views gds-b0 views-b0 gds-a1 views-a1 gds-b1 views-b1 pin-table sdc-check \
+  spare-check spare-check-b0 spare-check-a1 spare-check-b1
+	$(call handoff_set,a0,$(PNR_DIR),$(VIEW_DIR),finish,gds,views,spare-check,$(PNR_DIR),cts)
+	$(call handoff_set,b0,$(B0_DIR),$(B0_VIEW_DIR),eco,gds-b0,views-b0,spare-check-b0,$(PNR_DIR),cts)
+	$(call handoff_set,a1,$(A1_DIR),$(A1_VIEW_DIR),a1,gds-a1,views-a1,spare-check-a1,$(A1_DIR),a1,$(call fix_sources,a1))
+	$(call handoff_set,b1,$(B1_DIR),$(B1_VIEW_DIR),b1,gds-b1,views-b1,spare-check-b1,$(B1_DIR),b1,$(call fix_sources,b1))
 
 # Spare cells of each revision: the table from its routed DEF, the checks of
 # ties, loads, reach, units, share and the likely fixes' gates within reach,
-# and the bad case with an open input, a loaded output and a fix whose gates
-# are missing, that must fail on all three
+# and two bad cases that must fail. The first has an open input, a loaded
+# output and a fix whose gates are missing, and must fail on all three. In
+# the second a fix has wired two spares and lists only one of them as used,
+# so the other must fail the tie check while the listed one passes as used.
+# A1 and B1 list the spares that their fix took in reports/used_spares.txt.
 SPARE_LEFS := $(foreach flavour,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
-# $(call spare_table,DEF,TABLE,SUMMARY)
+# $(call spare_table,DEF,TABLE,SUMMARY[,OPTIONS])
 define spare_table
-python3 scripts/spare_cells.py $(1) $(SPARE_LEFS) --fixes flow/spare_fixes.txt --table $(2).new --summary $(3) && mv $(2).new $(2)
+python3 scripts/spare_cells.py $(1) $(SPARE_LEFS) --fixes flow/spare_fixes.txt $(4) --table $(2).new --summary $(3) && mv $(2).new $(2)
 endef
 
 spare-check: $(PNR_DIR)/final.spares.txt
 	! python3 scripts/spare_cells.py tests/cases/bad_spares.def $(SPARE_LEFS) --fixes tests/cases/bad_spare_fixes.txt > build/checks_bad_spares.log 2>&1
 	grep -q '^FAIL  a ' build/checks_bad_spares.log && grep -q '^FAIL  b ' build/checks_bad_spares.log && grep -q '^FAIL  h ' build/checks_bad_spares.log
+	! python3 scripts/spare_cells.py tests/cases/bad_used_spares.def $(SPARE_LEFS) --used tests/cases/bad_used_spares.txt \
+	  > build/checks_bad_used_spares.log 2>&1
+	grep -q '^FAIL  a ' build/checks_bad_used_spares.log && grep -q 'spare_c00_nand2_0 A on fix_select' build/checks_bad_used_spares.log
+	grep -q '^PASS  b ' build/checks_bad_used_spares.log && grep -q '^PASS  i .* spare_c00_inv_0$$' build/checks_bad_used_spares.log
 
 spare-check-b0: $(B0_DIR)/final.spares.txt
 
-$(PNR_DIR)/final.spares.txt: $(PNR_DIR)/final.def scripts/spare_cells.py flow/spare_fixes.txt
-	$(call spare_table,$<,$@,$(PNR_DIR)/reports/spares.txt)
+spare-check-a1: $(A1_DIR)/final.spares.txt
 
-$(B0_DIR)/final.spares.txt: $(B0_DIR)/final.def scripts/spare_cells.py flow/spare_fixes.txt
-	$(call spare_table,$<,$@,$(B0_DIR)/reports/spares.txt)
+spare-check-b1: $(B1_DIR)/final.spares.txt
+
+$(PNR_DIR)/final.spares.txt $(B0_DIR)/final.spares.txt: %/final.spares.txt: %/final.def scripts/spare_cells.py flow/spare_fixes.txt
+	$(call spare_table,$<,$@,$*/reports/spares.txt)
+
+$(A1_DIR)/final.spares.txt $(B1_DIR)/final.spares.txt: %/final.spares.txt: %/final.def scripts/spare_cells.py flow/spare_fixes.txt
+	$(call spare_table,$<,$@,$*/reports/spares.txt,--used $*/reports/used_spares.txt)
 
 # Quiet capacitance and leakage of the cells of A0's layout at each corner,
 # simulated, for the decap stage. The table is committed, and this target
@@ -404,18 +614,23 @@ model-check:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-# Whole sign-off of both revisions from a clean checkout: A0, then B0 by its
-# ECO on A0's routed database, each followed by the project's own checks of
-# what the sign-off command does not measure. B0 runs even when A0 fails, and
-# the target fails if either does. The sign-off command holds the main
-# figures to runs/signoff.csv, so after a change that moves them the run is
-# made with RECORD=--record, which writes the file anew for commit.
+# Whole sign-off of every revision from a clean checkout: A0, B0 by its ECO
+# on A0's routed database, then A1 and B1 by the fix in metal of A0 and of
+# B0, each followed by the project's own checks of what the sign-off command
+# does not measure. Each revision runs even when an earlier one fails, and the
+# target fails if any does. The sign-off command holds the main figures to
+# runs/signoff.csv, so after a change that moves them the run is made with
+# RECORD=--record, which writes the file anew for commit.
 RECORD ?=
+REVISIONS := a0 b0 a1 b1
+
 signoff:
-	$(MAKE) signoff-a0; a0=$$?; $(MAKE) signoff-b0; b0=$$?; \
-	  echo "A0 sign-off and checks: $$([ $$a0 = 0 ] && echo passed || echo FAILED)"; \
-	  echo "B0 sign-off and checks: $$([ $$b0 = 0 ] && echo passed || echo FAILED)"; \
-	  [ $$a0 = 0 ] && [ $$b0 = 0 ]
+	failed=; \
+	for revision in $(REVISIONS); do $(MAKE) signoff-$$revision || failed="$$failed $$revision"; done; \
+	for revision in $(REVISIONS); do \
+	  echo "$${revision^^} sign-off and checks: $$([[ " $$failed " = *" $$revision "* ]] && echo FAILED || echo passed)"; \
+	done; \
+	[ -z "$$failed" ]
 
 signoff-a0: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(RECORD)
@@ -428,16 +643,21 @@ signoff-a0: gds
 # Continuous integration
 # CI runs 'make test', which runs every check below, goes on after a failure
 # and ends with a count of passed and failed checks. Checks marked + run in
-# the background beside the layout flow, the sign-off command's with four
-# threads, so that the flow keeps its eight and its results stay the same.
+# the background beside the layout flow, the sign-off command's, the
+# simulations and the layout proofs with four threads each, so that the flow
+# keeps its eight and its results stay the same. The sign-off command's
+# layout checks take longest, so they start as soon as A0's last stage is
+# done, and the A1 and B1 work follows in the time that they take.
 TEST_TARGETS = +signoff-function model-check synth +equiv floorplan place +early layout-check cts route repair route-check \
-  finish spare-check decap-check +gds +layout-signoff +equiv-layout scan-shift reset-check views eco eco-check spare-check-b0 \
-  +equiv-b0 +gds-b0 views-b0 pin-table sdc-check
+  finish +gds +layout-signoff +equiv-layout a1-src a1-synth +equiv-a1-synth a1 +equiv-a1 spare-check decap-check scan-shift \
+  reset-check spare-check-a1 +scan-shift-a1 +reset-check-a1 views eco eco-check b1 +equiv-b1 spare-check-b0 spare-check-b1 \
+  +scan-shift-b1 +reset-check-b1 +equiv-b0 +gds-b0 views-b0 views-a1 views-b1 pin-table sdc-check
 
 test:
-	BACKGROUND_SETTINGS=SIGNOFF_THREADS=4 scripts/run_checks.sh $(TEST_TARGETS)
+	BACKGROUND_SETTINGS="SIGNOFF_THREADS=4 CHECK_THREADS=4" scripts/run_checks.sh $(TEST_TARGETS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(B0_DIR) $(DFT_DIR) $(B0_DFT_DIR) build/bench build/signoff build/signoff_early_synth $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(B0_DIR) $(DFT_DIR) $(B0_DFT_DIR) build/bench build/signoff build/signoff_early_synth $(HANDOFF_DIR) \
+	  $(A1_SRC_DIR) $(A1_SYNTH_DIR) $(A1_DIR) $(B1_DIR) $(A1_DFT_DIR) $(B1_DFT_DIR)
 
 FORCE:

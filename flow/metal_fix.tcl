@@ -247,25 +247,26 @@ proc new_net {name} {
 global_route -start_incremental
 
 # RH_STRICT flop
-# The spare flop holds the inverse of RH_STRICT, so that its QN gives the bit
-# itself. It loads whenever the control word's clock gate opens, which a core
-# reset also does with a zero write value, and holds otherwise:
-# D = ~(load & write | ~load & QN).
+# The spare flop loads whenever the control word's clock gate opens, which a
+# core reset also does with a zero write value, and holds otherwise. Its
+# only output is QN, so the hold term takes QN and the select is built
+# inverting: D = ~((load | QN) & ~(load & write17)).
 set control [dict get $fix_plan control]
 set cells [dict get $control state_cells]
 set flop [lindex [dict get $cells sdff] 0]
-set strict [new_net fix_rh_strict]
+set strict_inverse [new_net fix_rh_strict_n]
 set flop_data [new_net fix_rh_strict_next]
-set load_inverse [new_net fix_control_load_n]
-move_pin $flop QN $strict
+set write_inverse [new_net fix_rh_strict_write_n]
+move_pin $flop QN $strict_inverse
 move_pin $flop D $flop_data
-move_pin [lindex [dict get $cells inv2] 0] A [net_of [dict get $control load_net]]
-move_pin [lindex [dict get $cells inv2] 0] Y $load_inverse
-set hold_select [lindex [dict get $cells aoi22] 0]
+set write_gate [lindex [dict get $cells nand2] 0]
+move_pin $write_gate A [net_of [dict get $control load_net]]
+move_pin $write_gate B [net_of [dict get $control write_net]]
+move_pin $write_gate Y $write_inverse
+set hold_select [lindex [dict get $cells oai21] 0]
 move_pin $hold_select A1 [net_of [dict get $control load_net]]
-move_pin $hold_select A2 [net_of [dict get $control write_net]]
-move_pin $hold_select B1 $load_inverse
-move_pin $hold_select B2 $strict
+move_pin $hold_select A2 $strict_inverse
+move_pin $hold_select B $write_inverse
 move_pin $hold_select Y $flop_data
 
 # Read back in CONTROL bit 17, when an acknowledge loads read data of page 0
@@ -289,28 +290,28 @@ move_pin $read_gate Y $control_read
 set read_select [lindex [dict get $cells ao22] 0]
 move_pin $read_select A1 $control_read
 move_pin $read_select B1 [net_of [dict get $control read_data_net]]
+move_pin $read_select B2 [net_of [dict get $control read_one]]
 move_pin $read_select Y $read_data
 move_pin [dict get $control read_register] D $read_data
 
-# The flop stands among the engines, and its own output stays short: one
-# spare buffer drives the engines' selects, another the long wire back to
-# the read select.
+# The flop stands among the engines. Its cluster's INVx4 drives the bit to
+# the engines' selects and its INVx2 the long wire back to the read select.
 set cells [dict get $control state_cells]
 set engine_strict [new_net fix_rh_strict_engines]
-set engine_buffer [lindex [dict get $cells buf4] 0]
-move_pin $engine_buffer A $strict
-move_pin $engine_buffer Y $engine_strict
+set engine_driver [lindex [dict get $cells inv4] 0]
+move_pin $engine_driver A $strict_inverse
+move_pin $engine_driver Y $engine_strict
 set read_strict [new_net fix_rh_strict_read]
-set read_buffer [lindex [dict get $cells buf2] 0]
-move_pin $read_buffer A $strict
-move_pin $read_buffer Y $read_strict
+set read_driver [lindex [dict get $cells inv2] 0]
+move_pin $read_driver A $strict_inverse
+move_pin $read_driver Y $read_strict
 move_pin $read_select A2 $read_strict
 
 # Scan: the spare flop joins the core chain that passes nearest
 set scan [dict get $fix_plan scan]
 move_pin $flop SI [net_of [dict get $scan scan_in_net]]
 move_pin $flop SE [net_of [dict get $scan scan_enable_net]]
-move_pin [dict get $scan next] SI $strict
+move_pin [dict get $scan next] SI $strict_inverse
 
 # Walk step of each engine
 # The code 6 root (cur_routing & ~type_ok) becomes
@@ -358,6 +359,11 @@ foreach entry [dict get $fix_plan engines] {
   }
 }
 
+# The proofs pair the spare flop with the patched RTL's register by name
+set channel [open $fix_reports/register_names.txt w]
+puts $channel "$flop u_cfg_regs.rh_strict\$_DFFE_PP_"
+close $channel
+
 set channel [open $fix_reports/used_spares.txt w]
 puts $channel [join [lsort [dict keys $used_spares]] "\n"]
 close $channel
@@ -400,7 +406,7 @@ lappend timing_lines {*}[fix_timing after $fix_plan]
 puts [join $timing_lines "\n"]
 
 # Worst paths of the fix at both corners, for the run record
-set path_nets [list fix_rh_strict fix_rh_strict_engines fix_rh_strict_read fix_control_read_data fix_control_read [dict get $control page0] [dict get $control word1]]
+set path_nets [list fix_rh_strict_n fix_rh_strict_engines fix_rh_strict_read fix_control_read_data fix_control_read [dict get $control page0] [dict get $control word1]]
 foreach entry [dict get $fix_plan engines] {
   lappend path_nets [dict get $entry type_net]
 }

@@ -390,7 +390,7 @@ def main():
     # registers, where the acknowledge path has slack for the long wire.
     clusters = spare_clusters(netlist)
     engine_anchor = [cell for entry in plan["engines"] for cell in entry["anchor"]]
-    groups = (("state", ["sdff", "aoi22", "inv2", "buf4", "buf2"], engine_anchor),
+    groups = (("state", ["sdff", "nand2", "oai21", "inv4", "inv2"], engine_anchor),
               ("read", ["nand2", "nand2", "nor2", "ao22"], control["anchor"]))
     control["cells"] = {}
     for group, kinds, anchor in groups:
@@ -406,6 +406,8 @@ def main():
                 break
         else:
             sys.exit(f"no cluster holds the {group} cells of RH_STRICT")
+
+    control["read_one"] = clusters[control["read_cluster"]]["one"]
 
     # Of the copies of the address decode, the one driven nearest the read gates
     for name, nets in address.items():

@@ -10,6 +10,7 @@ parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("--drop-cells", default=r"^(TAPCELL|FILLER|DECAP)\w*")
 parser.add_argument("--internal-port", action="append", default=[])
+parser.add_argument("--renames", help="file of 'INSTANCE REGISTER' lines: spare flops that a metal fix made into RTL registers")
 args = parser.parse_args()
 
 text = open(args.netlist).read()
@@ -26,6 +27,21 @@ for statement in statements:
         continue
     kept.append(statement)
 text = ";".join(kept)
+
+# A spare flop takes the name of the register it now holds, so that the
+# checker pairs the two by name rather than by a search
+renamed = 0
+if args.renames:
+    for line in open(args.renames):
+        words = line.split()
+        if len(words) != 2 or words[0].startswith("#"):
+            continue
+        instance, register = words
+        pattern = re.compile(r"(\s)" + re.escape(instance) + r"(\s*\()")
+        text, count = pattern.subn(lambda match: f"{match.group(1)}\\{register} {match.group(2)}", text)
+        if count != 1:
+            sys.exit(f"error: {instance} found {count} times in {args.netlist}")
+        renamed += 1
 
 # Listed outputs become wires
 for port in args.internal_port:
@@ -45,4 +61,4 @@ for port in args.internal_port:
     text = cleaned + text[header_end:]
 
 open(args.output, "w").write(text)
-print(f"{removed} physical-only cells dropped, {len(args.internal_port)} ports made internal")
+print(f"{removed} physical-only cells dropped, {len(args.internal_port)} ports made internal, {renamed} spare flops renamed")

@@ -23,7 +23,7 @@ run_target() {
     result=FAIL
     tail -n 30 "$log"
   fi
-  echo "$result $target ($(( $(date +%s) - start )) s, log $log)" | tee "build/checks/$target.result"
+  echo "$result $target ($(( $(date +%s) - start )) s from $(( start - run_start )) s, log $log)" | tee "build/checks/$target.result"
 }
 
 for entry in "$@"; do

@@ -128,10 +128,11 @@ def check_structure(results, netlist, models, chains, label):
     domain = {flop: "core" for flop in clock_domain(netlist, models, loads, "clk")}
     domain.update({flop: "fabric" for flop in clock_domain(netlist, models, loads, "ahb_hclk")})
     scan_flops = {name for name, (master, _) in netlist.instances.items() if "SI" in models.directions.get(master, {})}
-    # Spare flops stand off the chains, with SI tied, until a fix in metal uses them
-    spares = {name for name in scan_flops if SPARE.match(name)}
-    scan_flops -= spares
+    # Spare flops stand off the chains, with SI tied, until a fix in metal
+    # stitches one in, which then counts as a chain flop
     on_chains = [flop for chain in traced.values() for flop in chain["flops"]]
+    spares = {name for name in scan_flops if SPARE.match(name)} - set(on_chains)
+    scan_flops -= spares
     every = set(on_chains) == scan_flops and len(on_chains) == len(scan_flops)
     results.report(f"{label} scan flops on chains", every,
                    f"{len(scan_flops)} scan flops in the netlist, {len(on_chains)} on the traced chains, "

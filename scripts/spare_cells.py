@@ -279,6 +279,18 @@ def read_fixes(path):
     return fixes, misses
 
 
+# Spares that a fix in metal took, one instance a line
+def read_used(path):
+    used = []
+    with open(path) as text:
+        for line in text:
+            words = line.split("#", 1)[0].split()
+            if len(words) > 1:
+                raise ReadError(f"{path}: one instance a line, not {' '.join(words)}")
+            used.extend(unescape(word) for word in words)
+    return used
+
+
 class Results:
     def __init__(self):
         self.failed = []
@@ -304,12 +316,14 @@ def main():
     parser.add_argument("--min-pct", type=float, default=0.8)
     parser.add_argument("--max-pct", type=float, default=1.5)
     parser.add_argument("--fixes", help="likely fixes: name, register pattern, reach in um and the gates they need")
+    parser.add_argument("--used", help="spares that a fix in metal took, one instance a line")
     args = parser.parse_args()
 
     start = time.time()
     try:
         masters = read_lefs(args.lef)
         fixes, misses = read_fixes(args.fixes) if args.fixes else ([], {})
+        used_list = read_used(args.used) if args.used else []
         units, components, nets = read_def(args.def_file)
     except (OSError, ValueError, IndexError, ReadError) as error:
         print(f"FAIL  cannot read the inputs: {error}")
@@ -367,6 +381,8 @@ def main():
         for suffix in ("tiehi", "tielo"):
             ties[f"spare_c{cluster}_{suffix}"] = cluster
     logic = sorted(name for name in spares if name not in ties)
+    used = set(used_list) & set(logic)
+    left_out = f" ({len(used)} used {'cell' if len(used) == 1 else 'cells'} left out)" if args.used else ""
 
     net_of = {}
     for net, pins in nets.items():
@@ -432,6 +448,7 @@ def main():
                 problems.append(f"cluster c{cluster} has no {name}")
             elif components[name][0] != master:
                 problems.append(f"{name} is {components[name][0]}, not {master}")
+    # A spare that a fix took keeps only its clock: the fix wires its other inputs.
     tied = clocked = flops = 0
     for name in logic:
         cluster = spares[name]
@@ -444,13 +461,17 @@ def main():
         one, zero = f"spare_c{cluster}_one", f"spare_c{cluster}_zero"
         for pin in inputs:
             net = net_of.get((name, pin))
-            if net is None:
-                problems.append(f"{name} {pin} open")
-            elif is_flop and pin == "CLK":
-                if is_clock_net(net, name):
+            if is_flop and pin == "CLK":
+                if net is None:
+                    problems.append(f"{name} CLK open")
+                elif is_clock_net(net, name):
                     clocked += 1
                 else:
                     problems.append(f"{name} CLK on {net}, not a clock net")
+            elif name in used:
+                continue
+            elif net is None:
+                problems.append(f"{name} {pin} open")
             elif net == zero or (net == one and not is_flop):
                 tied += 1
             else:
@@ -459,27 +480,33 @@ def main():
         results.report("a", "spare inputs tied", False, nothing)
     else:
         results.report("a", "spare inputs tied", not problems,
-                       f"{tied} inputs tied on {len(logic)} cells, {clocked} of {flops} flop clocks on clock nets"
+                       f"{tied} inputs tied on {len(logic) - len(used)} cells{left_out}, "
+                       f"{clocked} of {flops} flop clocks on clock nets"
                        + (f", {len(problems)} faults" if len(problems) > 1 else ", 1 fault" if problems else ""),
                        problems)
 
     # b. outputs unloaded
+    def loads_of(name, pin):
+        net = net_of.get((name, pin))
+        if net is None:
+            return net, []
+        return net, [f"{inst} {other}" for inst, other in nets[net] if (inst, other) != (name, pin)]
+
     problems = []
     outputs = 0
     for name in logic:
+        if name in used:
+            continue
         for pin in pins_of(components[name][0], "OUTPUT"):
             outputs += 1
-            net = net_of.get((name, pin))
-            if net is None:
-                continue
-            others = [f"{inst} {other}" for inst, other in nets[net] if (inst, other) != (name, pin)]
+            net, others = loads_of(name, pin)
             if others:
                 problems.append(f"{name} {pin} on {net} reaches {', '.join(others[:3])}")
     if not spares:
         results.report("b", "spare outputs unloaded", False, nothing)
     else:
         results.report("b", "spare outputs unloaded", not problems,
-                       f"{outputs - len(problems)} of {outputs} outputs unloaded", problems)
+                       f"{outputs - len(problems)} of {outputs} outputs unloaded{left_out}", problems)
 
     # c. tie nets load only their own cluster
     problems = []
@@ -608,21 +635,45 @@ def main():
                        f"{met} of {len(fixes)} fixes find their gates, {len(listed)} listed misses",
                        problems + listed)
 
+    # i. every spare listed as used is a spare that a fix wired
+    #
+    # A used spare drives a load, or has an input other than its clock off the
+    # cluster's tie nets.
+    if args.used:
+        problems = []
+        for name in used_list:
+            if name not in components:
+                problems.append(f"{name} is not in the layout")
+            elif name not in logic:
+                problems.append(f"{name} is not a spare gate or flop")
+        for name in sorted(used):
+            cluster = spares[name]
+            master = components[name][0]
+            ties_of_cluster = (f"spare_c{cluster}_one", f"spare_c{cluster}_zero")
+            rewired = [pin for pin in pins_of(master, "INPUT")
+                       if pin != "CLK" and net_of.get((name, pin)) not in ties_of_cluster]
+            loaded = [pin for pin in pins_of(master, "OUTPUT") if loads_of(name, pin)[1]]
+            if not rewired and not loaded:
+                problems.append(f"{name} is listed as used, but its inputs are tied and its outputs unloaded")
+        results.report("i", "used spares wired", not problems,
+                       f"{len(used)} used: {', '.join(sorted(used)) or 'none'}", problems)
+
     # Table
     if args.table:
         try:
             with open(args.table, "w") as table:
                 table.write(f"# Spare cell table written by scripts/spare_cells.py from {args.def_file}\n")
-                table.write("instance master x_um y_um cluster nearest_unit clock_net\n")
+                table.write("instance master x_um y_um cluster nearest_unit clock_net use\n")
                 digits = max(3, math.ceil(math.log10(units)))
                 for name in sorted(spares, key=lambda name: (spares[name], name)):
                     master, _, x, y, _ = components[name]
                     clock = net_of.get((name, "CLK"), "-")
+                    use = "tie" if name in ties else "used" if name in used else "free"
                     if x is None:
-                        table.write(f"{name} {master} n/a n/a c{spares[name]} none {clock}\n")
+                        table.write(f"{name} {master} n/a n/a c{spares[name]} none {clock} {use}\n")
                         continue
                     table.write(f"{name} {master} {x / units:.{digits}f} {y / units:.{digits}f} "
-                                f"c{spares[name]} {nearest_unit(*centre(name))} {clock}\n")
+                                f"c{spares[name]} {nearest_unit(*centre(name))} {clock} {use}\n")
         except OSError as error:
             print(f"FAIL  cannot write the table: {error}")
             sys.exit(2)
@@ -632,6 +683,8 @@ def main():
     summary = [
         ("clusters", len(clusters)),
         ("spare_cells", len(logic)),
+        ("spare_cells_used", len(used)),
+        ("spares_used", ",".join(sorted(used)) or "none"),
         *((f"spare_cells.{master}", count) for master, count in sorted(by_master.items())),
         ("spare_pct", f"{percent:.3f}"),
         ("placed_cells", counted),
