@@ -294,11 +294,12 @@ move_pin $read_select B2 [net_of [dict get $control read_one]]
 move_pin $read_select Y $read_data
 move_pin [dict get $control read_register] D $read_data
 
-# The flop stands among the engines. Its cluster's INVx4 drives the bit to
-# the engines' selects and its INVx2 the long wire back to the read select.
+# The flop stands among the engines. One of its cluster's INVx2 drives the
+# bit to the engines' selects, the other the long wire back to the read
+# select. The cluster's INVx4 stays free for a select.
 set cells [dict get $control state_cells]
 set engine_strict [new_net fix_rh_strict_engines]
-set engine_driver [lindex [dict get $cells inv4] 0]
+set engine_driver [lindex [dict get $cells inv2] 1]
 move_pin $engine_driver A $strict_inverse
 move_pin $engine_driver Y $engine_strict
 set read_strict [new_net fix_rh_strict_read]

@@ -390,7 +390,7 @@ def main():
     # registers, where the acknowledge path has slack for the long wire.
     clusters = spare_clusters(netlist)
     engine_anchor = [cell for entry in plan["engines"] for cell in entry["anchor"]]
-    groups = (("state", ["sdff", "nand2", "oai21", "inv4", "inv2"], engine_anchor),
+    groups = (("state", ["sdff", "nand2", "oai21", "inv2", "inv2"], engine_anchor),
               ("read", ["nand2", "nand2", "nor2", "ao22"], control["anchor"]))
     control["cells"] = {}
     for group, kinds, anchor in groups:
@@ -423,8 +423,17 @@ def main():
 
     for entry in sorted(plan["engines"], key=order):
         entry["slack_before_ps"] = slack.get(entry["engine"])
-        # Each slower select counts as 4 um more distance
-        options = sorted((distance(netlist, clusters, number, entry["anchor"]) + 4.0 * rank, number, kinds)
+        # The select drives the old root's loads and is driven from both
+        # roots, so the wire to the loads counts fully and the wires from the
+        # drivers by half. Each slower select counts as 4 um more.
+        loads = entry["anchor"][1:]
+        sources = [entry["type_driver"], netlist.driver[entry["zero_net"]][0]]
+
+        def cost(number):
+            return (distance(netlist, clusters, number, loads)
+                    + 0.5 * sum(distance(netlist, clusters, number, [source]) for source in sources))
+
+        options = sorted((cost(number) + 4.0 * rank, number, kinds)
                          for number in clusters for rank, kinds in enumerate(choices))
         for _, number, kinds in options:
             picked = take(clusters, number, kinds)
