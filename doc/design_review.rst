@@ -633,3 +633,133 @@ weaknesses.
        the need by tile.
      - Run a0_route_08.
 
+
+Review of the routing-header fix (A1 and B1)
+--------------------------------------------
+
+The plan of revisions A1 and B1 (the specification, sections Header walk and
+Revisions A1 and B1, and the interface document's new code table, register
+bit and ordering rows) was reviewed against the requirements alone, before
+any layout of the fix was signed off. The review tried to break it with
+concrete packets, paths, spares, resets and mode changes. These are its
+findings, with what was done and what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 56
+     - The plan says a core reset loads ``RH_STRICT`` with zero because the
+       write value is then zero, but the write data come from the
+       crossing's data register, which no reset clears. After
+       ``CONTROL`` = 0x0002_0005 and a core reset alone the bit would stay 1.
+     - serious, if it held
+     - It does not hold. The configuration registers' shared write value is
+       forced to zero while the core reset is asserted, before it reaches
+       any register, so every ``CONTROL`` bit and every locator word loads
+       zero on reset. The fix stage checks that the net it takes is exactly
+       that forced value (bit 17 of the data when the reset is low, zero
+       when it is high) by simulating its cone, and the text of the
+       specification now says so.
+     - The routing run of bench_04 (``RH_STRICT`` 1, core reset, first OKAY
+       read returns 0), the reset check of both layouts, and the
+       equivalence proofs of A1 and B1.
+   * - 57
+     - The plan's own slack figures do not close the walk loop: at 80 ps of
+       cost B1's engine 1 ends near -39 ps, and the estimate leaves out the
+       new load on the Segments Left root.
+     - serious
+     - The stage times the walk step on the start database before it
+       chooses gates, lets the tightest engine choose first, uses an
+       inverting select with an INVx4 behind it rather than an AO22x1, puts
+       the ``RH_STRICT`` flop among the engines behind its own inverters,
+       and lets the fix's nets use M5 and M6. A1 meets with 25 ps to spare
+       at SS in the stage's timing. B1's tightest engines end within about
+       6 ps of zero there, and sign-off decides.
+     - Runs a1_fix_01 and b1_fix_01 (walk-step slack of every engine
+       before and after), and sign-off slack of A1 and B1 in the
+       release 1.2 record.
+   * - 58
+     - ``load`` is the control word's clock-gate enable. If that gate were
+       shared with other registers, a locator write with bit 17 set would
+       set ``RH_STRICT``.
+     - moderate
+     - The control word has a gate of its own, opened by a ``CONTROL`` write
+       or a core reset and by nothing else. The stage finds it by its
+       instance and the proofs hold the result against the patched RTL.
+     - Equivalence of A1 and B1 with the patched RTL; the registers run of
+       the patched bench writes every register with all ones.
+   * - 59
+     - The spare flop on a scan chain splits one link into two that may
+       cross clock-tree leaves, with no delay cell left to mend hold in
+       shift mode, and its QN flips the rest of the chain.
+     - moderate
+     - The flop joins the core chain whose link passes nearest (0 um of
+       detour on both layouts), its clock pin stays on the leaf A0 gave it,
+       and the chain file records the new length and inversions. Shift
+       hold is held by sign-off in the shift mode at FF.
+     - ``make scan-shift-a1 scan-shift-b1`` and sign-off hold in shift mode.
+   * - 60
+     - Letting the router reroute neighbours on M5 to M7 can push B0 paths
+       that were signed off with a few ps below zero, and no cell may be
+       resized to recover them.
+     - moderate
+     - Not held as the review proposes: the router offers no way to keep
+       chosen nets fixed in an incremental route. The whole design is
+       timed again after the fix, in the stage and in sign-off, at both
+       corners and in both modes.
+     - Sign-off slack of A1 and B1. A comparison of B1's worst paths with
+       B0's was not made.
+   * - 61
+     - Antenna repair would add diodes, and long fix nets on x1 spare
+       inputs may break antenna rules.
+     - moderate
+     - The kit has no antenna rules (finding 53). No repair runs in the
+       stage, and the frozen table fails any added cell.
+     - Sign-off antenna (N/A with that reason) and frozen base layers.
+   * - 62
+     - The frozen table leaves out the grid, the macros and the instance
+       list, and nothing compares the masks said to be unchanged.
+     - moderate
+     - ``base_layers`` covers every instance, fill, taps and macros with
+       their places. The table also holds V7, M8, V8 and M9, the grid's
+       layers. The stage compares the routed DEF with its start layer by
+       layer and reports the nets that differ on each.
+     - Sign-off frozen of A1 and B1, and the layer report of runs
+       a1_fix_01 and b1_fix_01. A GDS comparison by layer was not made.
+   * - 63
+     - Next header 0 is accepted anywhere in every revision, so a type 0
+       routing header with Segments Left 0 followed by a hop-by-hop header
+       is decapsulated by A1, although RFC 8200 section 4.1 allows
+       hop-by-hop only first.
+     - moderate
+     - Left as it is, as a deviation of every revision that the interface
+       document states. A metal fix of it was not planned.
+     - Listed here; no test.
+   * - 64
+     - Writing bit 17 and reading it back to tell revisions apart also
+       writes ``PASS_PORT`` and ``CLEAR``, A1 cannot be told from B1, and
+       the reading and writing of reserved bits is not stated.
+     - moderate
+     - The interface document states that software keeps ``PASS_PORT``,
+       writes ``CLEAR`` as 0 in the probe and probes before traffic is
+       admitted, that unused bits read 0, and that A1 and B1 differ only
+       in their clock. A read-only revision bit was not added.
+     - The registers run of the patched bench (unused bits read 0).
+   * - 65
+     - The four-state check reads no register and sends no packet, and
+       three cases are untested: a change of bit 17 between two routing
+       headers of one packet, a skipped routing header as the seventh
+       header, and a type 0 header that pushes the next header past byte
+       256.
+     - minor
+     - The patched bench's routing run covers the last two and changes
+       ``RH_STRICT`` under traffic with either outcome allowed for packets
+       taken before the write completed. The four-state check was not
+       extended.
+     - Run bench_04.

@@ -205,6 +205,12 @@ not zero gives code 6, and an SRH with Segments Left not zero code 7, in every
 revision. A0 and B0, and A1 and B1 with ``RH_STRICT`` at 1, end the walk with
 code 6 at every routing header whose type is not 4.
 
+Note that every revision walks a hop-by-hop header (next header 0) wherever
+it appears in the chain, where RFC 8200, section 4.1, allows it only right
+after the IPv6 header. With ``RH_STRICT`` at 0, A1 and B1 therefore also
+decapsulate a chain such as a type 0 routing header with Segments Left 0
+followed by a hop-by-hop header.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 26 26 26
@@ -291,7 +297,10 @@ get a zero-wait OKAY response.
        (section Pass-through reason codes). It is written with the rest of
        ``CONTROL`` and reads back what was written. In A0 and B0 the bit does
        not exist: it reads 0 and writing it has no effect, so software tells
-       A1 or B1 from A0 or B0 by writing 1 and reading it back.
+       A1 or B1 from A0 or B0 by writing 1 and reading it back. The probe
+       should run before traffic is admitted and after ``CLEAR`` reads 0,
+       and write the ``PASS_PORT`` that it read with ``CLEAR`` as 0. A1 and
+       B1 differ only in their clock, and no register tells them apart.
    * - 0x0008
      - ``STATUS``
      - RO

@@ -975,21 +975,25 @@ against.
        taken)
      - the cluster with the least distance to the root's driver and loads,
        engines with the least walk-step slack choosing first
-   * - ``RH_STRICT`` flop, holding its inverse so that QN gives the bit:
-       ``D = ~(load & write17 | ~load & QN)``
-     - SDFHx1, AOI22x1, INVx2
+   * - ``RH_STRICT`` flop and its hold select
+     - SDFHx1, NAND2x1, OAI21x1
      - the cluster nearest the engines, because the walk step is a one-cycle
        loop and the configuration path has hundreds of ps to spare
    * - drive of the bit to the five engines, and back to the read select
-     - BUFx4f, BUFx2
+     - two INVx2
      - the flop's cluster
    * - read back: ``D(ack_rdata[17]) | page0 & word1 & load & ~write & RH_STRICT``
      - two NAND2x1, NOR2x1, AO22x1
      - the cluster nearest the read data register
 
 The flop takes its reset as every other register does, through its D logic:
-the control word's clock gate opens on a core reset, and the write value is
-then zero. The flop's clock pin stayed on the core clock tree where A0 put
+the control word's clock gate opens on a core reset, and the configuration
+registers' shared write value is forced to zero while the core reset is
+asserted, so the flop loads zero like every other bit of ``CONTROL``. The
+flop holds the bit itself. Its only output is QN, so the select is built
+inverting, ``D = ~((load | QN) & ~(load & write17))`` on a NAND2x1 and an
+OAI21x1, and two spare INVx2 drive the bit to the engines and back to the
+read select. The flop's clock pin stayed on the core clock tree where A0 put
 it, so the tree is unchanged. The stage finds every net by query on the
 routed database, not by name: it takes each engine's roots as the first nets
 that see all 27 slots of a field and checks their function by simulating
