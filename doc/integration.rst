@@ -72,6 +72,34 @@ chains are A0's.
 B0's functional constraints differ from A0's in the period and in the setup
 uncertainty on ``core_clk``, which is 21.3 ps instead of 3% of the period.
 
+Revisions A1 and B1
+~~~~~~~~~~~~~~~~~~~
+
+A1 and B1 are A0 and B0 with the routing-header fix, made in metal alone on
+the spare cells (the specification, section Revisions A1 and B1). A1 runs
+at A0's 1.35 GHz and B1 at B0's 1.41 GHz. They drop into the same place as
+A0 and B0 with nothing changed at the chip level:
+
+- the outline, pins, pin order, abstract and grid are A0's (B0's), and the
+  pin tables compare equal;
+- every cell, the clock tree and the SRAMs stand where A0 (B0) has them, so
+  the clock latency, port timing and timing model change only by what the
+  rerouted wires change, and the hand-off views are written anew from each
+  revision's layout;
+- the chip-level constraints are those of A0 (B0).
+
+For software, a routing header whose type is not 4 and whose Segments Left
+is zero is now skipped, as RFC 8200 asks, so packets behind such a header
+are decapsulated instead of passed through with code 6. ``CONTROL[17]``
+``RH_STRICT`` brings back the old behaviour, and writing it and reading it
+back tells A1 or B1 from A0 or B0 (the interface document, section Registers,
+gives the rule). Drivers written for A0 keep working, because bit 17 reads 0
+after a core reset and unused bits of ``CONTROL`` read 0 in every revision.
+
+For test, each fix revision has its own scan chain file: the fix's flop was
+stitched into core chain 10 (864 flops, scan_out no longer inverted), and the
+other 15 chains are A0's. A tester program of A0 must take the new chain file.
+
 Clocks
 ------
 
@@ -533,6 +561,14 @@ nearest chain in metal (one SI link cut and rewired through the spare's SI
 and QN, with SE moved to the scan enable), or its state is unknown to the
 test patterns. A fix changes the netlist, so it is proved equal to its new
 RTL and signed off like an ECO, with the base layers frozen.
+
+The routing-header fix of A1 and B1 used 19 of the 630 spares in five
+clusters (runs a1_fix_01 and b1_fix_01). Its flop was stitched into core
+chain 10 in metal, and each revision's spare table marks the used spares;
+``make spare-check-a1 spare-check-b1`` finds every other spare still tied
+and unloaded. The flop's reset comes through its D logic from the control
+word's load and write value, which a core reset forces to zero, so no
+separate reset gate was needed.
 
 Scan test
 ---------

@@ -234,3 +234,21 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 29 passed, 0 failed in 1,675 s
+   * - bench_04
+     - patched bench of the routing-header fix: 12 runs on the patched RTL, the new routing run on release 1.1's RTL, the planted fault
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 pass on the patch; walk, registers and routing fail on release 1.1; fault caught
+   * - a1_fix_01
+     - routing-header fix in metal on A0's routed database (A1), 19 spares
+     - +17.8 (stage's timing; walk step +24.8 worst)
+     - 0
+     - +4.9 (FF)
+     - n/a
+     - 0 markers
+     - 65,584 (none added, moved or resized)
+     - M1 to M7 changed, V7 to M9 held
