@@ -474,7 +474,8 @@ python3 scripts/handoff_manifest.py $(HANDOFF_DIR)/$(1) slider_decap.gds=$(5) sl
 endef
 
 # $(call fix_sources,LAYOUT_TARGET)
-fix_sources = eco/rtl.patch=a1-src $(addsuffix =a1-src,$(wildcard eco/bench.patch)) flow/metal_fix.tcl=$(1)
+fix_sources = eco/rtl.patch=a1-src $(addsuffix =a1-src,$(wildcard eco/bench.patch)) flow/metal_fix.tcl=$(1) \
+  scripts/metal_fix_plan.py=$(1) scripts/layer_changes.py=$(1)
 
 handoff: gds views gds-b0 views-b0 gds-a1 views-a1 gds-b1 views-b1 pin-table sdc-check \
   spare-check spare-check-b0 spare-check-a1 spare-check-b1
