@@ -392,6 +392,38 @@ foreach net [dict values $touched] {
 }
 puts "Nets that keep their wires: [llength $kept_wires]"
 set_net_routing -layers $fix_layers [get_nets [dict keys $touched]]
+# With FIX_HOLD_NETS=1 every untouched signal net is held: its wire is
+# detached and stood in for by special boxes of the same shapes, so that the
+# router cannot move it, and attached again after routing. The release
+# layouts are routed without it (runs a1_fix_01, b1_fix_01 and b1_hold_01).
+set hold_nets [setting_from_env FIX_HOLD_NETS 0]
+set held {}
+if {$hold_nets} {
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+    odb::dbWire_detach $wire
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  puts "Nets held as fixed wiring: [llength $held]"
+}
+
 set congestion_report $fix_reports/congestion.rpt
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -399,6 +431,12 @@ set route_start [clock seconds]
 set drc_report $fix_reports/route_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top
 set route_seconds [expr {[clock seconds] - $route_start}]
+foreach entry $held {
+  lassign $entry net wire
+  $net destroySWires
+  $net clearSpecial
+  odb::dbWire_attach $wire $net
+}
 set open_count [check_wiring]
 
 # Timing after the fix
