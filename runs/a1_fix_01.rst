@@ -165,4 +165,6 @@ Checks
 The proof against the patched RTL (with the spare flop named after its RTL
 register for the pairing), the scan shift, reset and spare checks and the
 sign-off of this layout ran in the release 1.2 sign-off run, whose record
-gives them.
+gives them (run signoff_full_5): all passed, and sign-off timed A1 at
++22.0 ps of setup at SS and +5.1 ps of hold at FF, the latter on the new scan
+link from the flop to chain 10's next flop.

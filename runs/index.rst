@@ -252,3 +252,30 @@ this table give the causes, fixes and report lines.
      - 0 markers
      - 65,584 (none added, moved or resized)
      - M1 to M7 changed, V7 to M9 held
+   * - b1_fix_01
+     - routing-header fix in metal on B0's routed database (B1), 19 spares
+     - -6.0 at 709.2 ps (stage's timing; +2.7 in sign-off)
+     - -6.0
+     - +4.9 (FF)
+     - n/a
+     - 0 markers
+     - 65,585 (none added, moved or resized)
+     - M1 to M7 changed, V7 to M9 held
+   * - b1_hold_01
+     - trial: the fix on B0 with the untouched nets held as fixed wiring
+     - -9.4 (M2 to M7), -22.2 (M2 to M4), stage's timing
+     - n/a
+     - +4.7 (FF)
+     - n/a
+     - 0 markers
+     - 65,585
+     - M5 to M7 changed on the fix's own nets only
+   * - signoff_full_5
+     - ``make signoff RECORD=--record`` from a clean checkout at a2e2b7f: SIGNOFF PASS for A0, B0, A1 and B1 (release 1.2)
+     - +22.0 (A0, A1), +8.8 (B0), +2.7 (B1)
+     - 0
+     - +8.2 (A0, B0), +5.1 (A1, B1), FF
+     - n/a
+     - 0 markers, 0 LVS shorts, 0 DRC
+     - 65,584 (A0, A1), 65,585 (B0, B1)
+     - see its record; figures in ``runs/signoff.csv``

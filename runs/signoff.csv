@@ -13,6 +13,20 @@ slider_decap,setup_slack_ns,0.022005
 slider_decap,synth_cells,49342
 slider_decap,timed_endpoints,58082
 slider_decap,wire_length_um,961392
+slider_decap_a1,bench_cycles_per_packet,2
+slider_decap_a1,cell_area_um2,10099.1
+slider_decap_a1,core_area_um2,38220.6
+slider_decap_a1,die_area_um2,40030.8
+slider_decap_a1,excepted_endpoints,3190
+slider_decap_a1,exceptions,12
+slider_decap_a1,hold_slack_ns,0.005104
+slider_decap_a1,max_delays_ns,1.7
+slider_decap_a1,period_ns,0.7407
+slider_decap_a1,power_mw,180.589
+slider_decap_a1,setup_slack_ns,0.02199
+slider_decap_a1,synth_cells,49340
+slider_decap_a1,timed_endpoints,58086
+slider_decap_a1,wire_length_um,962348
 slider_decap_b0,bench_cycles_per_packet,2
 slider_decap_b0,cell_area_um2,10099.2
 slider_decap_b0,core_area_um2,38220.6
@@ -27,3 +41,17 @@ slider_decap_b0,setup_slack_ns,0.008784
 slider_decap_b0,synth_cells,49342
 slider_decap_b0,timed_endpoints,58082
 slider_decap_b0,wire_length_um,961417
+slider_decap_b1,bench_cycles_per_packet,2
+slider_decap_b1,cell_area_um2,10099.2
+slider_decap_b1,core_area_um2,38220.6
+slider_decap_b1,die_area_um2,40030.8
+slider_decap_b1,excepted_endpoints,3190
+slider_decap_b1,exceptions,12
+slider_decap_b1,hold_slack_ns,0.005114
+slider_decap_b1,max_delays_ns,1.7
+slider_decap_b1,period_ns,0.7092
+slider_decap_b1,power_mw,186.813
+slider_decap_b1,setup_slack_ns,0.002726
+slider_decap_b1,synth_cells,49340
+slider_decap_b1,timed_endpoints,58086
+slider_decap_b1,wire_length_um,962373
