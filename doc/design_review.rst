@@ -679,8 +679,8 @@ findings, with what was done and what covers each.
        inverting select with an INVx4 behind it rather than an AO22x1, puts
        the ``RH_STRICT`` flop among the engines behind its own inverters,
        and lets the fix's nets use M5 and M6. A1 meets with 25 ps to spare
-       at SS in the stage's timing. B1's tightest engines end within about
-       6 ps of zero there, and sign-off decides.
+       at SS in the stage's timing. B1's engine 1 ends at -6.0 ps there;
+       sign-off found the same path at +2.7 ps, B1's worst.
      - Runs a1_fix_01 and b1_fix_01 (walk-step slack of every engine
        before and after), and sign-off slack of A1 and B1 in the
        release 1.2 record.
@@ -701,8 +701,9 @@ findings, with what was done and what covers each.
      - moderate
      - The flop joins the core chain whose link passes nearest (0 um of
        detour on both layouts), its clock pin stays on the leaf A0 gave it,
-       and the chain file records the new length and inversions. Shift
-       hold is held by sign-off in the shift mode at FF.
+       and the chain file records the new length and inversions. The new
+       link to the next flop is the worst hold path of A1 and B1, at
+       +5.1 ps at FF in both modes in sign-off, against +8.2 ps in A0.
      - ``make scan-shift-a1 scan-shift-b1`` and sign-off hold in shift mode.
    * - 60
      - Letting the router reroute neighbours on M5 to M7 can push B0 paths

@@ -560,7 +560,9 @@ and its timing stay as signed off. Apart from the reset synchronizers, the
 block's registers take their reset through their D logic from the domain's
 synchronized reset, and a spare flop does the same through a spare NAND2 or
 NOR2 on D (QN inverts, so the reset value sets the choice). The spare flops stay off the scan chains, and
-the scan checks count them apart.
+the scan checks count them apart, until a fix in metal stitches one into a
+chain (A1 and B1 do, section Revisions A1 and B1), when it counts as a chain
+flop.
 
 ``make spare-check`` writes each revision's spare table from its routed DEF
 (instance, master, location, cluster, nearest unit and a spare flop's clock
