@@ -279,3 +279,12 @@ this table give the causes, fixes and report lines.
      - 0 markers, 0 LVS shorts, 0 DRC
      - 65,584 (A0, A1), 65,585 (B0, B1)
      - see its record; figures in ``runs/signoff.csv``
+   * - ci_05
+     - ``.ci/run`` on a clean clone at 8aad736, with A1 and B1, on a replaced machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 44 passed, 0 failed in 685 s
