@@ -288,3 +288,12 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 44 passed, 0 failed in 685 s
+   * - signoff_full_6
+     - ``make signoff RECORD=--record`` from an empty build at 0912270 on a replaced machine: SIGNOFF PASS for A0, B0, A1 and B1, figures as signoff_full_5
+     - +22.0 (A0, A1), +8.8 (B0), +2.7 (B1)
+     - 0
+     - +8.2 (A0, B0), +5.1 (A1, B1), FF
+     - n/a
+     - 0 markers, 0 LVS shorts, 0 DRC
+     - 65,584 (A0, A1), 65,585 (B0, B1)
+     - ``runs/signoff.csv`` unchanged by its ``--record``
