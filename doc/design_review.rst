@@ -710,12 +710,14 @@ findings, with what was done and what covers each.
        that were signed off with a few ps below zero, and no cell may be
        resized to recover them.
      - moderate
-     - Not held as the review proposes: the router offers no way to keep
-       chosen nets fixed in an incremental route. The whole design is
-       timed again after the fix, in the stage and in sign-off, at both
-       corners and in both modes.
-     - Sign-off slack of A1 and B1. A comparison of B1's worst paths with
-       B0's was not made.
+     - Not held in the release layouts. The fix stage can hold every
+       untouched net as fixed wiring (``FIX_HOLD_NETS=1``); in trials on
+       both revisions that cost the tightest walk steps 3 to 16 ps and
+       left M5 to M7 changing on the fix's own nets, so the same masks
+       change either way. The whole design is timed again after the fix,
+       in the stage and in sign-off, at both corners and in both modes.
+     - Sign-off slack of A1 and B1; runs b1_hold_01 and a1_hold_01. A
+       comparison of B1's worst paths with B0's was not made.
    * - 61
      - Antenna repair would add diodes, and long fix nets on x1 spare
        inputs may break antenna rules.

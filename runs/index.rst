@@ -297,3 +297,12 @@ this table give the causes, fixes and report lines.
      - 0 markers, 0 LVS shorts, 0 DRC
      - 65,584 (A0, A1), 65,585 (B0, B1)
      - ``runs/signoff.csv`` unchanged by its ``--record``
+   * - a1_hold_01
+     - trial: the fix on A0 with the untouched nets held, fix on M2 to M4 and on M2 to M7
+     - -7.7 (M2 to M4), +12.6 (M2 to M7), stage's timing
+     - n/a
+     - +4.9 (FF)
+     - n/a
+     - 0 markers
+     - 65,584
+     - M5 to M7 still change on the fix's own nets (13, 10, 6 at M2 to M4); not used
