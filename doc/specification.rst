@@ -1044,9 +1044,13 @@ The runs of each revision give the slack after the fix.
 and taps stay. The base layers are therefore A0's (B0's for B1). M1 to M7 and
 the vias between them change: M1 to M4 for the spare inputs and outputs, and
 M5 to M7 because the router reroutes the touched nets and some of their
-neighbours there. The grid on M8 and M9 does not change. Holding M5 to M7
-would take routing the fix's nets in a separate session with every other net
-held as fixed special wiring, which was not done in this release.
+neighbours there. The grid on M8 and M9 does not change. With every other
+net held as fixed special wiring while the fix is routed (the stage's
+``FIX_HOLD_NETS=1``), M5 to M7 still change on the fix's own nets, because
+the router reroutes the nets that only gain a pin as well as those that lose
+one, even with the fix's nets kept to M2 to M4; the hold costs the walk
+steps 3 to 26 ps and is not used (runs b1_hold_01 and a1_hold_01). Holding
+M5 to M7 would need those nets to keep their old wires and gain branches.
 
 *Sign-off.* A1 and B1 have configurations of their own with the same limits
 as A0 and B0, which sign off the patched RTL and its netlist, and a frozen
