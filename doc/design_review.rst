@@ -716,8 +716,9 @@ findings, with what was done and what covers each.
        left M5 to M7 changing on the fix's own nets, so the same masks
        change either way. The whole design is timed again after the fix,
        in the stage and in sign-off, at both corners and in both modes.
-     - Sign-off slack of A1 and B1; runs b1_hold_01 and a1_hold_01. A
-       comparison of B1's worst paths with B0's was not made.
+     - Sign-off slack of A1 and B1; runs b1_hold_01 and a1_hold_01. Run
+       signoff_full_6 compares every endpoint of B1 with B0 and of A1 with
+       A0: no setup endpoint within 30 ps of failing lost over 0.5 ps.
    * - 61
      - Antenna repair would add diodes, and long fix nets on x1 spare
        inputs may break antenna rules.

@@ -87,5 +87,54 @@ SDC views read back alone without a warning. The fast timing models were
 written in a session of their own: B1's ``out_valid`` clock-to-output starts
 at 181 ps there against 318 ps in the slow model.
 
+Endpoints of A1 and B1 against A0 and B0
+-----------------------------------------
+
+``scripts/endpoint_slack_diff.py`` compared the sign-off command's timing
+tables of this run (``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv``
+of each revision) endpoint by endpoint, B1 against B0 and A1 against A0, in
+the functional mode. An endpoint counts as tight with under 30 ps of slack
+before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - check
+     - B1, all endpoints worse by over 0.5 ps
+     - B1, tight ones worse
+     - A1, all endpoints worse
+     - A1, tight ones worse
+   * - setup, SS
+     - 589 of 28,446
+     - 0 of 192
+     - 607 of 28,446
+     - 0 of 1
+   * - hold, FF
+     - 447 of 28,444
+     - 12 of 13,560
+     - 449 of 28,444
+     - 12 of 13,539
+   * - outputs, setup SS and hold FF
+     - 1 and 0 of 593
+     - none tight
+     - 554 and 0 of 593
+     - none tight
+
+No setup endpoint that was tight in B0 or A0 lost more than 0.5 ps; B1's
+largest loss among them is 0.2 ps. The setup losses are on the fix's own
+paths: the walk steps of the five engines (up to 67.8 ps on engine 4 in B1,
+from +117.7 to +49.9 ps), the read-back into ``ack_rdata[17]`` (97.2 ps, to
++65.5 ps at SS), the enable of CONTROL's clock gate (65.7 ps, to
++182.0 ps) and bit 17 of the locator registers (43.7 ps, to +196.7 ps),
+whose load and write-data nets gained the fix's inputs. At hold, the new scan link into
+``u_strip_rewrite.pair_data[444]`` lost 17.4 ps (to +5.1 ps); the other
+eleven tight endpoints lost 1.0 ps at most in B1 and 1.7 ps in A1, on input
+ports and scan inputs. A1's output setup moved by about 1.3 ps at SS on
+almost every output, with 77.9 ps left; A1's fix also rerouted two clock
+leaf nets (``clknet_leaf_18`` and ``clknet_leaf_52``), which the frozen
+clock-tree item allows since their cells, places and sinks are unchanged.
+B1 rerouted no clock net.
+
 Not run here: a GDS comparison by layer of A1 with A0 and of B1 with B0
 (design review, finding 62).
