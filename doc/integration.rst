@@ -85,7 +85,10 @@ A0 and B0 with nothing changed at the chip level:
 - every cell, the clock tree and the SRAMs stand where A0 (B0) has them, so
   the clock latency, port timing and timing model change only by what the
   rerouted wires change, and the hand-off views are written anew from each
-  revision's layout;
+  revision's layout. In the views of run signoff_full_6, 3 of the 7,142
+  values tables of A1's slow timing model differ from A0's, by 0.01 ps at
+  most, and none of the fast model's; B1 against B0 gives the same counts
+  (``scripts/liberty_compare.py``);
 - the chip-level constraints are those of A0 (B0).
 
 For software, a routing header whose type is not 4 and whose Segments Left

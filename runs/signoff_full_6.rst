@@ -85,7 +85,9 @@ scripts among them), and their pin tables and SDC read-back passed: all four
 pin tables follow the specification's order and equal A0's, and all eight
 SDC views read back alone without a warning. The fast timing models were
 written in a session of their own: B1's ``out_valid`` clock-to-output starts
-at 181 ps there against 318 ps in the slow model.
+at 181 ps there against 318 ps in the slow model. ``scripts/liberty_compare.py``
+found 3 of the 7,142 values tables of A1's slow model different from A0's,
+by 0.01 ps at most, and none of the fast model's; B1 against B0 the same.
 
 Endpoints of A1 and B1 against A0 and B0
 -----------------------------------------
