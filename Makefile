@@ -648,11 +648,12 @@ signoff-a0: gds
 # simulations and the layout proofs with four threads each, so that the flow
 # keeps its eight and its results stay the same. The sign-off command's
 # layout checks take longest, so they start as soon as A0's last stage is
-# done, and the A1 and B1 work follows in the time that they take.
+# done, and the A1 and B1 work follows in the time that they take. Once all
+# of them are done, the hand-off sets of the four revisions are built.
 TEST_TARGETS = +signoff-function model-check synth +equiv floorplan place +early layout-check cts route repair route-check \
-  finish +gds +layout-signoff +equiv-layout a1-src a1-synth +equiv-a1-synth a1 +equiv-a1 spare-check decap-check scan-shift \
-  reset-check spare-check-a1 +scan-shift-a1 +reset-check-a1 views eco eco-check b1 +equiv-b1 spare-check-b0 spare-check-b1 \
-  +scan-shift-b1 +reset-check-b1 +equiv-b0 +gds-b0 views-b0 views-a1 views-b1 pin-table sdc-check
+  finish +gds +layout-signoff +equiv-layout a1-src a1-synth +equiv-a1-synth a1 +equiv-a1 +gds-a1 spare-check decap-check scan-shift \
+  reset-check spare-check-a1 +scan-shift-a1 +reset-check-a1 views eco eco-check b1 +equiv-b1 +gds-b1 spare-check-b0 spare-check-b1 \
+  +scan-shift-b1 +reset-check-b1 +equiv-b0 +gds-b0 views-b0 views-a1 views-b1 pin-table sdc-check :wait handoff
 
 test:
 	BACKGROUND_SETTINGS="SIGNOFF_THREADS=4 CHECK_THREADS=4" scripts/run_checks.sh $(TEST_TARGETS)

@@ -2,7 +2,9 @@
 # Runs each make target given, goes on after a failure, and prints a summary.
 # A target written as +NAME runs in the background, beside the targets after
 # it, with BACKGROUND_SETTINGS on its make line. Such a target must need only
-# what the targets before it have built.
+# what the targets before it have built. The entry :wait waits for every
+# background target started so far, so that the targets after it may use
+# their results.
 set -u
 
 mkdir -p build/checks
@@ -27,6 +29,14 @@ run_target() {
 }
 
 for entry in "$@"; do
+  if [ "$entry" = ":wait" ]; then
+    echo "=== waiting for the background targets"
+    for pid in "${pids[@]}"; do
+      wait "$pid"
+    done
+    pids=()
+    continue
+  fi
   target=${entry#+}
   order+=("$target")
   rm -f "build/checks/$target.result"
