@@ -306,3 +306,12 @@ this table give the causes, fixes and report lines.
      - 0 markers
      - 65,584
      - M5 to M7 still change on the fix's own nets (13, 10, 6 at M2 to M4); not used
+   * - ci_06
+     - ``.ci/run`` on a clean clone at 25b1dfc, with the GDS of A1 and B1 and the four hand-off sets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 47 passed, 0 failed in 736 s
