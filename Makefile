@@ -53,7 +53,7 @@ define hash_inputs
   if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
-.PHONY: a1-src a1-synth equiv-a1-synth a1 b1 gds-a1 gds-b1 equiv-a1 equiv-b1 scan-shift-a1 scan-shift-b1 \
+.PHONY: a1-src a1-synth equiv-a1-synth a1 b1 gds-a1 gds-b1 masks-a1 masks-b1 equiv-a1 equiv-b1 scan-shift-a1 scan-shift-b1 \
   reset-check-a1 reset-check-b1 views-a1 views-b1 spare-check-a1 spare-check-b1 signoff-a1 signoff-b1
 .PHONY: spare-check spare-check-b0 decap-check cell-capacitance synth floorplan place cts route repair finish gds early early-synth equiv bench scan-shift reset-check layout-check route-check layout-signoff equiv-layout signoff-function signoff views eco gds-b0 eco-check equiv-b0 signoff-b0 signoff-a0 scan-shift-b0 reset-check-b0 views-b0 pin-table sdc-check handoff hold-classes model-check test clean FORCE
 
@@ -334,13 +334,30 @@ signoff-a1: gds-a1 a1-synth
 	signoff run $(A1_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD)
 	python3 scripts/ir_map.py build/signoff/slider_decap_a1/ir/VDD.voltage.csv --out $(A1_DIR)/reports/ir_vdd.png
 	python3 scripts/ir_map.py build/signoff/slider_decap_a1/ir/VSS.voltage.csv --ground --out $(A1_DIR)/reports/ir_vss.png
-	$(MAKE) equiv-a1-synth equiv-a1 scan-shift-a1 reset-check-a1 spare-check-a1
+	$(MAKE) equiv-a1-synth equiv-a1 scan-shift-a1 reset-check-a1 spare-check-a1 masks-a1
 
 signoff-b1: gds-b1 a1-synth
 	signoff run $(B1_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD)
 	python3 scripts/ir_map.py build/signoff/slider_decap_b1/ir/VDD.voltage.csv --out $(B1_DIR)/reports/ir_vdd.png
 	python3 scripts/ir_map.py build/signoff/slider_decap_b1/ir/VSS.voltage.csv --ground --out $(B1_DIR)/reports/ir_vss.png
-	$(MAKE) equiv-a1-synth equiv-b1 scan-shift-b1 reset-check-b1 spare-check-b1
+	$(MAKE) equiv-a1-synth equiv-b1 scan-shift-b1 reset-check-b1 spare-check-b1 masks-b1
+
+# Masks of A1 and B1: each GDS compared layer by layer with its start's
+# (A0's, B0's), flattened, by XOR. Every drawing layer but M1 to M7 and V1 to
+# V6 must be unchanged. The bad case compares B0 with A0, whose ECO resized
+# and swapped cells, and must fail on the base layers.
+MASK_SETTINGS = --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --name "31/0=placement blockage (DEF)" --held --may-change M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6 --jobs 4
+
+masks-a1: gds gds-a1
+	$(PYTHON_EXE) scripts/mask_changes.py $(PNR_DIR)/final.gds $(A1_DIR)/final.gds $(MASK_SETTINGS) --report $(A1_DIR)/reports/masks.txt
+
+masks-b1: gds gds-b0 gds-b1
+	$(PYTHON_EXE) scripts/mask_changes.py $(B0_DIR)/final.gds $(B1_DIR)/final.gds $(MASK_SETTINGS) --report $(B1_DIR)/reports/masks.txt
+	! $(PYTHON_EXE) scripts/mask_changes.py $(PNR_DIR)/final.gds $(B0_DIR)/final.gds $(MASK_SETTINGS) \
+	  --report build/checks_bad_masks.txt > build/checks_bad_masks.log 2>&1
+	grep -q '^held masks changed: .*GCut' build/checks_bad_masks.txt && grep -q '^FAIL  held masks changed' build/checks_bad_masks.log
+	@echo "PASS  the bad case (B0 against A0) fails on: $$(sed -n 's/^held masks changed: //p' build/checks_bad_masks.txt)"
 
 # Hand-off views of A0: abstract, netlist, parasitics, functional constraints,
 # and a timing model for each corner, each corner in a session of its own, and
@@ -478,11 +495,11 @@ fix_sources = eco/rtl.patch=a1-src $(addsuffix =a1-src,$(wildcard eco/bench.patc
   scripts/metal_fix_plan.py=$(1) scripts/layer_changes.py=$(1)
 
 handoff: gds views gds-b0 views-b0 gds-a1 views-a1 gds-b1 views-b1 pin-table sdc-check \
-  spare-check spare-check-b0 spare-check-a1 spare-check-b1
+  spare-check spare-check-b0 spare-check-a1 spare-check-b1 masks-a1 masks-b1
 	$(call handoff_set,a0,$(PNR_DIR),$(VIEW_DIR),finish,gds,views,spare-check,$(PNR_DIR),cts)
 	$(call handoff_set,b0,$(B0_DIR),$(B0_VIEW_DIR),eco,gds-b0,views-b0,spare-check-b0,$(PNR_DIR),cts)
-	$(call handoff_set,a1,$(A1_DIR),$(A1_VIEW_DIR),a1,gds-a1,views-a1,spare-check-a1,$(A1_DIR),a1,$(call fix_sources,a1))
-	$(call handoff_set,b1,$(B1_DIR),$(B1_VIEW_DIR),b1,gds-b1,views-b1,spare-check-b1,$(B1_DIR),b1,$(call fix_sources,b1))
+	$(call handoff_set,a1,$(A1_DIR),$(A1_VIEW_DIR),a1,gds-a1,views-a1,spare-check-a1,$(A1_DIR),a1,$(call fix_sources,a1) $(A1_DIR)/reports/masks.txt=masks-a1)
+	$(call handoff_set,b1,$(B1_DIR),$(B1_VIEW_DIR),b1,gds-b1,views-b1,spare-check-b1,$(B1_DIR),b1,$(call fix_sources,b1) $(B1_DIR)/reports/masks.txt=masks-b1)
 
 # Spare cells of each revision: the table from its routed DEF, the checks of
 # ties, loads, reach, units, share and the likely fixes' gates within reach,
@@ -649,11 +666,13 @@ signoff-a0: gds
 # keeps its eight and its results stay the same. The sign-off command's
 # layout checks take longest, so they start as soon as A0's last stage is
 # done, and the A1 and B1 work follows in the time that they take. Once all
-# of them are done, the hand-off sets of the four revisions are built.
+# of them are done, the masks of A1 and B1 are compared with their starts',
+# and then the hand-off sets of the four revisions are built.
 TEST_TARGETS = +signoff-function model-check synth +equiv floorplan place +early layout-check cts route repair route-check \
   finish +gds +layout-signoff +equiv-layout a1-src a1-synth +equiv-a1-synth a1 +equiv-a1 +gds-a1 spare-check decap-check scan-shift \
   reset-check spare-check-a1 +scan-shift-a1 +reset-check-a1 views eco eco-check b1 +equiv-b1 +gds-b1 spare-check-b0 spare-check-b1 \
-  +scan-shift-b1 +reset-check-b1 +equiv-b0 +gds-b0 views-b0 views-a1 views-b1 pin-table sdc-check :wait handoff
+  +scan-shift-b1 +reset-check-b1 +equiv-b0 +gds-b0 views-b0 views-a1 views-b1 pin-table sdc-check :wait +masks-a1 masks-b1 \
+  :wait handoff
 
 test:
 	BACKGROUND_SETTINGS="SIGNOFF_THREADS=4 CHECK_THREADS=4" scripts/run_checks.sh $(TEST_TARGETS)
