@@ -733,9 +733,13 @@ findings, with what was done and what covers each.
      - ``base_layers`` covers every instance, fill, taps and macros with
        their places. The table also holds V7, M8, V8 and M9, the grid's
        layers. The stage compares the routed DEF with its start layer by
-       layer and reports the nets that differ on each.
-     - Sign-off frozen of A1 and B1, and the layer report of runs
-       a1_fix_01 and b1_fix_01. A GDS comparison by layer was not made.
+       layer and reports the nets that differ on each. ``make masks-a1
+       masks-b1`` compares the GDS of each fix revision with its start's
+       by XOR on every layer, and fails if a drawing layer other than M1
+       to M7 and V1 to V6 differs; B0 against A0 is its bad case.
+     - Sign-off frozen of A1 and B1, the layer report of runs a1_fix_01
+       and b1_fix_01, and run masks_01 (M2 to M7 and V1 to V6 changed,
+       every other layer the same).
    * - 63
      - Next header 0 is accepted anywhere in every revision, so a type 0
        routing header with Segments Left 0 followed by a hop-by-hop header

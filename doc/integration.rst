@@ -89,7 +89,10 @@ A0 and B0 with nothing changed at the chip level:
   values tables of A1's slow timing model differ from A0's, by 0.01 ps at
   most, and none of the fast model's; B1 against B0 gives the same counts
   (``scripts/liberty_compare.py``);
-- the chip-level constraints are those of A0 (B0).
+- the chip-level constraints are those of A0 (B0);
+- the masks that change are M2 to M7 and V1 to V6; every other layer of the
+  GDS, M1 and V7 to M9 among them, is A0's (B0's), and each fix revision's
+  hand-off set carries the comparison as ``masks.txt`` (run masks_01).
 
 For software, a routing header whose type is not 4 and whose Segments Left
 is zero is now skipped, as RFC 8200 asks, so packets behind such a header

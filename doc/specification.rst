@@ -1041,10 +1041,14 @@ ps on these selects. Hold is not at risk on these paths (over 60 ps at FF).
 The runs of each revision give the slack after the fix.
 
 *Masks.* No cell is added, removed, moved, resized or swapped, and decap, fill
-and taps stay. The base layers are therefore A0's (B0's for B1). M1 to M7 and
-the vias between them change: M1 to M4 for the spare inputs and outputs, and
-M5 to M7 because the router reroutes the touched nets and some of their
-neighbours there. The grid on M8 and M9 does not change. With every other
+and taps stay. The base layers are therefore A0's (B0's for B1). The masks
+that change are M2 to M7 and V1 to V6: M2 to M4 and V1 to V3 for the spare
+inputs and outputs, and M5 to M7 because the router reroutes the touched
+nets and some of their neighbours there. M1 may change, but does not: every
+new V1 lands within a cell's M1 pin, so the M1 mask is A0's. The grid on M8
+and M9 does not change. ``make masks-a1 masks-b1`` compares each revision's
+GDS with its start's layer by layer and fails if any drawing layer other
+than M1 to M7 and V1 to V6 differs (run masks_01). With every other
 net held as fixed special wiring while the fix is routed (the stage's
 ``FIX_HOLD_NETS=1``), M5 to M7 still change on the fix's own nets, because
 the router reroutes the nets that only gain a pin as well as those that lose

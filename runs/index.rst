@@ -251,7 +251,7 @@ this table give the causes, fixes and report lines.
      - n/a
      - 0 markers
      - 65,584 (none added, moved or resized)
-     - M1 to M7 changed, V7 to M9 held
+     - M2 to M7 and V1 to V6 changed, V7 to M9 held
    * - b1_fix_01
      - routing-header fix in metal on B0's routed database (B1), 19 spares
      - -6.0 at 709.2 ps (stage's timing; +2.7 in sign-off)
@@ -260,7 +260,7 @@ this table give the causes, fixes and report lines.
      - n/a
      - 0 markers
      - 65,585 (none added, moved or resized)
-     - M1 to M7 changed, V7 to M9 held
+     - M2 to M7 and V1 to V6 changed, V7 to M9 held
    * - b1_hold_01
      - trial: the fix on B0 with the untouched nets held as fixed wiring
      - -9.4 (M2 to M7), -22.2 (M2 to M4), stage's timing
@@ -315,3 +315,12 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 47 passed, 0 failed in 736 s
+   * - masks_01
+     - GDS of A1 and B1 against A0's and B0's, layer by layer (``make masks-a1 masks-b1``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - M2 to M7 and V1 to V6 changed in both; M1, V7 to M9 and base layers the same; the bad case B0 against A0 fails
