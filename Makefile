@@ -349,15 +349,21 @@ signoff-b1: gds-b1 a1-synth
 MASK_SETTINGS = --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --name "31/0=placement blockage (DEF)" --held --may-change M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6 --jobs 4
 
-masks-a1: gds gds-a1
-	$(PYTHON_EXE) scripts/mask_changes.py $(PNR_DIR)/final.gds $(A1_DIR)/final.gds $(MASK_SETTINGS) --report $(A1_DIR)/reports/masks.txt
+masks-a1: $(A1_DIR)/reports/masks.txt
 
-masks-b1: gds gds-b0 gds-b1
-	$(PYTHON_EXE) scripts/mask_changes.py $(B0_DIR)/final.gds $(B1_DIR)/final.gds $(MASK_SETTINGS) --report $(B1_DIR)/reports/masks.txt
+$(A1_DIR)/reports/masks.txt: $(PNR_DIR)/final.gds $(A1_DIR)/final.gds scripts/mask_changes.py
+	$(PYTHON_EXE) scripts/mask_changes.py $(PNR_DIR)/final.gds $(A1_DIR)/final.gds $(MASK_SETTINGS) --report $@.new
+	mv $@.new $@
+
+masks-b1: $(B1_DIR)/reports/masks.txt
+
+$(B1_DIR)/reports/masks.txt: $(PNR_DIR)/final.gds $(B0_DIR)/final.gds $(B1_DIR)/final.gds scripts/mask_changes.py
+	$(PYTHON_EXE) scripts/mask_changes.py $(B0_DIR)/final.gds $(B1_DIR)/final.gds $(MASK_SETTINGS) --report $@.new
 	! $(PYTHON_EXE) scripts/mask_changes.py $(PNR_DIR)/final.gds $(B0_DIR)/final.gds $(MASK_SETTINGS) \
 	  --report build/checks_bad_masks.txt > build/checks_bad_masks.log 2>&1
 	grep -q '^held masks changed: .*GCut' build/checks_bad_masks.txt && grep -q '^FAIL  held masks changed' build/checks_bad_masks.log
 	@echo "PASS  the bad case (B0 against A0) fails on: $$(sed -n 's/^held masks changed: //p' build/checks_bad_masks.txt)"
+	mv $@.new $@
 
 # Hand-off views of A0: abstract, netlist, parasitics, functional constraints,
 # and a timing model for each corner, each corner in a session of its own, and
