@@ -639,12 +639,18 @@ Hand-off views
 --------------
 
 Each revision is handed over as its own set, built by the Makefile from the
-routed database. ``make handoff`` gathers both sets, A0's into
-``build/handoff/a0`` and B0's into ``build/handoff/b0``. Each folder carries
+routed database. ``make handoff`` gathers the four sets, A0's into
+``build/handoff/a0``, B0's into ``build/handoff/b0``, A1's into
+``build/handoff/a1`` and B1's into ``build/handoff/b1``. Each folder carries
 ``manifest.txt``, which gives every file's size, SHA-256 and the make target
 that builds it (``make gds``, ``make finish`` and ``make views`` for A0,
-``make gds-b0``, ``make eco`` and ``make views-b0`` for B0, and
-``make pin-table`` for both pin tables).
+``make gds-b0``, ``make eco`` and ``make views-b0`` for B0, ``make gds-a1``,
+``make a1`` and ``make views-a1`` for A1 and the same for B1, and
+``make pin-table`` for all pin tables). A0's and B0's sets hold 13 files,
+A1's and B1's 19: the table's files, and the fix's patches
+(``rtl.patch``, ``bench.patch``), its stage scripts (``metal_fix.tcl``,
+``metal_fix_plan.py``, ``layer_changes.py``) and the mask comparison with
+the start revision (``masks.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -677,6 +683,13 @@ that builds it (``make gds``, ``make finish`` and ``make views`` for A0,
    * - ``slider_decap.pins.txt``
      - Every signal pin with its direction, edge, layer, position along the
        edge and byte lane, written from the routed DEF.
+   * - ``slider_decap.scan_chains.txt``
+     - The scan chains in shift order, with their inversions (section Scan
+       test).
+   * - ``slider_decap.spares.txt``
+     - The spare-cell table: every spare with its master, place, cluster,
+       nearest unit, a spare flop's clock net, and whether a fix uses it
+       (section Spare cells and fixes in metal).
 
 Each SDC view is written back out of a session that read the mode's
 constraints on the routed layout, so it stands alone and names the reference
