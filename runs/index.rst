@@ -324,3 +324,21 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - M2 to M7 and V1 to V6 changed in both; M1, V7 to M9 and base layers the same; the bad case B0 against A0 fails
+   * - ci_07
+     - ``.ci/run`` on a clean clone at e1233fc, with the mask comparison (run twice, see ci_08)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 49 passed, 0 failed in 968 s
+   * - ci_08
+     - ``.ci/run`` on a clean clone at 8704d38, with the mask comparison and the four hand-off sets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 49 passed, 0 failed in 839 s
