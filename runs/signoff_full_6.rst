@@ -138,5 +138,6 @@ leaf nets (``clknet_leaf_18`` and ``clknet_leaf_52``), which the frozen
 clock-tree item allows since their cells, places and sinks are unchanged.
 B1 rerouted no clock net.
 
-Not run here: a GDS comparison by layer of A1 with A0 and of B1 with B0
-(design review, finding 62).
+Not run in this run: the GDS comparison by layer of A1 with A0 and of B1
+with B0 (design review, finding 62), which was written afterwards and ran
+on this run's GDS files as run masks_01.
