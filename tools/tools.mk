@@ -17,6 +17,10 @@ synthesis_version = gatesyn --version
 place_and_route = laypnr -threads $(THREADS) -no_splash -log $(2) -exit $(1)
 place_and_route_version = laypnr --version
 
+# Options of the router's own for the layout stages of revisions that ask
+# for them (flow/config.tcl)
+FLOW_HOOKS_FILE := tools/flow_hooks.tcl
+
 # Simulation
 # $(call simulate,TOP,SEED,SOURCES,PLUSARGS)
 simulate = poppy sim --threads $(CHECK_THREADS) --top $(1) --seed $(2) $(3) $(4)

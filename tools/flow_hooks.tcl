@@ -1,0 +1,11 @@
+# Options of the router's own for the layout stages, read by flow/config.tcl
+# after the revision's settings
+
+# Hold repair
+# The router's hold repair also pads ends that meet the margin narrowly. On
+# C0's first layouts that placed about 1,900 cells where eight ends missed
+# the margin, so a revision that sets hold_repair_missed_only repairs only
+# the ends that miss.
+if {[info exists hold_repair_missed_only] && $hold_repair_missed_only} {
+  set hold_repair_options {-hold_missed_only}
+}
