@@ -1,0 +1,96 @@
+# Sign-off of revision C0, the low-power stepping at 1.41 GHz
+include = "signoff/slider_decap_c0.limits.toml"
+design = "build/c0_src/design.json"
+
+[files]
+synth = "build/c0_synth/slider_decap.synth.v"
+def = "build/c0/final.def"
+gds = "build/c0/final.gds"
+
+# C0 drops into the chip where A0 and B0 stand, so its ports, pins, pin
+# order, outline and the grid layers that the chip's straps join stay A0's.
+[frozen]
+start = "build/a0/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "C0 is new base layers on A0's outline, pins, pin order and M8 and M9 grid, so that it drops into the chip where A0 and B0 stand"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/b0.sdc"]
+vars = { CORE_PERIOD_PS = "709.2" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/c0_src/tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/c0_src/tb/models/fakeram_256x128.sv"]
+
+# The buffer macros' clocks are gated by their port enables, so their model
+# checks the inputs against the core period rather than the last edge
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave treats every transfer as single and makes no protection checks, and it answers IDLE and BUSY alike, so burst and protection attributes and the low bit of HTRANS are not needed"
+
+# The workload runs at C0's period, so that power is judged at 1.41 GHz
+[power]
+workload = "test=workload +period_ns=0.7092"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req", "u_cfg_regs.ack"]
+reason = "the request and acknowledge lines of the four-phase configuration handshake, each into a two-stage synchronizer without reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_addr", "u_ahb_slave.req_wdata", "u_ahb_slave.req_write"]
+reason = "address, data and direction held stable while the request is up; the core reads them only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.ack_rdata", "u_cfg_regs.ack_error"]
+reason = "read data and error flag held stable while the acknowledge is up; the slave reads them only after its acknowledge synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage", "u_fabric_core_reset_sync.stage"]
+reason = "the core reset, asserted asynchronously and released through a reset synchronizer in each domain"
+
+# The bench must catch the routing fix undone and a buffer clock gate held shut
+[[fault]]
+patch = "tests/faults/c0_undo_routing_fix.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c0_write_gate_shut.patch"
+fails = "bench"
+
+# The locked bench with the buffer's clock gate checks bound in
+[[extra_bench]]
+top = "slider_decap_tb"
+files = ["build/c0_src/tb/models/ICGx1_ASAP7_75t_L.sv", "build/c0_src/tb/decap_model_pkg.sv", "build/c0_src/tb/slider_decap_tb.sv", "tests/c0_buffer_checks.sv"]
+plusargs = ["+test=traffic", "+test=random +seed=4"]
+timescale = "1ns/1ps"
+
+[[fault]]
+patch = "tests/faults/c0_stray_write.patch"
+fails = "bench"
