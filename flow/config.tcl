@@ -292,8 +292,15 @@ set decap_masters {
   DECAPx1_ASAP7_75t_L 1
 }
 
+# A revision's own settings, read over these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
 # Settings of the tool's own, outside OpenROAD's commands, come from the file
-# that FLOW_HOOKS names, if any
+# that FLOW_HOOKS names, if any. Options that it gives the hold repairs go
+# into hold_repair_options.
+set hold_repair_options {}
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }

@@ -86,14 +86,66 @@ dict for {column banks} [dict get $srams buffers] {
   lappend groups [dict values $banks]
 }
 
+proc net_loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+# Clock gates that drive nothing but the given pins, one for each pin, or
+# none if any pin has another driver
+# A group whose every clock pin has a gate of its own hangs one port at a
+# time, read pins (r...) apart from write pins (w...), so that each port can
+# be clocked against its own registers.
+set gated_ports {r w}
+
+proc pin_gates {pins} {
+  set gates {}
+  foreach iterm $pins {
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {![get_property [get_cells [$driver getName]] is_clock_gate] || [llength [net_loads [$iterm getNet]]] != 1} {
+      return {}
+    }
+    lappend gates $driver
+  }
+  return $gates
+}
+
 set hangers {}
 set root_net ""
 foreach group $groups {
   set pins [concat {*}[lmap inst $group {clock_inputs $inst}]]
   set net [[lindex $pins 0] getNet]
   set driver [[$net getFirstOutput] getInst]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[get_property [get_cells [$driver getName]] is_clock_gate] && [llength $loads] == [llength $pins]} {
+  set loads [net_loads $net]
+  set pin_gates [expr {[llength $pins] > 1 ? [pin_gates $pins] : {}}]
+  if {[llength $pin_gates]} {
+    set source ""
+    foreach gate $pin_gates {
+      set input [lindex [clock_inputs $gate] 0]
+      if {$source ne "" && [$input getNet] ne $source} {
+        error "Clock gate [$gate getName] is clocked from [[$input getNet] getName], not [$source getName]"
+      }
+      set source [$input getNet]
+      $input disconnect
+    }
+    set hanger [dict create srams $group gate "" pin_gates $pin_gates]
+    if {$root_net eq ""} {
+      set root_net $source
+    } elseif {$source ne $root_net} {
+      error "SRAM [[lindex $group 0] getName] is clocked from [$source getName], the others from [$root_net getName]"
+    }
+    foreach port $gated_ports {
+      set port_pins {}
+      set port_gates {}
+      foreach iterm $pins gate $pin_gates {
+        if {[string index [[$iterm getMTerm] getName] 0] eq $port} {
+          lappend port_pins $iterm
+          lappend port_gates $gate
+        }
+      }
+      lappend hangers [dict merge $hanger [dict create pins $port_pins pin_gates $port_gates port $port]]
+    }
+    continue
+  } elseif {[get_property [get_cells [$driver getName]] is_clock_gate] && [llength $loads] == [llength $pins]} {
     set input [lindex [clock_inputs $driver] 0]
     set source [$input getNet]
     $input disconnect
@@ -355,11 +407,11 @@ proc tree_taps {root skip} {
 }
 
 # Registers that launch into an SRAM, by their clock pins
-proc sram_inputs {inst} {
+proc sram_inputs {inst {port ""}} {
   set clock_pins [lmap iterm [clock_inputs $inst] {[$iterm getMTerm] getName}]
   set inputs {}
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-    if {[get_name $pin] ni $clock_pins} {
+    if {[get_name $pin] ni $clock_pins && ($port eq "" || [string index [get_name $pin] 0] eq $port)} {
       lappend inputs $pin
     }
   }
@@ -422,8 +474,18 @@ foreach hanger $hangers {
     set far_cell [odb::dbInst_create $block [[ord::get_db] findMaster $pair_cell] sram_clock_buffer_$index]
     set net [odb::dbNet_create $block sram_clock_$index]
     [$far_cell findITerm Y] connect $net
-    foreach iterm $pins {
-      $iterm connect $net
+    if {[dict exists $hanger pin_gates]} {
+      foreach gate [dict get $hanger pin_gates] iterm $pins {
+        [lindex [clock_inputs $gate] 0] connect $net
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        $gate setLocation $pin_x $pin_y
+        resize $gate $sram_gate
+        dict set sram_cells $gate 1
+      }
+    } else {
+      foreach iterm $pins {
+        $iterm connect $net
+      }
     }
     $far_cell setLocation $x $y
     $far_cell setPlacementStatus PLACED
@@ -436,7 +498,8 @@ foreach hanger $hangers {
   lassign [$far_cell getLocation] x y
   $feeder setLocation $x $y
   $feeder setPlacementStatus PLACED
-  set inputs [concat {*}[lmap inst [dict get $hanger srams] {sram_inputs $inst}]]
+  set port [expr {[dict exists $hanger port] ? [dict get $hanger port] : ""}]
+  set inputs [concat {*}[lmap inst [dict get $hanger srams] {sram_inputs $inst $port}]]
   dict set hanger inputs $inputs
   dict set hanger registers [feeding_registers $inputs]
   dict set hanger lead 0.0
@@ -643,6 +706,30 @@ foreach role {flood_low flood_high mask_low mask_high} {
   lset hangers $index [dict set hanger lead $lead]
 }
 
+# Write leads
+# A buffer SRAM's write inputs come from the ingress registers over short
+# paths and need hold cells against the macro's 50 ps hold, while its read
+# address ends the tightest path of the block. With a gate on each port, the
+# write clock alone can come early, as far as the setup slack at the write
+# inputs and gates allows.
+set write_lead 30.0
+set index 0
+foreach hanger $hangers {
+  if {[dict exists $hanger port] && [dict get $hanger port] eq "w"} {
+    set gate_inputs [concat {*}[lmap gate [dict get $hanger pin_gates] {get_pins -of_objects [get_cells [$gate getName]] -filter "direction == input"}]]
+    set setup_slack [worst_slack [concat [dict get $hanger inputs] $gate_inputs] slack_max]
+    set hold_slack [worst_slack [dict get $hanger inputs] slack_min]
+    set lead 0.0
+    if {$hold_slack < 0} {
+      set lead [expr {min($write_lead, max(0.0, $setup_slack - $lead_margin))}]
+    }
+    puts [format "Write port of %s: setup %.1f ps, hold %.1f ps at its inputs, lead %.1f ps" \
+      [[lindex [dict get $hanger srams] 0] getName] $setup_slack $hold_slack $lead]
+    lset hangers $index [dict set hanger lead $lead]
+  }
+  incr index
+}
+
 # Second round, against the register arrivals as the first left them
 measure_targets
 for {set index 0} {$index < [llength $hangers]} {incr index} {
@@ -657,8 +744,9 @@ puts $table [format "%-44s %9s %6s %9s %7s" sram registers lead clock offset]
 foreach hanger $hangers {
   set registers [mean [lmap pin [dict get $hanger registers] {clock_arrival $pin}]]
   set clock [sram_arrival $hanger]
+  set port [expr {[dict exists $hanger port] ? " [dict get $hanger port]" : ""}]
   foreach inst [dict get $hanger srams] {
-    puts $table [format "%-44s %9.1f %6.1f %9.1f %7.1f" [$inst getName] $registers [dict get $hanger lead] \
+    puts $table [format "%-44s %9.1f %6.1f %9.1f %7.1f" [$inst getName]$port $registers [dict get $hanger lead] \
       $clock [expr {$clock - $registers}]]
   }
 }
@@ -737,7 +825,7 @@ set before_hold [instance_count]
 set test_inputs [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_inputs
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 set_case_analysis 0 $test_inputs
 set hold_cells [expr {[instance_count] - $before_hold}]

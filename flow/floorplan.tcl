@@ -270,6 +270,21 @@ dict for {column banks} $buffers {
 puts "Bank pair channels: $channel_rows row pieces taken out of $channel_blockages channels,\
   soft blockages [format %.1f $mouth_depth] um deep at their mouths"
 
+# Table pair channels
+# Where a revision sets table_mouth_depth, the split-horizon and flood pairs'
+# channels get the same soft blockage below their south mouths, where their
+# pin wires turn into the rows.
+if {[info exists table_mouth_depth]} {
+  foreach {west_role east_role} {mask_low mask_high flood_low flood_high} {
+    set west [[dict get $tables $west_role] getBBox]
+    set east [[dict get $tables $east_role] getBBox]
+    set mouth [odb::dbBlockage_create $block [expr {[$west xMax] - $halo}] \
+      [expr {[$west yMin] - $halo - [dbu $table_mouth_depth]}] [expr {[$east xMin] + $halo}] [expr {[$west yMin] - $halo}]]
+    $mouth setSoft
+  }
+  puts "Table pair channels: soft blockages [format %.1f $table_mouth_depth] um deep at their mouths"
+}
+
 # Taps
 # Each row piece gets evenly spaced taps, the first and last at its ends, so a
 # short piece beside an SRAM is covered too.

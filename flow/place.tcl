@@ -26,6 +26,30 @@ proc microns {value} {
 global_placement -timing_driven -routability_driven -density $place_density {*}$placement_weights
 puts "Global placement done after [expr {[clock seconds] - $stage_start}] s"
 
+# Gates of the buffer SRAM ports
+# Where a revision sets sram_gates_at_pins, a clock gate that drives nothing
+# but one SRAM clock pin goes to that pin now, where the clock tree stage
+# puts it, so that the spare clusters and the repairs see it in its place.
+if {[info exists sram_gates_at_pins] && $sram_gates_at_pins} {
+  set moved_gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      lassign [[lindex $loads 0] getAvgXY] ok x y
+      $inst setLocation $x $y
+      incr moved_gates
+    }
+  }
+  puts "Clock gates moved to their SRAM pins: $moved_gates"
+}
+
 # Clock domains
 # A register belongs to the domain whose clock port reaches its clock pin
 # through buffers, the root mux and clock gates.
@@ -239,37 +263,43 @@ proc remove_if_unloaded {net} {
 set tie_net [$block findNet scan_si_tie]
 $tie_net setDoNotTouch 0
 [$block findInst scan_si_tie_cell] setDoNotTouch 0
-set chain_file [open $build_dir/2_scan_chains.txt w]
-puts $chain_file "# Scan chains of $design, written by flow/place.tcl"
-puts $chain_file "# chain INDEX DOMAIN LENGTH SCAN_IN SCAN_OUT out_inverted 0|1"
-puts $chain_file "# POSITION INSTANCE INVERTED (of the value held against scan_in) \[sync_first\]"
+proc write_chain_file {path} {
+  set chain_file [open $path w]
+  puts $chain_file "# Scan chains of $::design, written by flow/place.tcl"
+  puts $chain_file "# chain INDEX DOMAIN LENGTH SCAN_IN SCAN_OUT out_inverted 0|1"
+  puts $chain_file "# POSITION INSTANCE INVERTED (of the value held against scan_in) \[sync_first\]"
+  dict for {chain order} $::chains {
+    set lines {}
+    set position 0
+    foreach inst $order {
+      set mark [expr {[dict exists $::first_stages $inst] ? " sync_first" : ""}]
+      lappend lines "$position [$inst getName] [expr {$position % 2}]$mark"
+      incr position
+    }
+    set kind [expr {$chain == $::fabric_chain ? "fabric" : "core"}]
+    puts $chain_file "chain $chain $kind [llength $order] scan_in\[$chain\] scan_out\[$chain\] out_inverted [expr {[llength $order] % 2}]"
+    puts $chain_file [join $lines "\n"]
+  }
+  close $chain_file
+}
+
 dict for {chain order} $chains {
-  set scan_in "scan_in\[$chain\]"
-  set scan_out "scan_out\[$chain\]"
-  set previous [port_net $scan_in]
-  set position 0
-  set lines {}
+  set previous [port_net "scan_in\[$chain\]"]
   foreach inst $order {
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [output_net $inst]
-    set mark [expr {[dict exists $first_stages $inst] ? " sync_first" : ""}]
-    lappend lines "$position [$inst getName] [expr {$position % 2}]$mark"
-    incr position
   }
-  set out_bterm [$block findBTerm $scan_out]
+  set out_bterm [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$out_bterm getNet]
   $out_bterm disconnect
   $out_bterm connect $previous
   if {$old_net ne "NULL"} {
     remove_if_unloaded $old_net
   }
-  set kind [expr {$chain == $fabric_chain ? "fabric" : "core"}]
-  puts $chain_file "chain $chain $kind [llength $order] $scan_in $scan_out out_inverted [expr {[llength $order] % 2}]"
-  puts $chain_file [join $lines "\n"]
 }
-close $chain_file
+write_chain_file $build_dir/2_scan_chains.txt
 remove_if_unloaded $tie_net
 puts "Stitched [dict size $chains] chains, [join [lmap {chain order} $chains {llength $order}] /] flops"
 
@@ -307,6 +337,63 @@ puts "Port buffers: [llength $port_buffers]"
 
 # Spare cells
 source $flow_dir/spares.tcl
+
+# Spare flops on the chains
+# Where a revision sets spare_flops_on_chains, each spare flop joins the chain
+# of its clock domain after the chain flop nearest to it, so that a flop that
+# a fix later takes is already scanned. Its SI and SE then come from the chain
+# and its QN drives the next SI. D stays tied until a fix wires it.
+if {[info exists spare_flops_on_chains] && $spare_flops_on_chains} {
+  set spliced 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_c\d+_sdff_\d+$} [$inst getName]]} {
+      continue
+    }
+    lassign [location $inst] x y
+    set fabric [expr {[[$inst findITerm CLK] getNet] eq [dict get $spare_clock_nets fabric]}]
+    set best {}
+    dict for {chain order} $chains {
+      if {($chain == $fabric_chain) != $fabric} {
+        continue
+      }
+      set position 0
+      foreach flop $order {
+        lassign [location $flop] flop_x flop_y
+        set span [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$best eq "" || $span < [lindex $best 0]} {
+          set best [list $span $chain $position]
+        }
+        incr position
+      }
+    }
+    lassign $best span chain position
+    set order [dict get $chains $chain]
+
+    # The chain's last flop keeps its place, so that the chain's end, its
+    # port buffer and the rule on synchronizer first stages stay as stitched
+    if {$position == [llength $order] - 1} {
+      incr position -1
+    }
+    set previous [lindex $order $position]
+    set next_si [[lindex $order $position+1] findITerm SI]
+    set link [[$previous findITerm QN] getNet]
+    set tie [[$inst findITerm SI] getNet]
+    $tie setDoNotTouch 0
+    foreach pin {SI SE} {
+      [$inst findITerm $pin] disconnect
+    }
+    $tie setDoNotTouch 1
+    [$inst findITerm SI] connect $link
+    [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
+    set qn [output_net $inst]
+    $next_si disconnect
+    $next_si connect $qn
+    dict set chains $chain [linsert $order [expr {$position + 1}] $inst]
+    incr spliced
+  }
+  write_chain_file $build_dir/2_scan_chains.txt
+  puts "Spare flops on the chains: $spliced"
+}
 
 # Repair
 # The functional constraints hold scan_en constant, and a constant net keeps

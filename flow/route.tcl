@@ -151,8 +151,8 @@ set test_inputs [get_ports {scan_en scan_mode}]
 # On run a0_route_03 sign-off's hold at FF ended 3.2 ps under the margin of
 # this repair, in both modes (15 ps here, 11.8 at sign-off), because detailed
 # routing took up to 6 ps and extraction gave up to 3 ps back. A margin of
-# 6 ps leaves about 3 ps at sign-off.
-set hold_margin 6.0
+# 6 ps leaves about 3 ps at sign-off. A revision may set route_hold_margin.
+set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 6.0}]
 set instances_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 unset_case_analysis $test_inputs
@@ -167,7 +167,68 @@ if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} 
 }
 unset_case_analysis $test_inputs
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+
+# Hold trim
+# The clock tree stage repairs hold on placement parasitics, and on the global
+# routes many of its cells turn out to sit on paths that meet the margin
+# without them. Where a revision sets hold_trim_guard, a hold cell that stands
+# alone between two other cells is taken out when its path's slack less its
+# own delay still clears the margin by that guard, and the repair then mends
+# any end that the estimate missed.
+if {[info exists hold_trim_guard]} {
+  set hold_before [llength [get_cells hold*]]
+  set estimates {}
+  foreach {mode scenes} {shift {shift_fast shift_slow} func {fast slow}} {
+    set_mode $mode
+    foreach inst [get_cells hold*] {
+      set name [get_full_name $inst]
+      set input [get_pins $name/A]
+      set output [get_pins $name/Y]
+      set neighbours [concat \
+        [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]] \
+        [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]]]
+      if {[llength [lsearch -all -glob [lmap cell $neighbours {get_full_name $cell}] hold*]]} {
+        dict set estimates $name -1e6
+        continue
+      }
+      set estimate [expr {[dict exists $estimates $name] ? [dict get $estimates $name] : 1e6}]
+      foreach scene $scenes {
+        foreach path [find_timing_paths -through $input -path_delay min -scenes $scene -group_path_count 1] {
+          set arrivals {}
+          foreach point [get_property $path points] {
+            set pin_name [get_full_name [get_property $point pin]]
+            if {$pin_name eq "$name/A" || $pin_name eq "$name/Y"} {
+              lappend arrivals [get_property $point arrival]
+            }
+          }
+          if {[llength $arrivals] == 2} {
+            set estimate [expr {min($estimate, [get_property $path slack] - ([lindex $arrivals 1] - [lindex $arrivals 0]))}]
+          } else {
+            set estimate -1e6
+          }
+        }
+      }
+      dict set estimates $name $estimate
+    }
+  }
+  set trimmed [dict keys [dict filter $estimates script {name estimate} {
+    expr {$estimate < 1e6 && $estimate >= $hold_margin + $hold_trim_guard}
+  }]]
+  if {[llength $trimmed]} {
+    remove_buffers {*}$trimmed
+  }
+
+  # The nets that the removal joined have no global routes yet, and their
+  # placement estimate reads hold as worse than it is, so they are routed
+  # before the repair looks at them.
+  detailed_placement
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  puts "Hold trim: [llength $trimmed] of $hold_before hold cells taken out, [expr {[llength [get_cells hold*]] - ($hold_before - [llength $trimmed])}] put back by the repair"
+}
 set_dont_use $hold_cells
 set_case_analysis 0 $test_inputs
 detailed_placement

@@ -311,10 +311,37 @@ for {set row 0} {$row < [lindex $spare_grid 1]} {incr row} {
 set grid_clusters [llength $spare_clusters]
 puts "Spare clusters on the grid: $grid_clusters"
 
-# A cluster beside each unit that has none, at the unit's densest place
+# A cluster beside each unit that has none, at the unit's densest place.
+# Where a revision sets spare_unit_margin, a cluster counts for a unit only
+# if the unit's cells are nearer to it than any other unit's by that many um,
+# because the second placement still moves the cells around the clusters.
+proc unit_margin {x y unit} {
+  set own ""
+  set other ""
+  foreach cell $::unit_cells {
+    set distance [expr {hypot([lindex $cell 0] - $x, [lindex $cell 1] - $y)}]
+    if {[lindex $cell 2] eq $unit} {
+      set own [expr {$own eq "" ? $distance : min($own, $distance)}]
+    } else {
+      set other [expr {$other eq "" ? $distance : min($other, $distance)}]
+    }
+  }
+  expr {($other - $own) / $::dbu}
+}
+
+proc unit_covered {unit} {
+  foreach cluster $::spare_clusters {
+    if {[lindex $cluster 4] eq $unit && (![info exists ::spare_unit_margin]
+        || [unit_margin [lindex $cluster 1] [lindex $cluster 2] $unit] >= $::spare_unit_margin)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set unit_clusters 0
 foreach {pattern unit} $spare_units {
-  if {[lsearch -exact -index 4 $spare_clusters $unit] >= 0} {
+  if {[unit_covered $unit]} {
     continue
   }
   set members [lsearch -all -inline -index 2 -exact $unit_cells $unit]
@@ -323,11 +350,23 @@ foreach {pattern unit} $spare_units {
   }
   set step [expr {max(1, [llength $members] / 100)}]
   set best ""
+  set best_margin ""
   for {set index 0} {$index < [llength $members]} {incr index $step} {
     lassign [lindex $members $index] x y
     set spot [find_spot $x $y]
-    if {$spot ne "" && [unit_at {*}[spot_center $spot]] eq $unit} {
+    if {$spot eq "" || [unit_at {*}[spot_center $spot]] ne $unit} {
+      continue
+    }
+    if {![info exists spare_unit_margin]} {
       set best [list $x $y]
+      break
+    }
+    set margin [unit_margin {*}[spot_center $spot] $unit]
+    if {$best_margin eq "" || $margin > $best_margin} {
+      set best [list $x $y]
+      set best_margin $margin
+    }
+    if {$margin >= $spare_unit_margin} {
       break
     }
   }

@@ -365,7 +365,7 @@ def check_pins(results, layout, settings, pitches):
     results.report("pin spacing within the layer pitch", not crowded, crowded[0] if crowded else "all on track pitch or wider")
 
 
-def check_chains(results, layout, settings, directions, chains_path):
+def check_chains(results, layout, settings, directions, chains_path, spares_on_chains=False):
     components, nets, pins = layout["components"], layout["nets"], layout["pins"]
     count = int(settings["scan_chain_count"])
     fabric_chain = int(settings["fabric_chain"])
@@ -430,15 +430,17 @@ def check_chains(results, layout, settings, directions, chains_path):
     core = domain_of(settings.get("core_clock_port", "clk"))
     fabric = domain_of(settings.get("fabric_clock_port", "ahb_hclk"))
     scan_flops = {name for name, c in components.items() if "SI" in directions.get(c[0], {})}
-    # Spare flops stay off the chains, and none may be listed on one
+    # Spare flops stay off the chains, and none may be listed on one, unless
+    # the revision stitches them in, when every one must be on a chain
     spares = {name for name in scan_flops if re.match(r"spare_c\d+_", name)}
-    scan_flops -= spares
+    if not spares_on_chains:
+        scan_flops -= spares
     listed = [flop for chain in chains.values() for flop in chain["flops"]]
     missing = scan_flops - set(listed)
     twice = len(listed) - len(set(listed))
     results.report("every scan flop on one chain", not missing and not twice and set(listed) <= scan_flops,
                    f"{len(scan_flops)} scan flops, {len(missing)} off the chains, {twice} listed twice, "
-                   f"{len(spares)} spare flops apart")
+                   + (f"{len(spares)} spare flops among them" if spares_on_chains else f"{len(spares)} spare flops apart"))
 
     split = []
     for index, chain in chains.items():
@@ -507,6 +509,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", help="DEF written by the placement stage")
     parser.add_argument("--chains", help="chain file written by the placement stage")
+    parser.add_argument("--spares-on-chains", action="store_true", help="spare flops are stitched into the chains")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.tcl"))
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
@@ -548,7 +551,7 @@ def main():
             check_arrangement(results, placed, settings, boxes, core)
             check_keepouts(results, placed, settings, sizes, classes, boxes)
         check_pins(results, placed, settings, pitches)
-        check_chains(results, placed, settings, directions, args.chains)
+        check_chains(results, placed, settings, directions, args.chains, args.spares_on_chains)
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0

@@ -305,6 +305,42 @@ class Results:
             self.failed.append(key)
 
 
+# Chain neighbours of each instance on a scan chain: the instance before it,
+# or the scan_in port, and the one after it, or the scan_out port
+def read_chain_links(path):
+    links = {}
+    chain = None
+    order = []
+
+    def close():
+        for position, name in enumerate(order):
+            before = order[position - 1] if position else ("PIN", chain[0])
+            after = order[position + 1] if position + 1 < len(order) else ("PIN", chain[1])
+            links[name] = (before, after)
+
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain":
+                if chain:
+                    close()
+                if len(words) < 6:
+                    raise ReadError(f"{path} line {number}: a chain line needs its ports")
+                chain = (words[4], words[5])
+                order = []
+            elif chain and len(words) >= 3 and words[0].isdigit():
+                order.append(words[1].replace("\\", ""))
+            else:
+                raise ReadError(f"{path} line {number}: not a chain line or a chain member")
+    if chain:
+        close()
+    if not links:
+        raise ReadError(f"{path}: no chain member")
+    return links
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", metavar="DEF", help="placed or routed DEF")
@@ -317,6 +353,9 @@ def main():
     parser.add_argument("--max-pct", type=float, default=1.5)
     parser.add_argument("--fixes", help="likely fixes: name, register pattern, reach in um and the gates they need")
     parser.add_argument("--used", help="spares that a fix in metal took, one instance a line")
+    parser.add_argument("--chains", help="scan chain file; spare flops on a chain take SI, SE and QN from it")
+    parser.add_argument("--no-misses", action="store_true",
+                        help="take the listed misses as fixes that the layout must meet")
     args = parser.parse_args()
 
     start = time.time()
@@ -324,6 +363,9 @@ def main():
         masters = read_lefs(args.lef)
         fixes, misses = read_fixes(args.fixes) if args.fixes else ([], {})
         used_list = read_used(args.used) if args.used else []
+        links = read_chain_links(args.chains) if args.chains else {}
+        if args.no_misses:
+            misses = {}
         units, components, nets = read_def(args.def_file)
     except (OSError, ValueError, IndexError, ReadError) as error:
         print(f"FAIL  cannot read the inputs: {error}")
@@ -448,6 +490,54 @@ def main():
                 problems.append(f"cluster c{cluster} has no {name}")
             elif components[name][0] != master:
                 problems.append(f"{name} is {components[name][0]}, not {master}")
+    # A spare flop on a scan chain takes SI from its chain predecessor's QN, or
+    # the scan_in port, and SE from the scan flops' enable net. Hold and
+    # timing repair may put buffers or pairs of inverters into either link, so
+    # a link is followed through them and must keep its polarity.
+    net_pins = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            net_pins[(inst, pin)] = net
+
+    def link_cell(inst):
+        if inst not in components or inst in spares:
+            return None
+        master = components[inst][0]
+        return "buffer" if master.startswith(("HB", "BUF")) else "inverter" if master.startswith("INV") else None
+
+    def link_source(net):
+        inverted = False
+        for _ in range(20):
+            drivers = [(inst, pin) for inst, pin in nets.get(net, []) if inst == "PIN" or direction_of(inst, pin) == "OUTPUT"]
+            if len(drivers) != 1:
+                return None, inverted
+            inst, pin = drivers[0]
+            kind = link_cell(inst)
+            if kind is None:
+                return drivers[0], inverted
+            inverted ^= kind == "inverter"
+            net = net_pins.get((inst, "A"))
+        return None, inverted
+
+    def link_ends(net, inverted=False):
+        ends = []
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN" or direction_of(inst, pin) != "OUTPUT":
+                kind = link_cell(inst)
+                if kind and pin == "A":
+                    ends.extend(link_ends(net_pins.get((inst, "Y")), inverted ^ (kind == "inverter")))
+                else:
+                    ends.append(f"{inst} {pin}" + (" inverted" if inverted else ""))
+        return ends
+
+    def chain_source_ok(name, net):
+        link = links[name][0]
+        source, inverted = link_source(net)
+        return not inverted and (source == ("PIN", link[1]) if isinstance(link, tuple) else source == (link, "QN"))
+
+    enable_nets = {net for net, pins in nets.items()
+                   if any(inst not in spares and pin == "SE" for inst, pin in pins if inst != "PIN")}
+    stitched = sorted(name for name in logic if name in links and "_sdff_" in name)
     # A spare that a fix took keeps only its clock: the fix wires its other inputs.
     tied = clocked = flops = 0
     for name in logic:
@@ -470,6 +560,12 @@ def main():
                     problems.append(f"{name} CLK on {net}, not a clock net")
             elif name in used:
                 continue
+            elif name in stitched and pin == "SI":
+                if net is None or not chain_source_ok(name, net):
+                    problems.append(f"{name} SI on {net}, not on its chain predecessor's output")
+            elif name in stitched and pin == "SE":
+                if net not in enable_nets:
+                    problems.append(f"{name} SE on {net}, not on the scan flops' enable")
             elif net is None:
                 problems.append(f"{name} {pin} open")
             elif net == zero or (net == one and not is_flop):
@@ -482,6 +578,7 @@ def main():
         results.report("a", "spare inputs tied", not problems,
                        f"{tied} inputs tied on {len(logic) - len(used)} cells{left_out}, "
                        f"{clocked} of {flops} flop clocks on clock nets"
+                       + (f", {len(stitched)} flops on scan chains" if args.chains else "")
                        + (f", {len(problems)} faults" if len(problems) > 1 else ", 1 fault" if problems else ""),
                        problems)
 
@@ -500,7 +597,14 @@ def main():
         for pin in pins_of(components[name][0], "OUTPUT"):
             outputs += 1
             net, others = loads_of(name, pin)
-            if others:
+            if name in stitched and pin == "QN":
+                after = links[name][1]
+                expected = [f"PIN {after[1]}"] if isinstance(after, tuple) else [f"{after} SI"]
+                ends = sorted(link_ends(net)) if net else []
+                if ends != expected:
+                    problems.append(f"{name} QN on {net} reaches {', '.join(ends[:3]) or 'nothing'}, "
+                                    f"not only its chain successor's {expected[0]}")
+            elif others:
                 problems.append(f"{name} {pin} on {net} reaches {', '.join(others[:3])}")
     if not spares:
         results.report("b", "spare outputs unloaded", False, nothing)

@@ -84,13 +84,10 @@ fails = "bench"
 patch = "tests/faults/c0_write_gate_shut.patch"
 fails = "bench"
 
-# The locked bench with the buffer's clock gate checks bound in
-[[extra_bench]]
-top = "slider_decap_tb"
-files = ["build/c0_src/tb/models/ICGx1_ASAP7_75t_L.sv", "build/c0_src/tb/decap_model_pkg.sv", "build/c0_src/tb/slider_decap_tb.sv", "tests/c0_buffer_checks.sv"]
-plusargs = ["+test=traffic", "+test=random +seed=4"]
-timescale = "1ns/1ps"
-
+# The project's own run of the bench with the buffer's gate checks bound in
+# must catch a write enable that no longer waits for a write
 [[fault]]
+name = "c0_stray_write"
 patch = "tests/faults/c0_stray_write.patch"
-fails = "bench"
+command = "make gate-checks-c0"
+says = "buffer write enable without a write"
