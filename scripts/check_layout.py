@@ -9,7 +9,7 @@ from collections import defaultdict
 
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 BUFFERS = re.compile(r"^(BUF|HB)")
-INVERTERS = re.compile(r"^INV")
+INVERTERS = re.compile(r"^(CK)?INV")
 SRAMS = {"fakeram_256x64": 4, "fakeram_256x128": 5, "fakeregfile_128x64": 16}
 # Groups of SRAMs start on the common step of sites and M5 tracks
 SRAM_STEP = 0.432
@@ -455,13 +455,14 @@ def check_chains(results, layout, settings, directions, chains_path, spares_on_c
         master = components[instance][0]
         return bool(BUFFERS.match(master) or INVERTERS.match(master))
 
-    def reaches(net, target, depth=0):
-        """Whether a net reaches the target pin, through buffers and inverters only."""
+    def reaches(net, target, depth=0, inverted=False):
+        """Whether a net reaches the target pin through buffers and inverters only, with its polarity."""
         if net is None or depth > 32:
             return False
         if target[0] == "PIN" and pin_net.get(target) == net or target in loads[net]:
-            return True
-        return any(reaches(pin_net.get((instance, "Y")), target, depth + 1)
+            return not inverted
+        return any(reaches(pin_net.get((instance, "Y")), target, depth + 1,
+                           inverted ^ bool(INVERTERS.match(components[instance][0])))
                    for instance, _ in loads[net] if repeater(instance))
 
     broken = []
