@@ -380,6 +380,7 @@ C0_NETLIST := $(C0_SYNTH_DIR)/slider_decap.synth.v
 C0_DIR := build/c0
 C0_DFT_DIR := build/dft_c0
 C0_SIGNOFF_CONFIG := signoff/slider_decap_c0.toml
+C0_SIGNOFF_DIR := build/signoff/slider_decap_c0
 C0_SETTINGS := flow/c0_settings.tcl
 C0_GATED_MODEL := tests/models/fakeregfile_128x64.sv
 C0_FLOW = NETLIST=$(C0_NETLIST) BUILD=$(C0_DIR) CORE_PERIOD_PS=$(B0_PERIOD_PS) FLOW_SETTINGS=$(C0_SETTINGS) \
@@ -505,7 +506,6 @@ decap-check-c0: $(C0_DIR)/final.def
 # tile by tile against what is placed, on the layout and power of C0's
 # sign-off run. The check takes the measured drops and the flow's own reach
 # of three tiles. The bad case takes every decap cell out and must fail.
-C0_SIGNOFF_DIR := build/signoff/slider_decap_c0
 C0_DECAP_SETTINGS = $(SPARE_LEFS) $(foreach macro,$(call design_field,macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
   --power $(C0_SIGNOFF_DIR)/power/instances.tsv --ir-vdd $(C0_SIGNOFF_DIR)/ir/VDD.voltage.csv \
   --ir-vss $(C0_SIGNOFF_DIR)/ir/VSS.voltage.csv --capacitance flow/cell_capacitance.csv --period-ps $(B0_PERIOD_PS) \
@@ -559,7 +559,7 @@ power-b1: $(A1_DESIGN)
 	$(call power_record,build/power_b1,$(A1_DESIGN),$(B1_DIR)/final.v,build/signoff/slider_decap_b1,$(A1_SRC_DIR)/tb/models)
 
 power-c0: $(C0_DESIGN)
-	$(call power_record,build/power_c0,$(C0_DESIGN),$(C0_DIR)/final.v,build/signoff/slider_decap_c0,$(C0_SRC_DIR)/gated_models)
+	$(call power_record,build/power_c0,$(C0_DESIGN),$(C0_DIR)/final.v,$(C0_SIGNOFF_DIR),$(C0_SRC_DIR)/gated_models)
 
 # The patched bench on C0's RTL with the buffer's gate checks bound in
 # (tests/c0_buffer_checks.sv), in its traffic and random runs
