@@ -771,3 +771,145 @@ findings, with what was done and what covers each.
        taken before the write completed. The four-state check was not
        extended.
      - Run bench_04.
+
+Review of revision C0
+---------------------
+
+The plan of revision C0 (the specification, section Revision C0, with the
+sections that it relies on, and the interface document) was reviewed against
+the requirements alone, after C0's first layout and before its release
+sign-off. The review worked concrete cases through the gates, the buffer
+model, resets, scan, the clock tree and the budgets. It found sound that each
+gate's enable equals its port's enable for every copy, bank and wrap, that a
+write followed by a read of the row in the next cycle is unaffected, that
+scan shift opens every gate and the buffer holds no state that a shift or a
+reset must keep, that one access may complete on the edge where the core
+reset asserts and the first access after release is clean, that the gates'
+hold checks gain from the gate delay and the write leads, that
+``RH_STRICT`` keeps A1's load condition, reset, read-back and ordering, and
+that a spare flop on a chain keeps the chain's parity in the chain file.
+These are its findings, with what was done and what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 66
+     - The plan does not say what the 10,000 um2 cell-area goal counts. On
+       the routed layout, with placement, tree and repair adding 5.7 points
+       of utilization as on A0, the standard cells would come to about
+       10,760 um2, and the hold-cell cut alone is worth 200 to 300 um2.
+     - serious, if it held
+     - It does not hold. The goal is sign-off's ``cell_area_um2``, which
+       counts every standard cell but decap, fill and taps. C0's layout
+       stands at 9,522 um2 on the layout after the hold changes, against
+       B1's 10,099, mostly from the hold cells (1,602 against 4,742 HB
+       cells) and a smaller repair.
+     - Sign-off goals of C0; the cell classes of the C0 run record.
+   * - 67
+     - The power goal rests on the traffic duties. With long frames at full
+       rate (read and write duty near 0.5 over half the run) C0 would reach
+       about 111 mW before the gates' own power.
+     - moderate
+     - The duties of the workload run are measured (run power_b1_01: read
+       85%, each write bank 26% over the traffic phases, 0 in
+       configuration), and sign-off's power of C0 counts each gated pin by
+       its own toggles. Opening only the read bank that a beat needs was not
+       done. A workload at full rate throughout would raise the figure, and
+       the integration notes give the power of the traffic phases alone.
+     - Sign-off power of C0; the power record of C0 (whole run and traffic
+       phases).
+   * - 68
+     - The gated model checks in core periods, so a shift simulation at
+       ``scan_clk`` with the ports enabled, or a run with cell delays, would
+       fail it.
+     - moderate
+     - The gated model serves the zero-delay runs at the core clock:
+       sign-off's bench, gate-level and power runs and the project's power
+       runs. The scan shift and reset checks keep the locked model, whose
+       every-edge check is right with every gate open. No run with cell
+       delays is made. Checking against the ungated clock at the gate's
+       input was not done, because the macro model has no such pin.
+     - ``make model-check-c0``; sign-off bench and gatesim of C0; ``make
+       scan-shift-c0 reset-check-c0``.
+   * - 69
+     - The write lead is not tied to a pin or a corner. Measured at the
+       gate, the macro pin would lead by only about 15 ps at FF, and at SS
+       the lead comes off the write enable's clock-gating setup.
+     - moderate
+     - The lead is measured at the macro's clock pin at SS, against the
+       mean arrival of the registers that launch into the port, and only
+       as far as the setup slack at the write inputs and the gates' enables
+       allows, less 10 ps. Sign-off times the clock-gating setup and hold
+       of every gate at SS and FF.
+     - The SRAM table of the clock tree stage (lead and offset of each
+       port), sign-off slack of C0.
+   * - 70
+     - Cutting the insertion from about 335 to 250 ps would clock C0's
+       registers 85 ps earlier than B0's, so a chip balanced to B0 loses
+       that much hold at its registers that C0's outputs feed.
+     - moderate
+     - C0's insertion stayed at A0's (run c0_route_02). The integration
+       notes give C0's clock latency against B0's from the timing models,
+       and a chip that takes C0 must use C0's model.
+     - Port timing comparison of C0 with B1 (``make port-timing-c0``).
+   * - 71
+     - Gating makes a current step at the start of traffic: the write
+       ports add about 43 mA a rail from the first beat, and the read ports
+       about 87 mA within eight cycles, where B1 drew this all the time.
+     - moderate
+     - Given in the integration notes for the chip's power analysis. The
+       block does not ramp its enables.
+     - Nothing yet; a cycle-by-cycle power trace at the start of traffic
+       would measure it.
+   * - 72
+     - With a write lead the write clock edges before the read clock, so a
+       read of the row being written in the same cycle returns the new word
+       in silicon, where the model gives the old one.
+     - minor
+     - Such a collision reads only the second beat of a pair past the last
+       written beat, which the copy sequencer never uses. The specification
+       now calls the outcome undefined. The model was not changed to return
+       unknown data.
+     - The locked bench's scoreboard checks every output beat.
+   * - 73
+     - The hold trim picks cells by master and could take the spare HB1
+       delay cells. Chains of two hold cells are never trimmed.
+     - minor
+     - The trim picks the repair's own cells by their names (``hold*``), so
+       spares stand apart, and it leaves chains of two or more alone. The
+       larger cut came from repairing only the ends that miss the margin.
+     - ``make spare-check-c0`` (the delay cells are counted as spares);
+       the hold classes of C0.
+   * - 74
+     - The plan's counts were off: 23 gates are 25 cells with the ties, a
+       bank pair has four gates, not eight, and the pair channels hold no
+       rows for the gates to stand in.
+     - minor
+     - Corrected in the specification, where the mix now has three AO22
+       (24 gates, 26 cells with the ties). The gates stand in the nearest
+       rows at the north end of their channel.
+     - ``make spare-check-c0`` (share), the placed gates in the layout.
+   * - 75
+     - The interface document names only A1 and B1 for ``RH_STRICT`` and
+       its ordering, so a bench written from it has no rule for C0, and
+       software cannot tell C0 from B1.
+     - minor
+     - C0 is named wherever the bit is, and the document says that A1, B1
+       and C0 differ only in clock and power and that ``ID`` does not
+       change.
+     - The patched bench's registers and routing runs on C0's RTL, netlist
+       and layout.
+   * - 76
+     - B0's limits come with B0's frozen table against A0's tree, which a
+       rebuilt stepping cannot meet.
+     - minor
+     - C0 has a configuration of its own with its locked limits, and a
+       frozen table for ports, pins, pin order, outline and the V7 to M9
+       grid only.
+     - Sign-off frozen of C0.

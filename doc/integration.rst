@@ -106,6 +106,40 @@ For test, each fix revision has its own scan chain file: the fix's flop was
 stitched into core chain 10 (864 flops, scan_out no longer inverted), and the
 other 15 chains are A0's. A tester program of A0 must take the new chain file.
 
+Revision C0
+~~~~~~~~~~~
+
+C0 is a new base-layer stepping at B0's 1.41 GHz with the routing-header fix
+in its RTL and gated clocks on the sixteen replication-buffer SRAMs (the
+specification, section Revision C0). It drops into the place of A0 and B0:
+
+- the outline, pins, pin order and the M8 and M9 grid are A0's. Its pin
+  table equals A0's and B0's (``make pin-table``), its abstract equals B0's
+  in outline, pins and routing blockages on M1 to M9 (``make
+  abstract-check-c0``), and sign-off holds its ports, pins, outline and V7 to
+  M9 to A0's final layout;
+- the chip-level constraints are B0's;
+- the timing model is written anew from C0's layout and differs from B1's,
+  because every cell and the clock tree are new. ``make port-timing-c0``
+  compares it with B1's arc by arc at each corner. A chip timing run must
+  take C0's models, not B0's;
+- the scan chain file is C0's own. The spare flops are on the chains, so
+  the core chains are longer than A0's, and a tester program must take
+  C0's file.
+
+What changes for the chip is power. On the workload at TT the block takes
+about 94 mW against B1's 186.8 mW, and the buffer SRAMs draw their clock
+current only in the cycles that they read or write. The static drop falls
+with it, to about 0.5% of the supply on either rail. The current now steps
+when traffic starts: the write ports add about 43 mA a rail from the first
+beat and the read ports about 87 mA within eight cycles, where B1 drew
+this all the time. The chip's power network should allow for that step on
+each pipe that starts at once (review finding 71).
+
+For software nothing changes against A1 and B1. ``CONTROL[17]``
+``RH_STRICT`` behaves as it does there, with the same reset value,
+read-back and ordering, and no register tells A1, B1 and C0 apart.
+
 Clocks
 ------
 
@@ -145,7 +179,8 @@ cases in its own constraints.
 Integrated clock gates cover the header engines' windows, the lookup and
 pruner stages, the strip pipeline, the configuration registers and each table
 SRAM's clock. Their test enable is ``scan_en``, so every gate is open in
-shift. The sixteen replication-buffer SRAMs are clocked ungated.
+shift. The sixteen replication-buffer SRAMs are clocked ungated in A0 to B1
+and through a gate on each port in C0.
 
 The clock arrival at the block's registers is given below as the clock tree
 stage of run a0_route_08 measured it, with placement parasitics. B0 keeps
@@ -639,9 +674,10 @@ Hand-off views
 --------------
 
 Each revision is handed over as its own set, built by the Makefile from the
-routed database. ``make handoff`` gathers the four sets, A0's into
+routed database. ``make handoff`` gathers the five sets, A0's into
 ``build/handoff/a0``, B0's into ``build/handoff/b0``, A1's into
-``build/handoff/a1`` and B1's into ``build/handoff/b1``. Each folder carries
+``build/handoff/a1``, B1's into ``build/handoff/b1`` and C0's into
+``build/handoff/c0``. Each folder carries
 ``manifest.txt``, which gives every file's size, SHA-256 and the make target
 that builds it (``make gds``, ``make finish`` and ``make views`` for A0,
 ``make gds-b0``, ``make eco`` and ``make views-b0`` for B0, ``make gds-a1``,
@@ -650,7 +686,11 @@ that builds it (``make gds``, ``make finish`` and ``make views`` for A0,
 A1's and B1's 19: the table's files, and the fix's patches
 (``rtl.patch``, ``bench.patch``), its stage scripts (``metal_fix.tcl``,
 ``metal_fix_plan.py``, ``layer_changes.py``) and the mask comparison with
-the start revision (``masks.txt``).
+the start revision (``masks.txt``). C0's set holds 19 files: the table's
+files, its RTL patches (``rtl.patch``, ``c0_power.patch``), the gated
+buffer model (``fakeregfile_128x64.sv``), the abstract comparison with B0's
+(``abstract.txt``) and the port timing comparison with B1's at each corner
+(``port_timing.slow.txt``, ``port_timing.fast.txt``).
 
 .. list-table::
    :header-rows: 1

@@ -1061,3 +1061,213 @@ as A0 and B0, which sign off the patched RTL and its netlist, and a frozen
 table on A0's and B0's final layouts for the base layers, clock tree, ports,
 pins, pin order and outline.
 
+
+Revision C0
+-----------
+
+C0 is a new base-layer stepping for lower power. Its function is that of A1
+and B1, with the routing-header fix now in the RTL, and it runs at B0's
+period (709.2 ps, 1.41 GHz) in both port modes. It keeps A0's outline, pins,
+pin order, M8 and M9 grid, the 25 SRAMs at their sizes and places, and the
+register map, so it drops into the chip where A0 and B0 stand. Its limits
+are B0's, with two goals added: at most 110 mW on the workload run and at
+most 10,000 um2 of standard cells.
+
+*Where the power went.* On the workload run B1 takes 186.8 mW (run
+signoff_full_6), and the 16 buffer macros take 124.1 mW of it. Their Liberty
+views charge 1.345 pJ on every edge of each read and write clock pin, used
+or not, so the 32 free-running clock pins alone come to about 121 mW at
+1.41 GHz. The ports are idle through configuration, about half of the run,
+and busy only in part of the traffic phases (run power_b1_01 gives the
+duty of each port by phase). The table SRAMs' clocks were already gated by
+their enables. So C0 gives every buffer macro port a clock gate of its own.
+
+*Buffer clock gates.* Each of the 16 buffer macros has two integrated clock
+gates, one for its read clock and one for its write clock, 32 in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 26 24
+
+   * - gate
+     - enable
+     - clock
+     - stands
+   * - read, both banks
+     - ``rd_en``, the copy sequencer's beat issue
+     - ``core_clk`` behind the root mux
+     - beside the macro's ``rclk`` pin
+   * - write, even bank
+     - ``wr_en & ~wr_addr[0]``
+     - ``core_clk`` behind the root mux
+     - beside the macro's ``wclk`` pin
+   * - write, odd bank
+     - ``wr_en & wr_addr[0]``
+     - ``core_clk`` behind the root mux
+     - beside the macro's ``wclk`` pin
+
+A gate's enable is the same signal as its port's ``ren_in`` or ``wen_in``,
+so a port gets an edge in exactly the cycles that it reads or writes. The
+ports keep their enables, and a read and a write of one row in one cycle
+still return the old word in the model. In silicon a write lead puts the
+write clock ahead of the read clock, so the outcome of a read of the row
+being written in the same cycle is undefined. The copy sequencer reads such
+a row only as the second beat of a pair past the last written beat, which
+it never uses. The gates are the kit's ICG cells
+(instantiated as ICGx1 in the RTL's clock gate wrapper, sized to ICGx5 by
+the clock tree stage), and their test enable takes ``scan_en``, as every
+other gate of the block does. In shift mode every gate is therefore open and
+the buffer macros are clocked on every ``scan_clk`` cycle, as in A0 to B1.
+Their contents are not on the chains and are not kept across a shift.
+Capture is not a signed-off mode.
+
+The gate's latch is open while its clock is low and closes on the rising
+edge. The enable leaves core-clock registers on a rising edge and must
+settle before the next rising edge reaches the gate, which sign-off times as
+a clock-gating setup check, and hold past that edge, its clock-gating hold
+check. Because the gate stands at the macro's pin, its clock arrives one
+gate delay ahead of the macro's, so the enable has that much less time than
+the macro's own enable pin had in B1. ``rd_en`` fans out to 16 gates and 16
+enable pins.
+
+While the core reset is asserted the copy sequencer issues no beat and the
+ingress writes none, so every gate is shut from the first cycle after reset
+asserts. An access whose enable was latched in the cycle in which the reset
+asserts completes on that edge, into a buffer whose pointers the reset
+clears. The buffer holds no state that outlives a reset.
+
+*The buffer model.* The locked model of the buffer macro checks that a
+port's inputs have not moved since its last clock edge, which assumes a
+clock that ticks every cycle. C0 simulates with a model of the same macro
+whose check holds for a gated port (``tests/models/fakeregfile_128x64.sv``):
+at each edge with the port enabled, the inputs must have last moved a whole
+number of core periods earlier, and exactly one period earlier if they moved
+since the port's previous edge, and an access that is presented must get its
+edge within one period. ``make model-check-c0`` shows that the check passes
+a gated sequence and fails an input that moves half a period after an edge
+while the clock is open, a gate that opens a cycle late and a gate held
+shut, on each port.
+
+*RH_STRICT.* In C0 ``RH_STRICT`` is an ordinary bit of the control register.
+It shares the control word's clock gate with ``pass_port``, loads write
+data bit 17 whenever the control word loads, loads zero on a core reset
+(the shared write value is forced to zero then) and reads back in bit 17 of
+``CONTROL``. Its behaviour, reset value and ordering against traffic are
+those of A1 and B1 (Slider-DECAP interface, section Registers), where the
+bit is a spare flop on the ungated clock with its hold select built in D.
+
+*RTL changes.* C0's RTL is A1's patched RTL with ``eco/c0_power.patch`` on
+top, which make applies to a copy of the frozen sources after the fix's
+patches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - change
+     - reason
+   * - a read and a write clock gate for each buffer macro, in the
+       replication buffer, with ``scan_en`` as their test enable
+     - the power record of B1 (run power_b1_01): about 121 mW of 186.8 mW
+       in the 32 free-running buffer clock pins
+   * - the buffer macro wrapper takes a read and a write clock
+     - a gate for each port
+   * - ``RH_STRICT`` loads with ``pass_port`` behind the control gate
+     - the fix of A1 and B1 (section Revisions A1 and B1, review findings
+       56 to 65) made in the RTL, where a spare flop stood in for it
+
+*Clock tree.* C0's tree is built as A0's: LVT buffers, a 40 ps skew bound,
+and every SRAM taken off the tree before it is built and hung on the
+register tree afterwards by a feeder from a chosen tap. A buffer pair's
+four gates come off with their two macros, and each gate is placed at its
+macro's pin. The channel holds no rows, and legal placement puts the gates
+in the nearest rows at the channel's north end. The pair's read gates and its write gates hang as two groups,
+each fed by a buffer of its own, so each port is clocked against the
+registers that launch into it. A write port whose inputs miss hold before
+repair, while its inputs and gates have setup slack, is clocked up to 30 ps
+ahead of its registers, as the flood and mask tables are. The read ports
+stay on time, because the read address ends the tightest path of the
+block. The tree's insertion at SS from the ``clk`` pin is about 345 ps on
+A0's tree (run a0_route_05): the port buffer and the root mux take 85 ps
+before the root, the first branch runs about 95 um south from the pin at the
+middle of the north edge, and the builder pads the free branches to the
+gated ones. C0 aimed at 250 ps and did not get there: its tree comes to
+336 ps at SS at the clock tree stage (run c0_route_02). The pin and its
+place are A0's, the root mux is in the RTL, and a tree 85 ps shorter would
+also move every port's timing against B0's, which the chip is balanced to
+(review finding 70). No shorter tree was tried.
+
+*Hold.* Hold is repaired as in A0, at the clock tree stage on placement
+parasitics and again on the global routes, at 6 ps over the constraints'
+uncertainty. On A0 about 2,000 hold cells stand over the chains' need
+(``make hold-classes``, run a0_route_05): cells placed at the tree stage on
+paths that meet the margin on the global routes, SRAM write inputs against
+the macros' 50 ps library hold, and scan links between two clock-tree
+leaves. C0 takes them out at these causes. At the routing stage, after the
+repair, a hold cell that stands alone between two other cells is removed
+when its worst hold path's slack, less the cell's own delay, still clears
+the margin by 2 ps, and the repair then mends any end that the estimate
+missed. The write leads above remove the SRAM input cells, and scan links
+keep the regrouping by leaf.
+
+The trim found the larger cause. On C0's first layouts the routing stage's
+repair found 8 ends under the margin and placed 1,929 hold cells, because
+the router's repair also pads ends that meet the margin narrowly. C0's
+repairs, at the tree and on the global routes, mend only the ends that miss
+the margin (a setting of the router's own, in the tools folder). Most ends
+then sit at the margin, and detailed routing took up to 5.5 ps of it at FF,
+so C0's routing stage aims at 10 ps where A0's aims at 6. C0 carries about
+1,800 hold cells against A0's 5,097 (run c0_route_02).
+
+*Spares.* C0's clusters hold the mix that meets all eleven likely fixes of
+``flow/spare_fixes.txt`` (section Spare cells): two XOR2, two XNOR2, three
+NAND2, three AO22 and an HB1xp67 delay cell, 24 gates and 26 cells with the
+ties. The third AO22 is there because C0's tag registers have four clusters
+within reach where A0's had eight. The spare-cell check of C0 takes no
+listed miss. A unit's own cluster must stand 3 um nearer the unit's cells
+than any other unit's, where the unit allows it, because the second
+placement moves cells around the fixed clusters. On one C0 layout it moved
+the AHB-Lite slave's cells so that its cluster counted for its neighbour.
+
+Every spare flop joins the scan chain of its clock domain after the chain
+flop nearest to it, at placement, so a fix that takes one is already
+scanned. Its SI and SE come from the chain, its QN drives the next SI, and D
+stays tied low until a fix wires it. The regrouping by clock leaf then
+treats it like any other chain flop, and hold repair may put buffers into
+its links. A spare flop never becomes a chain's last flop, so every chain
+keeps its end, its scan_out buffer and the rule on synchronizer first
+stages. The spare check of C0 reads the chain file and follows each
+stitched flop's SI and QN through buffers and pairs of inverters to its
+chain neighbours.
+
+*Floorplan.* The outline, pins, SRAM places and grid are A0's. Two things
+differ. The split-horizon and flood pairs' channels get a soft placement
+blockage 5.4 um deep below their mouths, as the bank pairs' channels have,
+because C0's first global route overflowed by one M3 track at the flood
+pair's mouth. And the 41 clock gates that drive a single SRAM clock pin (32
+buffer ports, 9 tables) go to their pins right after the first global
+placement, where the clock tree stage puts them anyway, so that the spare
+clusters and the repairs see them in their place.
+
+*Decap.* The routing stage derives C0's decap from C0's own power on the
+workload at its period (clock 5.25, registers 9.03, logic 4.23 mW, run
+c0_route_01) with A0's method. The measured static drops of both rails
+(0.50% at most on either) add to under 3%, so the 7% droop stands. The
+derivation with the corrections of review findings 44 to 49 (both rails,
+one current model for the local shares, the SRAMs' charge, a bound on the
+quiet credit, the gate wake-up and mixed corners) is recorded against the
+placed decap tile by tile in run c0_decap_01 and by ``make decap-need-c0``.
+With the measured drops the corrected need of the standard cells fits the
+free rows. With both rails at the 3% limit, or at the wake-up of the buffer
+gates, it does not, and the charge that the SRAM clock pins draw at an edge
+is several times what the free rows could hold. The macro views model no
+internal capacitance, so that part stays with the macros and the chip.
+
+*Sign-off.* ``signoff/slider_decap_c0.toml`` includes C0's locked limits
+(B0's, with the power and cell-area goals) and signs off both modes. It
+takes the gated buffer model for the buffer macros, holds the ports, pins,
+pin order, outline and V7 to M9 to A0's final layout, and plants three
+faults: the routing fix undone and one bank's write gate held shut, which
+the bench must catch, and an odd-bank write enable that no longer waits for
+a write, which ``make gate-checks-c0`` must catch (the bench with the
+buffer's gate checks bound in).
