@@ -342,3 +342,39 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 49 passed, 0 failed in 839 s
+   * - power_b1_01
+     - B1's power by class and phase: sign-off table, RTL duty run, gate-level windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 186.8 mW, 121.4 mW in the 32 buffer clock pins; traffic phases 203.3 mW; configuration 53% of the run
+   * - c0_route_01
+     - C0's first layout at 709.2 ps, signed off (signoff_c0_try1)
+     - +36.3 (sign-off)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 0
+     - 0
+     - 61,689
+     - 9,682 um2 cells; 94.0 mW; mutants and record failed
+   * - c0_route_02
+     - C0's release layout: port groups, hold repair of missed ends, spares on chains, full spare mix
+     - +35.7 (flow)
+     - 0
+     - +3.6 (flow, FF)
+     - 0
+     - 0
+     - 60,219
+     - 1,767 hold cells; 11 of 11 likely fixes; insertion 336 ps at SS
+   * - c0_decap_01
+     - C0's decap need with the review's corrections against what is placed (``scripts/decap_need.py``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - measured drops: need fits the free rows; 3% limit, gate wake-up and the SRAMs' charge do not
