@@ -537,9 +537,9 @@ signoff-c0: gds-c0 c0-synth
 # split by class, and the power of the whole run, the traffic phases and
 # configuration from gate-level runs of the final netlist with the typical
 # corner's parasitics. Each reads the sign-off run of its revision.
-# $(call power_record,WORK,DESIGN,NETLIST,SIGNOFF_DIR,MODELS)
+# $(call power_record,WORK,DESIGN,NETLIST,SIGNOFF_DIR,MODELS[,DUTY_OPTIONS])
 define power_record
-python3 scripts/power_duty.py --design $(2) --models $(5) \
+python3 scripts/power_duty.py --design $(2) --models $(5) $(6) \
   --simulate '$(call simulate,{top},1,{sources},{plusargs})' --work $(1)/duty --self-test
 python3 scripts/power_breakdown.py --instances $(4)/power/instances.tsv --netlist $(3) \
   --edges $(1)/duty/edges_whole_run.json --models $(5) \
@@ -559,7 +559,7 @@ power-b1: $(A1_DESIGN)
 	$(call power_record,build/power_b1,$(A1_DESIGN),$(B1_DIR)/final.v,build/signoff/slider_decap_b1,$(A1_SRC_DIR)/tb/models)
 
 power-c0: $(C0_DESIGN)
-	$(call power_record,build/power_c0,$(C0_DESIGN),$(C0_DIR)/final.v,$(C0_SIGNOFF_DIR),$(C0_SRC_DIR)/gated_models)
+	$(call power_record,build/power_c0,$(C0_DESIGN),$(C0_DIR)/final.v,$(C0_SIGNOFF_DIR),$(C0_SRC_DIR)/gated_models,--gated)
 
 # The patched bench on C0's RTL with the buffer's gate checks bound in
 # (tests/c0_buffer_checks.sv), in its traffic and random runs

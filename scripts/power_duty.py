@@ -36,7 +36,7 @@ def port_group(path, port):
     return f"buffer read, {bank} bank" if port["pin"] == "rclk" else f"buffer write, {bank} bank"
 
 
-def check(run, code, text):
+def check(run, code, text, gated=False):
     """Failures of a run, as text; none for a good run."""
     failures = []
     if code != 0:
@@ -52,9 +52,18 @@ def check(run, code, text):
     if len(run["phases"]) != 5 or any(phase["start_ns"] < 0 for phase in run["phases"]):
         failures.append("a phase of the workload was never reached")
     cycles = sum(phase["cycles"] for phase in run["phases"])
+    # A free-running buffer clock has an edge every core cycle, and a gated
+    # one an edge in exactly the cycles whose access it performs, once reset
+    # has set the enables (the first phase is the reset)
     for path, port in run["ports"].items():
-        if port["macro"] == BUFFER_MACRO and sum(port["phase_edges"]) != cycles:
+        if port["macro"] != BUFFER_MACRO:
+            continue
+        if not gated and sum(port["phase_edges"]) != cycles:
             failures.append(f"{path}: {sum(port['phase_edges'])} clock edges in {cycles} core cycles")
+            break
+        if gated and sum(port["phase_edges"][1:]) != sum(port["phase_enabled"][1:]):
+            failures.append(f"{path}: {sum(port['phase_edges'][1:])} clock edges for "
+                            f"{sum(port['phase_enabled'][1:])} accesses after reset")
             break
     return failures
 
@@ -96,6 +105,8 @@ def main():
     parser.add_argument("--plusargs", default="+test=workload +period_ns=0.7092")
     parser.add_argument("--models", help="folder of the SRAM and cell models, by default the bench's models folder")
     parser.add_argument("--work", required=True, help="directory for the log and the results")
+    parser.add_argument("--gated", action="store_true",
+                        help="the buffer SRAM clocks are gated by their port enables")
     parser.add_argument("--self-test", action="store_true",
                         help="also check a copy of the log with one port and the pass line taken out, which must fail")
     args = parser.parse_args()
@@ -113,7 +124,7 @@ def main():
     log_path = os.path.join(args.work, "rtl.log")
     code, text = simulate(args.simulate, bench["top"], sources, args.plusargs, log_path)
     run = read_monitor(text)
-    failures = check(run, code, text)
+    failures = check(run, code, text, args.gated)
     for failure in failures:
         print(f"FAIL  {failure}")
     if failures:
@@ -127,14 +138,15 @@ def main():
         json.dump(run, out, indent=1)
     with open(os.path.join(args.work, "edges_whole_run.json"), "w") as out:
         json.dump(window_record(run, run["end_ns"], "scripts/power_duty.py"), out, indent=1)
-    print("PASS  duty: every port counted in every phase")
+    print("PASS  duty: every port counted in every phase, "
+          + ("every buffer clock edge with its access" if args.gated else "every buffer clock every cycle"))
 
     if args.self_test:
         lines = text.splitlines()
         port_line = next(index for index, line in enumerate(lines) if line.startswith("POWER port"))
         broken = "\n".join(line for index, line in enumerate(lines)
                            if index != port_line and line != "BENCH PASS")
-        caught = check(read_monitor(broken), 0, broken)
+        caught = check(read_monitor(broken), 0, broken, args.gated)
         print(f"{'PASS' if len(caught) == 2 else 'FAIL'}  self-test: the cut log fails with: " + "; ".join(caught))
         if len(caught) != 2:
             return 1
