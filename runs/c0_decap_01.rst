@@ -332,3 +332,29 @@ Not measured
   straddle tile edges.
 - C0's rebuilt layouts of 02:47 and 02:54 were not assessed, for want of a
   sign-off of their own.
+
+On the release layout
+---------------------
+
+``make decap-need-c0`` runs the same derivation on C0's release layout
+(run c0_route_02) with the instance power and static drops of its sign-off
+run (signoff_c0_try3, 94.07 mW), with the measured drops and the flow's own
+sharing over three tiles, and checks every tile. It passed. Taking every
+decap cell out, its bad case, leaves 18 tiles short, and the check fails.
+
+.. code-block:: text
+
+   class          dynamic_mW  leak_mW switched_pF  FF/SS  rising  local  cells_pF  meas_pF limit_pF
+   clock               5.356    0.004        7.75   1.09    0.80  0.528       0.0     47.8    111.5
+   sequential          9.026    0.042       13.06   1.05    0.55  0.469      52.1     69.1    160.9
+   combinational       4.113    0.076        5.95   1.01    0.85  0.250      64.9     16.1     37.6
+   all   meas 132.984  limit 309.984  bound 88.827  decap 90.218  wake 209.644  mixed 163.859  sram 975.5 pF
+   free row area 9473.4 um2, decap 5712.6 um2 (60.3%), fill 3760.7 um2; all free rows as decap would hold 161.4 pF
+   case measured, credit bound, sharing within 3 tiles: 0 tiles short by 0.000 pF
+
+So on the release layout the corrected need with the measured drops (133.0
+pF, 44.2 pF after the bounded credit) is held by the 90.2 pF of decap placed
+to the flow's own derivation. The case with both rails at their limit (310
+pF), the wake-up of the buffer gates (210 pF) and the charge that the 33
+SRAM clock pins draw at one edge of the worst cycle (975.5 pF) are more
+than the 161 pF that every free row could hold, as on the first layout.

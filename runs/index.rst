@@ -378,3 +378,12 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - measured drops: need fits the free rows; 3% limit, gate wake-up and the SRAMs' charge do not
+   * - power_c0_01
+     - C0's power by class and phase against B1's (``make power-c0``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 94.07 mW (B1 186.81); traffic phases 145.9 mW (203.3); configuration 51.1 mW (173.0)
