@@ -806,10 +806,9 @@ These are its findings, with what was done and what covers each.
        10,760 um2, and the hold-cell cut alone is worth 200 to 300 um2.
      - serious, if it held
      - It does not hold. The goal is sign-off's ``cell_area_um2``, which
-       counts every standard cell but decap, fill and taps. C0's layout
-       stands at 9,522 um2 on the layout after the hold changes, against
-       B1's 10,099, mostly from the hold cells (1,602 against 4,742 HB
-       cells) and a smaller repair.
+       counts every standard cell but decap, fill and taps. C0's release
+       layout has 9,601.6 um2 against B1's 10,099.2, mostly from the hold
+       cells (1,767 against 5,097) and a smaller repair (run c0_route_02).
      - Sign-off goals of C0; the cell classes of the C0 run record.
    * - 67
      - The power goal rests on the traffic duties. With long frames at full
