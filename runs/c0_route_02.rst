@@ -121,3 +121,34 @@ shorter would also move every port's timing against B0's (review finding
 Not done: a trial of a shorter tree, and a write lead on more ports (the
 rule gave one port a lead on this layout, because the others' write inputs
 had no setup slack before repair).
+
+Sign-off of the release layout
+------------------------------
+
+``signoff run signoff/slider_decap_c0.toml`` on this layout (run
+signoff_c0_try3, 24 minutes beside the rebuild of A0's views) passed 30
+checks and failed only the record check, which fails for any level until
+its first run with ``--record``:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  power        4 of 4 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  faults       3 of 3 items passed
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for slider_decap_c0: run once with --record, and commit it
+   figures: cell_area_um2=9601.6 power_mw=94.066 period_ns=0.7092 setup_slack_ns=0.039708 hold_slack_ns=0.000134
+
+The worst hold path is a scan link from a spare flop into a flood pruner
+register behind its stage gate, at +0.13 ps at FF in both modes, with no
+hold cell on it. The routing stage had read every end at 3.6 ps or more
+after extraction, and this link above the 10 ps margin on the global
+routes, so its repair left it alone. ``make model-check-c0
+gate-checks-c0 equiv-c0-synth equiv-c0 layout-check-c0 route-check-c0
+scan-shift-c0 reset-check-c0 spare-check-c0 decap-check-c0 decap-need-c0
+power-c0 abstract-check-c0 port-timing-c0`` passed on it, the layout
+check after clock inverters were allowed in a scan link (a CKINVDCx16 and
+an INVx1 that placement's repair put into one).
