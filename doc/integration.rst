@@ -121,8 +121,12 @@ specification, section Revision C0). It drops into the place of A0 and B0:
 - the chip-level constraints are B0's;
 - the timing model is written anew from C0's layout and differs from B1's,
   because every cell and the clock tree are new. ``make port-timing-c0``
-  compares it with B1's arc by arc at each corner. A chip timing run must
-  take C0's models, not B0's;
+  compares it with B1's arc by arc at each corner: the same 2,386 arcs,
+  pin capacitance within 0.7 fF, clock-to-output within 45 ps (7 ps on
+  average at SS), and the setup and hold constraints at the inputs within
+  165 ps at the corners of their tables (39 to 44 ps on average at SS).
+  C0 meets the same port budgets as B0, but a chip timing run must take
+  C0's models, not B0's or B1's;
 - the scan chain file is C0's own. The spare flops are on the chains, so
   the core chains are longer than A0's, and a tester program must take
   C0's file.
