@@ -853,7 +853,9 @@ These are its findings, with what was done and what covers each.
        registers 85 ps earlier than B0's, so a chip balanced to B0 loses
        that much hold at its registers that C0's outputs feed.
      - moderate
-     - C0's insertion stayed at A0's (run c0_route_02). The integration
+     - C0's insertion stayed near A0's (336 ps at SS at the clock tree
+       stage, run c0_route_02, where two trials of the builder's settings
+       saved at most 14 ps). The integration
        notes give C0's clock latency against B0's from the timing models,
        and a chip that takes C0 must use C0's model.
      - Port timing comparison of C0 with B1 (``make port-timing-c0``).

@@ -1195,7 +1195,9 @@ gated ones. C0 aimed at 250 ps and did not get there: its tree comes to
 336 ps at SS at the clock tree stage (run c0_route_02). The pin and its
 place are A0's, the root mux is in the RTL, and a tree 85 ps shorter would
 also move every port's timing against B0's, which the chip is balanced to
-(review finding 70). No shorter tree was tried.
+(review finding 70). Of the builder's own settings, a looser skew bound
+saved nothing and larger sink clusters saved 14 ps for twice the shift skew
+(run c0_route_02).
 
 *Hold.* Hold is repaired as in A0, at the clock tree stage on placement
 parasitics and again on the global routes, at 6 ps over the constraints'

@@ -116,11 +116,37 @@ causes are A0's pin at the middle of the north edge, the port buffer and
 RTL root mux ahead of the root (85 ps), the 95 um branch south to the
 registers, and the padding of free branches to the gated ones. A tree 85 ps
 shorter would also move every port's timing against B0's (review finding
-70). No shorter tree was tried.
+70). Two trials of the clock tree stage on this run's placement (scratch
+folder, 4 threads) tested the builder's own settings:
 
-Not done: a trial of a shorter tree, and a write lead on more ports (the
-rule gave one port a lead on this layout, because the others' write inputs
-had no setup slack before repair).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - tree
+     - core_clk mean, SS
+     - scan_clk skew, SS
+     - hold cells at the tree
+   * - release: skew bound 40 ps
+     - 336.1 ps
+     - 32.7 ps
+     - 1,352
+   * - skew bound 100 ps
+     - 335.5 ps
+     - 33.4 ps
+     - not compared
+   * - sink clusters up to 64 sinks and 80 um
+     - 321.8 ps
+     - 75.8 ps
+     - 1,677
+
+The skew bound costs no insertion, and larger sink clusters save 14 ps at
+the price of the shift skew (the fabric domain's tree came 27 ps later) and
+325 more hold cells. Neither was taken.
+
+Not done: a write lead on more ports (the rule gave one port a lead on this
+layout, because the others' write inputs had no setup slack before
+repair).
 
 Sign-off of the release layout
 ------------------------------
