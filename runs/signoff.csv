@@ -55,3 +55,17 @@ slider_decap_b1,setup_slack_ns,0.002726
 slider_decap_b1,synth_cells,49340
 slider_decap_b1,timed_endpoints,58086
 slider_decap_b1,wire_length_um,962373
+slider_decap_c0,bench_cycles_per_packet,2
+slider_decap_c0,cell_area_um2,9601.6
+slider_decap_c0,core_area_um2,38220.6
+slider_decap_c0,die_area_um2,40030.8
+slider_decap_c0,excepted_endpoints,3188
+slider_decap_c0,exceptions,12
+slider_decap_c0,hold_slack_ns,0.000134
+slider_decap_c0,max_delays_ns,1.7
+slider_decap_c0,period_ns,0.7092
+slider_decap_c0,power_mw,94.0658
+slider_decap_c0,setup_slack_ns,0.039708
+slider_decap_c0,synth_cells,49277
+slider_decap_c0,timed_endpoints,58286
+slider_decap_c0,wire_length_um,805008
