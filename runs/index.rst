@@ -387,3 +387,12 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 94.07 mW (B1 186.81); traffic phases 145.9 mW (203.3); configuration 51.1 mW (173.0)
+   * - signoff_full_7
+     - ``make signoff RECORD=--record`` of all five revisions at f56bf73, stage outputs reused
+     - +39.7 (C0)
+     - 0
+     - +0.1 (C0, FF)
+     - 0
+     - 0
+     - 60,219 (C0)
+     - SIGNOFF PASS for A0, B0, A1, B1 and C0, every project check passed; A0 to B1 figures unchanged
