@@ -113,3 +113,9 @@ figures. The hand-off sets were not built in this run; CI builds all five
 
 The record check is not applicable in a run that writes the file, so the
 figures are compared only from the next sign-off on.
+
+The static drop on C0's VDD from this run is ``doc/images/c0_route_02_ir_vdd.png``
+(0.58% at worst, on VSS).
+
+.. image:: ../doc/images/c0_route_02_ir_vdd.png
+   :width: 600
