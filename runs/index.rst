@@ -396,3 +396,12 @@ this table give the causes, fixes and report lines.
      - 0
      - 60,219 (C0)
      - SIGNOFF PASS for A0, B0, A1, B1 and C0, every project check passed; A0 to B1 figures unchanged
+   * - ci_09
+     - ``.ci/run`` on a clean clone at e1f186c, with C0 through routing, proofs, checks and hand-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 72 passed, 0 failed in 1,516 s
