@@ -9,9 +9,9 @@ testbench, coverage and mutants on C0's RTL (in the background), C0's
 synthesis and proof, its six layout stages, the proof of the routed
 netlist, its layout, routing, spare, decap, scan and reset checks, its GDS,
 views, abstract and port-timing comparisons, and C0's hand-off set beside
-the other four. The sign-off run of A0 (``make signoff``) at commit f56bf73
-was still ending its last checks during the first seconds of this run, and
-nothing else ran.
+the other four. The last project checks of C0 in run signoff_full_7 (its
+proofs, simulations, power record and views) ran beside the first five
+minutes of this run, and nothing else ran.
 
 .. code-block:: text
 
