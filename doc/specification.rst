@@ -1273,3 +1273,205 @@ faults: the routing fix undone and one bank's write gate held shut, which
 the bench must catch, and an odd-bank write enable that no longer waits for
 a write, which ``make gate-checks-c0`` must catch (the bench with the
 buffer's gate checks bound in).
+
+Revision D0
+-----------
+
+D0 is the 1.6 GHz speed grade, a new base-layer stepping for the chip's
+next port mode. Its function is C0's exactly: the routing-header fix,
+``RH_STRICT``, the buffer clock gates and the register map. It keeps A0's
+outline, pins, pin order, M8 and M9 grid and the 25 SRAMs at their sizes, so
+it drops into the chip where A0, B0 and C0 stand. Its limits are C0's with
+the core clock at 625.0 ps and C0's power goal of at most 110 mW on the
+workload run. Software sees no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - C0
+     - D0
+   * - core clock period
+     - 709.2 ps
+     - 625.0 ps
+   * - setup uncertainty (3%)
+     - 21.3 ps
+     - 18.75 ps
+   * - register to register
+     - 687.9 ps
+     - 606.25 ps
+   * - ingress and ``out_credit`` inputs (40%)
+     - 283.7 ps outside
+     - 250.0 ps outside
+   * - egress and ``in_ready`` outputs (45%)
+     - 319.1 ps outside
+     - 281.25 ps outside
+   * - longest crossing bound (limit)
+     - 1.4 ns
+     - 1.25 ns, two core periods
+   * - ``rst_n`` wire bound
+     - 700 ps
+     - 600 ps, under one core period
+
+The fabric clock, scan shift, AHB-Lite budgets and hold uncertainty are
+C0's. The crossing bound in the constraints stays 1,000 ps, which leaves the
+held configuration lines 250 ps to settle before the core acts on them two
+core periods after its synchronizer first samples the request.
+``constraints/d0.sdc`` gives the setup uncertainty as 18.75 ps and bounds the
+``rst_n`` wires to 600 ps, after ``func.sdc``.
+
+*Where C0 stands at 625 ps.* Run d0_measure_01 timed C0 at D0's period in
+two ways. C0's routed layout, with sign-off's parasitics at SS, has 434
+endpoints with negative slack and a worst of -42.0 ps. A netlist of C0's RTL
+synthesized at 625 ps and placed with C0's settings, repair aimed at
+625 ps, has 227, worst -73.8 ps, with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - path
+     - placed
+     - routed
+     - C0 cycle (section Latency and throughput)
+   * - rewrite table output to the next copy's registers, the buffer read
+       enable and address and the strip pipeline's beat length
+     - -73.8
+     - -33.2
+     - 8
+   * - bitmap find to the rewrite table address
+     - -53.1
+     - -42.0
+     - 7
+   * - SID way output, compare and way select, flood table address
+     - -29.4
+     - -26.7
+     - 5
+   * - header engine locator match to the function and argument key
+     - +11.6
+     - -39.1
+     - 3
+
+The routed figures differ from the placed ones mostly by clock skew: C0's
+routed tree clocks the rewrite table 53 ps and the SID ways 49 ps ahead of
+the registers that launch into them, which costs the paths into those
+SRAMs and pays the paths out of them. The sum over a cut is what a stage
+must pay. So the rewrite table's two sides together are about 125 ps short,
+which no clock offset or sizing recovers, while the SID-to-flood chain and the header
+engine are within reach of placement, sizing and the clock.
+
+*Pipeline cuts.* D0 adds two stages to the copy sequencer, between the find
+and the next-copy registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - stage
+     - holds
+     - path it removes
+   * - read
+     - the token (circuit index or pass code, base, lanes, kind, last
+       flag) as the find leaves it
+     - find to the rewrite table address: the address now comes from
+       ``read_circuit``, a register
+   * - entry
+     - the token while the table's output arrives, and the entry (valid,
+       port, VLAN operation, tag) if the next stage is busy
+     - table output to the next copy's logic: the next-copy stage now
+       starts from registered entry fields
+
+A token moves on when the stage after it is free, so the four stages (find,
+read, entry, next) and the copy in progress form an in-order pipeline with
+backpressure. Tokens never pass one another, so packets still leave in
+arrival order and the copies of one packet in ascending circuit order. Each
+copy token reads the table exactly once, at the edge on which it leaves the
+read stage, and the entry stage registers that read's output in the next
+cycle, so a copy never sees a mix of two entries. Pass and drop tokens read
+nothing and keep the last entry, as C0's did. With every stage free the
+pipeline moves one token a cycle, so one-beat copies still follow each
+other with no idle cycle.
+
+The find-and-clear of the next member stays a one-cycle loop on its 256-bit
+register (``find_bitmap``): the read stage registers only the find's
+outputs. The SID-to-flood chain stays one read after the other in cycle 5,
+because a stage there would delay every lookup behind it by a cycle. It is
+met in the layout instead (below).
+
+*Configuration access.* The rewrite table's port now serves the read stage
+rather than the find. A table access without urgency takes a cycle in which
+no token is in the read stage and none can enter it (no find busy, no result
+waiting). An urgent access, one that has waited 16 cycles, holds the read
+stage for its cycle, so traffic stalls one cycle as before. The ordering
+rules of the interface document (section Ordering where requests meet) hold:
+a packet whose beat 0 is taken after a write's completion reaches the read
+stage at least seven cycles later, so it reads the new entry.
+
+*Latency.* Each stage adds a cycle to every first copy, and nothing else
+moves. The locked testbench's latency test measures, in cycles from the
+first beat in to the first beat out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - packet, alone
+     - C0
+     - D0
+     - bound
+   * - End.DX2, 40-byte header, 60-byte inner frame
+     - 11
+     - 13
+     - 16
+   * - worst End.DX2 of the test
+     - 13
+     - 15
+     - 16
+   * - worst End.DT2M of the test
+     - 11
+     - 13
+     - 16
+   * - worst pass-through of the test
+     - 13
+     - 15
+     - 16
+
+The cycle table of section Latency and throughput holds for D0 up to
+cycle 7, where the found circuit is registered (cycle 7) and the table read
+(cycle 8). The entry is registered in cycle 9 and every later step comes
+two cycles later, so the egress register takes the first beat in cycle 14.
+The worst case, End.DX2 after six extension headers, leaves in cycle 15,
+a cycle inside the bound. A third stage on the first copy's path would
+reach the bound exactly, so D0 takes no other cut there.
+
+*Paths left to the layout.* After the cuts, D0's RTL synthesized at 625 ps
+and placed with D0's settings meets with ideal clocks at +9.1 ps (run
+d0_route_01). The worst paths are the find into the read stage (+9.1 ps),
+the SID-to-flood chain (+14.6 ps), the header engines (+16.6 ps) and the
+strip pipeline (+45.1 ps). The strip network needs no stage.
+
+*RTL changes.* D0's RTL is C0's with ``eco/d0_speed.patch`` on top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - reason
+   * - read stage in the copy sequencer, the rewrite address from a
+       register
+     - find to rewrite address, -53.1 ps at placement at 625 ps (run
+       d0_measure_01)
+   * - entry stage in the copy sequencer, the rewrite entry registered
+     - rewrite table output to the next copy, -73.8 ps at placement
+   * - table accesses wait for an empty read stage unless urgent
+     - the table's port moves from the find to the read stage
+   * - only copy tokens read the table
+     - a pass or drop token's read was never used
+
+*Power.* C0 takes 94.07 mW on the workload run: 37.5 mW of fixed SRAM
+power, 3.3 mW of leakage and 53.2 mW that scales with the clock. At 625 ps
+the last part comes to 60.4 mW, so D0 is estimated at about 101 mW before
+the sizing that speed costs, inside the 110 mW goal. The two stages add 116
+flops (13,159 against C0's 13,043 after synthesis).
