@@ -1,0 +1,1250 @@
+`timescale 1ns/1ps
+
+// Directed bench of revisions C0 and D0: first-copy latency, table writes and
+// core resets in mid-traffic, and the stray odd-bank writes of C0's mutant 12
+module d0_bench_tb;
+
+  import decap_model_pkg::*;
+  import d0_bench_pkg::*;
+  import stray_write_counts::*;
+
+  localparam int LATENCY_LIMIT = 16;
+  localparam int CREDITS = 32;
+  localparam int RESTART_RISE = 3;
+  localparam int RESTART_HOLD = 64;
+  localparam int RESTART_SLACK = 8;
+  localparam int CORE_READY_HCLK = 24;
+  localparam int HEADER_ENGINES = 5;
+  localparam int QUIET_LIMIT = 6000;
+  localparam int AHB_WAIT_LIMIT = 3000;
+
+`ifdef D0_STAGES
+  localparam bit READ_STAGES = 1;
+`else
+  localparam bit READ_STAGES = 0;
+`endif
+
+  // DUT ports
+  logic         clk = 0;
+  logic         rst_n = 0;
+  logic         in_valid = 0;
+  wire          in_ready;
+  logic         in_sop = 0;
+  logic         in_eop = 0;
+  logic [6:0]   in_bytes = '0;
+  logic [511:0] in_data = '0;
+  wire          out_valid;
+  wire          out_sop;
+  wire          out_eop;
+  wire  [6:0]   out_bytes;
+  wire  [511:0] out_data;
+  wire  [7:0]   out_port;
+  wire  [7:0]   out_circuit;
+  wire  [1:0]   out_kind;
+  wire          out_error;
+  wire          out_restart;
+  logic         out_credit = 0;
+  logic         ahb_hclk = 0;
+  logic         ahb_hresetn = 0;
+  logic         ahb_hsel = 0;
+  logic [15:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [2:0]   ahb_hburst = '0;
+  logic [3:0]   ahb_hprot = 4'b0011;
+  logic [31:0]  ahb_hwdata = '0;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+  wire  [31:0]  ahb_hrdata;
+  logic         scan_clk = 0;
+  logic         scan_mode = 0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  // The block is the only slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  slider_decap dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_sop        (in_sop),
+    .in_eop        (in_eop),
+    .in_bytes      (in_bytes),
+    .in_data       (in_data),
+    .out_valid     (out_valid),
+    .out_sop       (out_sop),
+    .out_eop       (out_eop),
+    .out_bytes     (out_bytes),
+    .out_data      (out_data),
+    .out_port      (out_port),
+    .out_circuit   (out_circuit),
+    .out_kind      (out_kind),
+    .out_error     (out_error),
+    .out_restart   (out_restart),
+    .out_credit    (out_credit),
+    .ahb_hclk      (ahb_hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run state
+  string      case_name = "all";
+  string      revision = "C0";
+  int         seed = 1;
+  int         errors = 0;
+  int         fail_limit = 10;
+  real        core_period = 0.7092;
+  real        fabric_period = 4.0;
+  longint     cycle = 0;
+  decap_model model;
+
+  // Bad stimuli that the bench's own coverage checks must refuse
+  bit crowded_latency = 0;
+  bit preloaded_change = 0;
+  bit reset_when_idle = 0;
+  bit skip_stray = 0;
+  bit late_credits = 0;
+  bit idle_readback = 0;
+  bit late_access = 0;
+  bit late_fabric_reset = 0;
+  bit slow_credits = 0;
+
+  // Figures that a case lists against a bound without failing on them
+  int figures_over = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at %.3f ns, core cycle %0d: %s", $realtime, cycle, message);
+    $error("%s", message);
+    if (errors >= fail_limit) begin
+      $display("BENCH FAIL %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // Clocks
+  // Inputs change on falling edges and outputs are sampled a quarter period
+  // before the rising edge.
+  event core_sample;
+  event fabric_sample;
+
+  task automatic run_core_clock();
+    real high = core_period / 2.0;
+    real low = core_period - high;
+    forever begin
+      clk = 1;
+      #(high);
+      clk = 0;
+      #(low / 2.0);
+      ->core_sample;
+      #(low - low / 2.0);
+    end
+  endtask
+
+  task automatic run_fabric_clock(real offset);
+    #(offset);
+    forever begin
+      ahb_hclk = 1;
+      #(fabric_period / 2.0);
+      ahb_hclk = 0;
+      #(fabric_period / 4.0);
+      ->fabric_sample;
+      #(fabric_period / 4.0);
+    end
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(negedge ahb_hclk);
+  endtask
+
+  // Table changes and packets
+  class table_change;
+    string label;
+    real   start_time = -1.0;
+    real   done_time = -1.0;
+    int    early = 0;
+    int    early_new = 0;
+    int    late = 0;
+  endclass
+
+  class packet_track;
+    decap_packet packet;
+    decap_result results[$];
+    bit          alive[$];
+    string       reasons[$];
+    string       label;
+    int          gaps[$];
+    int          idle_before = 0;
+    table_change change = null;
+    longint      sop_cycle = -1;
+    real         sop_time = -1.0;
+    longint      last_take = -1;
+    bit          consecutive = 1;
+    bit          alone = 0;
+    int          copies_done = 0;
+    int          latency = -1;
+    longint      first_out = -1;
+    longint      last_out = -1;
+    int          beats_out = 0;
+    int          idle_out = 0;
+    int          credit_short = 0;
+  endclass
+
+  // Receiver state
+  int     credit_mirror = 0;
+  int     credit_owed = 0;
+  longint credit_returns[$];
+  bit     credit_hold = 0;
+  longint credit_release = -1;
+  int     credit_held = 0;
+  int     credit_trickle = 0;
+  int     trickle_count = 0;
+  int     rx_latency = 2;
+  bit     credit_next = 0;
+  bit     restart_high = 1;
+  int     restart_rises = 0;
+  longint rst_fall_cycle = 1;
+  longint rst_rise_cycle = -1;
+  bit     core_judged = 0;
+
+  // Ingress driver
+  packet_track send_queue[$];
+  packet_track drive_track = null;
+  int          drive_beat = 0;
+  int          gap_left = 0;
+  bit          drive_showing = 0;
+  bit          drive_taken = 0;
+  bit          reset_request = 0;
+  int          taken_packets = 0;
+
+  task automatic put_beat(packet_track track, int b);
+    decap_packet p = track.packet;
+    int count = p.data.size() - 64 * b;
+    bit eop = (b == p.beats() - 1) && !p.open_end;
+    for (int i = 0; i < 64; i++) in_data[8 * i +: 8] = (i < count) ? p.data[64 * b + i] : 8'($urandom);
+    in_valid = 1;
+    in_sop = b == 0;
+    in_eop = eop;
+    if (count >= 64) in_bytes = eop ? (($urandom_range(1) == 0) ? 7'd0 : 7'd64) : 7'($urandom);
+    else in_bytes = 7'(count);
+  endtask
+
+  task automatic idle_ingress();
+    in_valid = 0;
+    in_sop = 0;
+    in_eop = 0;
+    in_bytes = '0;
+    in_data = '0;
+  endtask
+
+  always @(negedge clk) begin : ingress_driver
+    if (reset_request) begin
+      drive_track = null;
+      send_queue.delete();
+      gap_left = 0;
+      idle_ingress();
+      drive_showing = 0;
+    end else begin
+      if (drive_track != null && drive_taken) begin
+        drive_beat++;
+        if (drive_beat == drive_track.packet.beats()) drive_track = null;
+        else if (drive_beat < drive_track.gaps.size()) gap_left = drive_track.gaps[drive_beat];
+      end
+      if (drive_track == null && gap_left == 0 && send_queue.size() > 0) begin
+        drive_track = send_queue.pop_front();
+        drive_beat = 0;
+        gap_left = drive_track.idle_before;
+      end
+      drive_showing = 0;
+      if (gap_left > 0) begin
+        gap_left--;
+        idle_ingress();
+      end else if (drive_track != null) begin
+        put_beat(drive_track, drive_beat);
+        drive_showing = 1;
+      end else begin
+        idle_ingress();
+      end
+    end
+    drive_taken = 0;
+  end
+
+  task automatic send(packet_track track);
+    send_queue.push_back(track);
+  endtask
+
+  // Scoreboard
+  packet_track expect_queue[$];
+  bit          rx_active = 0;
+  int          rx_beat = 0;
+  bit          ignore_egress = 0;
+  longint      quiet_since = 0;
+
+  function automatic bit copy_equal(decap_copy a, decap_copy b);
+    if (a.port != b.port || a.circuit != b.circuit || a.kind != b.kind || a.error != b.error) return 0;
+    if (a.data.size() != b.data.size()) return 0;
+    foreach (a.data[i]) if (a.data[i] != b.data[i]) return 0;
+    return 1;
+  endfunction
+
+  // Two outcomes of one packet must part at a copy that both have, or be
+  // the same, so that the copies received always tell which one came
+  function automatic bit outcomes_separable(decap_result a, decap_result b);
+    int shorter = (a.copies.size() < b.copies.size()) ? a.copies.size() : b.copies.size();
+    for (int k = 0; k < shorter; k++) if (!copy_equal(a.copies[k], b.copies[k])) return 1;
+    return a.copies.size() == b.copies.size();
+  endfunction
+
+  function automatic packet_track track_for(decap_packet p, string label, decap_model first,
+                                            decap_model second = null, table_change change = null);
+    packet_track track = new;
+    track.packet = p;
+    track.label = label;
+    track.change = change;
+    track.results.push_back(first.process(p));
+    if (second != null) track.results.push_back(second.process(p));
+    foreach (track.results[k]) begin
+      track.alive.push_back(1);
+      track.reasons.push_back("");
+      if (track.results[k].unknown_entry)
+        fail($sformatf("bench: %s reads %s, which was never written", label, track.results[k].unknown_what));
+    end
+    if (track.results.size() > 1 && !outcomes_separable(track.results[0], track.results[1]))
+      fail($sformatf("bench: the outcomes of %s cannot be told apart", label));
+    if (track.results.size() > 1 && (track.results[0].copies.size() == 0) != (track.results[1].copies.size() == 0))
+      fail($sformatf("bench: %s has copies in only one outcome", label));
+    return track;
+  endfunction
+
+  function automatic bit track_has_copies(packet_track track);
+    return track.results[0].copies.size() > 0;
+  endfunction
+
+  function automatic void beat_taken(packet_track track, int b);
+    taken_packets += (b == 0);
+    if (b == 0) begin
+      track.sop_cycle = cycle;
+      track.sop_time = $realtime + core_period / 4.0;
+      track.alone = expect_queue.size() == 0 && !rx_active && credit_mirror == CREDITS && !restart_high
+                    && !ignore_egress;
+      if (track.change != null) begin
+        if (track.change.done_time >= 0.0 && track.sop_time > track.change.done_time) begin
+          track.alive[0] = 0;
+          track.reasons[0] = "taken after the write completed";
+          track.change.late++;
+        end else begin
+          track.change.early++;
+        end
+      end
+      if (track_has_copies(track)) begin
+        if (expect_queue.size() == 0) quiet_since = cycle;
+        expect_queue.push_back(track);
+      end
+    end else if (cycle != track.last_take + 1) begin
+      track.consecutive = 0;
+    end
+    track.last_take = cycle;
+  endfunction
+
+  function automatic string compare_beat(decap_copy c, int beat);
+    int length = c.data.size();
+    int beats = (length + 63) / 64;
+    bit last = beat == beats - 1;
+    int valid = last ? length - 64 * beat : 64;
+    if (beat >= beats) return $sformatf("copy to circuit %0d has %0d beats, got beat %0d", c.circuit, beats, beat);
+    if (out_port !== c.port || out_circuit !== c.circuit || out_kind !== c.kind)
+      return $sformatf("beat %0d: expected port %0d circuit %0d kind %0d, got port %0d circuit %0d kind %0d", beat,
+                       c.port, c.circuit, c.kind, out_port, out_circuit, out_kind);
+    if (out_sop !== (beat == 0) || out_eop !== last || out_bytes !== 7'(valid))
+      return $sformatf("circuit %0d beat %0d of %0d: expected sop %0d eop %0d bytes %0d, got sop %b eop %b bytes %0d",
+                       c.circuit, beat, beats, beat == 0, last, valid, out_sop, out_eop, out_bytes);
+    if (out_error !== (last && c.error))
+      return $sformatf("circuit %0d beat %0d: expected out_error %0d, got %b", c.circuit, beat, last && c.error,
+                       out_error);
+    for (int i = 0; i < 64; i++) begin
+      byte unsigned expected = (i < valid) ? c.data[64 * beat + i] : 8'h00;
+      if (out_data[8 * i +: 8] !== expected)
+        return $sformatf("circuit %0d beat %0d byte %0d (copy byte %0d): expected %02h, got %02h", c.circuit, beat,
+                         i, 64 * beat + i, expected, out_data[8 * i +: 8]);
+    end
+    return "";
+  endfunction
+
+  function automatic void finish_track(packet_track track);
+    void'(expect_queue.pop_front());
+    if (track.change == null) return;
+    if (track.change.start_time < 0.0 || $realtime < track.change.start_time) begin
+      if (!track.alive[0])
+        fail($sformatf("%s (%s) ended before the write began, with the new entry", track.label, track.change.label));
+    end else if (track.alive.size() > 1 && track.alive[1] && !track.alive[0]
+                 && !(track.change.done_time >= 0.0 && track.sop_time > track.change.done_time)) begin
+      track.change.early_new++;
+    end
+  endfunction
+
+  function automatic void egress_sample();
+    packet_track track;
+    int survivors = 0;
+    bit complete = 1;
+    bit ended = 0;
+    if (out_valid !== 1'b1) begin
+      if (out_valid !== 1'b0 || out_sop !== 0 || out_eop !== 0 || out_bytes !== 0 || out_data !== '0
+          || out_port !== 0 || out_circuit !== 0 || out_kind !== 0 || out_error !== 0)
+        fail($sformatf("egress not zero while out_valid is %b", out_valid));
+      if (expect_queue.size() > 0 && expect_queue[0].first_out >= 0 && credit_mirror == 0)
+        expect_queue[0].credit_short++;
+      return;
+    end
+    quiet_since = cycle;
+    if (out_restart === 1'b1) begin
+      fail("beat sent while out_restart is high");
+      return;
+    end
+    if (ignore_egress) return;
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("unexpected beat: sop %b port %0d circuit %0d kind %0d bytes %0d", out_sop, out_port,
+                     out_circuit, out_kind, out_bytes));
+      return;
+    end
+
+    track = expect_queue[0];
+    if (track.copies_done == 0 && rx_beat == 0) track.latency = int'(cycle - 1 - track.sop_cycle);
+    if (track.first_out < 0) track.first_out = cycle;
+    else if (cycle > track.last_out + 1) track.idle_out += int'(cycle - track.last_out - 1);
+    track.last_out = cycle;
+    track.beats_out++;
+    foreach (track.results[k]) begin
+      if (!track.alive[k]) continue;
+      if (track.copies_done >= track.results[k].copies.size()) begin
+        track.alive[k] = 0;
+        track.reasons[k] = $sformatf("has %0d copies, got one more", track.copies_done);
+      end else begin
+        string mismatch = compare_beat(track.results[k].copies[track.copies_done], rx_beat);
+        if (mismatch != "") begin
+          track.alive[k] = 0;
+          track.reasons[k] = mismatch;
+        end
+      end
+      survivors += track.alive[k];
+    end
+
+    if (survivors == 0) begin
+      string why = "";
+      foreach (track.reasons[k])
+        if (track.reasons[k] != "") why = {why, $sformatf("%s%s: %s", why == "" ? "" : "; ",
+                                                    track.results.size() > 1 ? (k == 0 ? "old" : "new") : "expected",
+                                                    track.reasons[k])};
+      fail($sformatf("%s, copy %0d: %s", track.label, track.copies_done, why));
+      void'(expect_queue.pop_front());
+      rx_active = 0;
+      rx_beat = 0;
+      return;
+    end
+
+    rx_active = 1;
+    rx_beat++;
+    if (out_eop === 1'b1) begin
+      rx_active = 0;
+      rx_beat = 0;
+      track.copies_done++;
+      foreach (track.results[k])
+        if (track.alive[k]) begin
+          if (track.copies_done == track.results[k].copies.size()) ended = 1;
+          else complete = 0;
+        end
+      if (complete) finish_track(track);
+      else if (ended) fail($sformatf("bench: %s has outcomes of different lengths left", track.label));
+    end
+  endfunction
+
+  // Receiver, credits and restart
+  always @(negedge clk) out_credit <= credit_next;
+
+  function automatic void restart_sample();
+    if (!core_judged) begin
+      if (!rst_n && cycle >= rst_fall_cycle + RESTART_RISE + 1) core_judged = 1;
+      else return;
+    end
+    if ($isunknown(out_restart) || $isunknown(in_ready) || $isunknown(out_valid))
+      fail($sformatf("unknown control output: in_ready %b out_valid %b out_restart %b", in_ready, out_valid,
+                     out_restart));
+    if (cycle >= rst_fall_cycle + RESTART_RISE && (!rst_n || cycle <= rst_rise_cycle + RESTART_HOLD)
+        && out_restart !== 1'b1)
+      fail($sformatf("out_restart low %0d cycles after rst_n fell", cycle - rst_fall_cycle));
+    if (rst_n && rst_rise_cycle >= 0 && cycle > rst_rise_cycle + RESTART_HOLD + RESTART_SLACK && out_restart !== 1'b0)
+      fail($sformatf("out_restart still high %0d cycles after rst_n rose", cycle - rst_rise_cycle));
+    if (!rst_n && cycle >= rst_fall_cycle + RESTART_RISE && in_ready !== 1'b0)
+      fail("in_ready high while the core is in reset");
+
+    if (out_restart === 1'b1 && !restart_high) begin
+      restart_high = 1;
+      restart_rises++;
+      ignore_egress = 0;
+      rx_active = 0;
+      rx_beat = 0;
+      credit_mirror = 0;
+      credit_owed = 0;
+      credit_held = 0;
+      credit_returns.delete();
+    end else if (out_restart === 1'b0 && restart_high) begin
+      restart_high = 0;
+      credit_owed = CREDITS;
+    end
+  endfunction
+
+  function automatic void credit_sample();
+    if (credit_hold && credit_release >= 0 && cycle >= credit_release) begin
+      credit_hold = 0;
+      credit_release = -1;
+    end
+    if (out_valid === 1'b1 && !restart_high) begin
+      if (credit_mirror == 0) fail("beat sent without credit");
+      else credit_mirror--;
+      if (credit_hold) credit_held++;
+      else credit_returns.push_back(cycle + rx_latency);
+    end
+    if (out_credit === 1'b1 && !restart_high && credit_mirror < CREDITS) credit_mirror++;
+
+    while (credit_returns.size() > 0 && credit_returns[0] <= cycle) begin
+      void'(credit_returns.pop_front());
+      credit_owed++;
+    end
+    if (!credit_hold && credit_held > 0) begin
+      if (credit_trickle == 0) begin
+        credit_owed += credit_held;
+        credit_held = 0;
+      end else if (++trickle_count >= credit_trickle) begin
+        trickle_count = 0;
+        credit_owed++;
+        credit_held--;
+      end
+    end
+
+    credit_next = 0;
+    if (!restart_high && credit_owed > 0) begin
+      credit_owed--;
+      credit_next = 1;
+    end
+  endfunction
+
+  always @(core_sample) begin
+    cycle++;
+    sample_cycle = cycle;
+    if (in_valid === 1'b1 && in_ready === 1'b1 && drive_showing && drive_track != null) begin
+      drive_taken = 1;
+      beat_taken(drive_track, drive_beat);
+    end
+    if (core_judged) egress_sample();
+    restart_sample();
+    credit_sample();
+    if (expect_queue.size() > 0 && cycle - quiet_since > QUIET_LIMIT) begin
+      fail($sformatf("watchdog: no egress beat for %0d cycles with %0d packets outstanding", QUIET_LIMIT,
+                     expect_queue.size()));
+      quiet_since = cycle;
+    end
+  end
+
+  task automatic wait_idle(int quiet = 40);
+    longint start = cycle;
+    core_cycles(2);
+    while (send_queue.size() > 0 || drive_track != null || expect_queue.size() > 0 || rx_active
+           || cycle - quiet_since < quiet || credit_returns.size() > 0 || credit_owed > 0 || credit_held > 0
+           || credit_next || out_credit || restart_high) begin
+      core_cycles(1);
+      if (cycle - start > 400000) begin
+        fail($sformatf("watchdog: traffic did not drain, %0d packets outstanding", expect_queue.size()));
+        expect_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  // AHB-Lite master, one transfer at a time
+  int   ahb_waits = 0;
+  event ahb_address_taken;
+
+  task automatic ahb_access(input bit write, input bit [15:0] address, input bit [31:0] wdata, output bit error,
+                            output bit [31:0] rdata, output real start_time, output real done_time,
+                            input table_change change = null);
+    int waits = 0;
+    @(negedge ahb_hclk);
+    ahb_hsel = 1;
+    ahb_htrans = 2'd2;
+    ahb_hwrite = write;
+    ahb_haddr = address;
+    ahb_hsize = 3'd2;
+    do @(fabric_sample); while (ahb_hready !== 1'b1);
+    start_time = $realtime + fabric_period / 4.0;
+    if (change != null) change.start_time = start_time;
+    ->ahb_address_taken;
+    @(negedge ahb_hclk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'd0;
+    ahb_hwrite = 0;
+    ahb_hwdata = write ? wdata : 32'($urandom);
+    forever begin
+      @(fabric_sample);
+      if (ahb_hreadyout === 1'b1) break;
+      if (++waits > AHB_WAIT_LIMIT) begin
+        fail($sformatf("watchdog: AHB-Lite transfer to %h waits over %0d cycles", address, AHB_WAIT_LIMIT));
+        break;
+      end
+    end
+    error = ahb_hresp;
+    rdata = ahb_hrdata;
+    done_time = $realtime + fabric_period / 4.0;
+    ahb_waits = waits;
+  endtask
+
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
+    bit error;
+    bit [31:0] rdata;
+    real start_time;
+    real done_time;
+    ahb_access(1, address, data, error, rdata, start_time, done_time);
+    if (error) fail($sformatf("write of %h to %h got ERROR", data, address));
+    else model.write_register(address, data);
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] value);
+    bit error;
+    real start_time;
+    real done_time;
+    ahb_access(0, address, 0, error, value, start_time, done_time);
+    if (error) fail($sformatf("read of %h got ERROR", address));
+  endtask
+
+  task automatic table_write(input int table_number, input int index, input bit [127:0] data,
+                             input table_change change = null);
+    bit error;
+    bit [31:0] rdata;
+    real start_time;
+    real done_time;
+    bit [31:0] command = {1'b1, 19'h0, 4'(table_number), 8'(index)};
+    for (int w = 0; w < ((table_number < 4) ? 2 : 4); w++) reg_write(ADDR_TBL_DATA + 16'(4 * w), data[32 * w +: 32]);
+    ahb_access(1, ADDR_TBL_COMMAND, command, error, rdata, start_time, done_time, change);
+    if (error) fail($sformatf("table %0d entry %0d write got ERROR", table_number, index));
+    else model.write_register(ADDR_TBL_COMMAND, command);
+    if (change != null) change.done_time = done_time;
+  endtask
+
+  task automatic table_read(input int table_number, input int index, output bit [127:0] entry);
+    bit [31:0] word;
+    reg_write(ADDR_TBL_COMMAND, {1'b0, 19'h0, 4'(table_number), 8'(index)});
+    for (int w = 0; w < 4; w++) begin
+      reg_read(ADDR_TBL_DATA + 16'(4 * w), word);
+      entry[32 * w +: 32] = word;
+    end
+  endtask
+
+  task automatic table_check(input int table_number, input int index);
+    bit [127:0] entry;
+    bit [127:0] expected = model.tables[table_number][index];
+    table_read(table_number, index, entry);
+    if (table_number < 4) expected[127:64] = '0;
+    if (entry !== expected)
+      fail($sformatf("table %0d entry %0d reads %h, expected %h", table_number, index, entry, expected));
+  endtask
+
+  // Configuration
+  localparam bit [63:0] LOCATOR_PREFIX = 64'h2001_0db8_0000_0001;
+  localparam bit [7:0]  PASS_PORT = 8'hA5;
+
+  int configured_circuits [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22,
+                                  23, 24, 40, 128, 130, 200, 255};
+
+  function automatic bit [127:0] rewrite(bit valid, int port, int op, bit [31:0] tag);
+    return {64'h0, valid, 15'h0, 8'(port), 6'h0, 2'(op), tag};
+  endfunction
+
+  function automatic bit [127:0] standard_rewrite(int circuit);
+    return rewrite(1, 8'(circuit * 7 + 1), circuit % 4, {16'h8100, 4'(circuit), 12'(circuit * 37)});
+  endfunction
+
+  function automatic bit [63:0] sid_entry(bit [31:0] func, int behavior, int target);
+    return {1'b1, 3'd0, func, 2'(behavior), 8'(target), 18'h0};
+  endfunction
+
+  function automatic bit [255:0] bitmap(int members[$]);
+    bit [255:0] map = '0;
+    foreach (members[i]) map[members[i]] = 1'b1;
+    return map;
+  endfunction
+
+  task automatic write_bitmap(int low_table, int index, bit [255:0] map);
+    table_write(low_table, index, map[127:0]);
+    table_write(low_table + 1, index, map[255:128]);
+  endtask
+
+  task automatic write_sid(int way, bit [31:0] func, int behavior, int target);
+    table_write(way, decap_model::sid_index(way, 3'd0, func), {64'h0, sid_entry(func, behavior, target)});
+  endtask
+
+  task automatic write_locator();
+    bit [15:0] base = ADDR_LOCATOR;
+    reg_write(base, LOCATOR_PREFIX[63:32]);
+    reg_write(base + 16'd4, LOCATOR_PREFIX[31:0]);
+    reg_write(base + 16'd8, 32'h0);
+    reg_write(base + 16'd12, 32'h0);
+    reg_write(base + 16'd16, {16'h0, 8'd64, 7'h0, 1'b1});
+    reg_write(base + 16'd20, {4'h0, 4'd8, 1'b0, 7'd80, 2'b0, 6'd16, 1'b0, 7'd64});
+  endtask
+
+  task automatic configure();
+    bit [31:0] value;
+    reg_write(ADDR_CONTROL, {15'h0, 1'b1, 8'h0, PASS_PORT});
+    do reg_read(ADDR_CONTROL, value); while (value[16] === 1'b1 && errors == 0);
+    model.clear_running = 0;
+    write_locator();
+    write_sid(0, 'h0001, 0, 3);
+    write_sid(1, 'h0002, 0, 9);
+    write_sid(2, 'h0003, 1, 1);
+    write_sid(3, 'h0004, 1, 2);
+    write_sid(0, 'h0005, 1, 5);
+    write_sid(1, 'h0006, 1, 3);
+    write_sid(2, 'h000C, 0, 12);
+    write_sid(3, 'h0010, 0, 40);
+    write_sid(0, 'h0020, 0, 20);
+    write_bitmap(4, 1, bitmap('{0, 3, 9, 17, 40, 128, 200, 255}));
+    write_bitmap(4, 2, bitmap('{3, 9}));
+    write_bitmap(4, 3, bitmap('{5, 6, 7, 8, 10, 11, 12, 13, 14, 15, 16, 18}));
+    write_bitmap(4, 5, bitmap('{20, 21, 22}));
+    write_bitmap(6, 0, '0);
+    write_bitmap(6, 1, bitmap('{9, 40}));
+    write_bitmap(6, 2, bitmap('{0, 128, 255}));
+    foreach (configured_circuits[i]) table_write(8, configured_circuits[i], standard_rewrite(configured_circuits[i]));
+    note("configuration written");
+  endtask
+
+  // Packets
+  function automatic bit [127:0] sid_address(bit [15:0] func, bit [7:0] argument = 8'h00);
+    return {LOCATOR_PREFIX, func, argument, 8'($urandom), 32'($urandom)};
+  endfunction
+
+  // Extension headers of the given lengths, hop-by-hop first, then
+  // destination options and SRHs (type 4, Segments Left 0) in turn
+  function automatic decap_packet build(bit [127:0] destination, int headers[$], int inner_length);
+    decap_packet p = new;
+    int chain = 0;
+    int kinds[$];
+    foreach (headers[i]) begin
+      chain += headers[i];
+      kinds.push_back((i == 0) ? 0 : ((i % 2 == 1) ? 60 : 43));
+    end
+    p.data.push_back({4'd6, 4'($urandom)});
+    for (int i = 0; i < 3; i++) p.data.push_back(8'($urandom));
+    p.data.push_back(8'((chain + inner_length) >> 8));
+    p.data.push_back(8'(chain + inner_length));
+    p.data.push_back(kinds.size() > 0 ? 8'(kinds[0]) : 8'd143);
+    p.data.push_back(8'd64);
+    for (int i = 0; i < 16; i++) p.data.push_back(8'($urandom));
+    for (int i = 0; i < 16; i++) p.data.push_back(destination[127 - 8 * i -: 8]);
+    foreach (headers[i]) begin
+      p.data.push_back((i + 1 < headers.size()) ? 8'(kinds[i + 1]) : 8'd143);
+      p.data.push_back(8'(headers[i] / 8 - 1));
+      p.data.push_back((kinds[i] == 43) ? 8'd4 : 8'($urandom));
+      p.data.push_back((kinds[i] == 43) ? 8'd0 : 8'($urandom));
+      for (int j = 4; j < headers[i]; j++) p.data.push_back(8'($urandom));
+    end
+    for (int i = 0; i < inner_length; i++) p.data.push_back(8'($urandom));
+    return p;
+  endfunction
+
+  function automatic decap_packet sid_packet(bit [15:0] func, int inner_length, int headers[$] = {},
+                                             bit [7:0] argument = 8'h00);
+    return build(sid_address(func, argument), headers, inner_length);
+  endfunction
+
+  function automatic void set_payload(decap_packet p, int payload);
+    p.data[4] = 8'(payload >> 8);
+    p.data[5] = 8'(payload);
+  endfunction
+
+  function automatic void resize(decap_packet p, int length);
+    while (p.data.size() > length) void'(p.data.pop_back());
+    while (p.data.size() < length) p.data.push_back(8'($urandom));
+  endfunction
+
+  // Chains that put the inner frame at the given byte
+  function automatic void offset_chain(int offset, ref int headers[$]);
+    headers.delete();
+    case (offset)
+      40: ;
+      64: headers.push_back(24);
+      88: for (int i = 0; i < 6; i++) headers.push_back(8);
+      136: begin
+        headers.push_back(48);
+        headers.push_back(48);
+      end
+      default: headers.push_back(offset - 40);
+    endcase
+  endfunction
+
+  task automatic send_packet(decap_packet p, string label, int idle_before = 0);
+    packet_track track = track_for(p, label, model);
+    track.idle_before = idle_before;
+    send(track);
+  endtask
+
+  // Core reset
+  // The driver drops its packet before rst_n falls. The receiver drops every
+  // open frame when out_restart rises, so the expected copies go with it.
+  real rst_rise_time = 0.0;
+
+  task automatic core_reset(int length);
+    @(core_sample);
+    reset_request = 1;
+    @(negedge clk);
+    rst_n = 0;
+    rst_fall_cycle = cycle + 1;
+    expect_queue.delete();
+    rx_active = 0;
+    rx_beat = 0;
+    ignore_egress = 1;
+    model.core_reset();
+    if (length > 1) core_cycles(length - 1);
+    @(core_sample);
+    reset_request = 0;
+    @(negedge clk);
+    rst_n = 1;
+    rst_rise_cycle = cycle + 1;
+    rst_rise_time = $realtime;
+  endtask
+
+  task automatic wait_core_ready();
+    fabric_cycles(CORE_READY_HCLK + 1);
+    write_locator();
+    reg_write(ADDR_CONTROL, {24'h0, PASS_PORT});
+  endtask
+
+  // Case 1: first-copy latency
+  string latency_labels [3] = '{"minimum End.DX2, 40 + 60 bytes in two beats",
+                                "End.DT2M, mask 2 prunes circuits 0, 128 and 255",
+                                "End.DX2 after six extension headers"};
+
+  function automatic decap_packet latency_packet(int which);
+    int six[$] = '{8, 8, 8, 8, 8, 8};
+    case (which)
+      0: return sid_packet('h0001, 60);
+      1: return sid_packet('h0003, 60, {}, 8'h02);
+      default: return sid_packet('h0001, 60, six);
+    endcase
+  endfunction
+
+  task automatic latency_case();
+    int worst [3];
+    configure();
+    wait_idle();
+    note("latency: each packet alone with every credit, once through each header engine");
+    for (int which = 0; which < 3; which++) begin
+      string each = "";
+      worst[which] = -1;
+      for (int engine = 0; engine < HEADER_ENGINES; engine++) begin
+        packet_track track;
+        wait_idle(20);
+        wait (credit_mirror == CREDITS);
+        if (crowded_latency) send_packet(sid_packet('h0003, 600), "flood in the way");
+        track = track_for(latency_packet(which), latency_labels[which], model);
+        send(track);
+        wait_idle(20);
+        if (!track.alone || !track.consecutive || track.latency < 0) begin
+          fail($sformatf("bench: %s could not be timed (alone %0d, beats back to back %0d)", track.label,
+                         track.alone, track.consecutive));
+          continue;
+        end
+        each = {each, $sformatf(" %0d", track.latency)};
+        if (track.latency > worst[which]) worst[which] = track.latency;
+      end
+      $display("LATENCY %s %s: %0d cycles (each engine:%s)", revision, latency_labels[which], worst[which], each);
+      if (worst[which] > LATENCY_LIMIT)
+        fail($sformatf("%s left %0d cycles after its first beat (limit %0d)", latency_labels[which], worst[which],
+                       LATENCY_LIMIT));
+    end
+  endtask
+
+  // Case 2: table writes against copies in flight
+  // Each change is written while traffic that reads the entry streams, and
+  // every packet is checked against the outcome with the old entry and with
+  // the new one. The traffic goes on until 12 packets have been taken after
+  // the write completed, or 300 have been sent, after which an access that
+  // never became urgent still finds its SRAM free.
+  localparam int CHANGE_LEAD = 6;
+  localparam int CHANGE_TAIL = 12;
+  localparam int CHANGE_AHEAD = 4;
+  localparam int CHANGE_LIMIT = 300;
+
+  function automatic decap_packet change_traffic(int table_number, int n);
+    case (table_number)
+      8: return (n % 3 == 2) ? sid_packet('h000C, 16 + $urandom_range(150))
+                             : sid_packet('h0006, 16 + $urandom_range(44));
+      4: return (n % 3 == 2) ? sid_packet('h0001, 60 + $urandom_range(100))
+                             : sid_packet('h0005, 60 + $urandom_range(300));
+      default: return (n % 3 == 2) ? sid_packet('h0003, 16 + $urandom_range(100))
+                                   : sid_packet('h0020, 60 + $urandom_range(240));
+    endcase
+  endfunction
+
+  task automatic change_in_traffic(int table_number, int index, bit [127:0] value, string label);
+    table_change change = new;
+    decap_model old_model = new model;
+    decap_model new_model = new model;
+    int urgent_start = urgent_grants;
+    int held_start = held_grants;
+    int posted = 0;
+    int taken_start = taken_packets;
+    change.label = label;
+    new_model.tables[table_number][index] = (table_number < 4) ? {64'h0, value[63:0]} : value;
+    new_model.table_known[table_number][index] = 1;
+    fork
+      begin
+        while ((change.done_time < 0.0 || change.late < CHANGE_TAIL) && posted < CHANGE_LIMIT) begin
+          if (send_queue.size() < CHANGE_AHEAD) begin
+            send(track_for(change_traffic(table_number, posted), $sformatf("packet %0d across %s", posted, label),
+                           old_model, new_model, change));
+            posted++;
+          end else begin
+            core_cycles(1);
+          end
+        end
+      end
+      begin
+        wait (taken_packets >= taken_start + CHANGE_LEAD);
+        table_write(table_number, index, value, change);
+        table_check(table_number, index);
+      end
+    join
+    wait_idle();
+    model.packets = new_model.packets;
+    $display("ORDERING %s %s: %0d packets taken before the write completed (%0d of them with the new entry), %0d after%s",
+             revision, label, change.early, change.early_new, change.late,
+             (table_number == 8) ? $sformatf(", %0d urgent rewrite table accesses, %0d of them holding the read stage",
+                                             urgent_grants - urgent_start, held_grants - held_start) : "");
+  endtask
+
+  task automatic ordering_case();
+    bit [127:0] rewrites [4];
+
+    // Port, operation and tag all change, and a tag shows on both sides
+    // where it can, so that a mix of two entries matches neither
+    rewrites[0] = rewrite(1, 90, OP_TRANSLATE, 32'h88A8_0123);
+    rewrites[1] = rewrite(1, 91, OP_PUSH, 32'h8100_0ABC);
+    rewrites[2] = rewrite(1, 92, OP_POP, 32'h5A5A_5A5A);
+    rewrites[3] = rewrite(1, 93, OP_PUSH, 32'h9100_0FED);
+    configure();
+    if (preloaded_change) begin
+      table_write(8, 12, rewrites[0]);
+      model.tables[8][12] = standard_rewrite(12);
+    end
+    wait_idle();
+    urgent_grants = 0;
+    held_grants = 0;
+
+    note("ordering: rewrite entry 12 in one-beat floods to 12 circuits");
+    foreach (rewrites[i])
+      change_in_traffic(8, 12, rewrites[i], $sformatf("rewrite 12, change %0d", i + 1));
+    if (urgent_grants == 0) fail("bench: no rewrite table access became urgent in the one-beat floods");
+    if (READ_STAGES && held_grants == 0) fail("bench: no urgent rewrite table access held a token in the read stage");
+
+    note("ordering: SID entry of function 0x20 in mid-traffic");
+    change_in_traffic(0, decap_model::sid_index(0, 3'd0, 'h0020), {64'h0, sid_entry('h0020, 1, 2)},
+                      "SID 0x20, DX2 20 to DT2M bd 2");
+    change_in_traffic(0, decap_model::sid_index(0, 3'd0, 'h0020), {64'h0, sid_entry('h0020, 0, 21)},
+                      "SID 0x20, DT2M bd 2 to DX2 21");
+
+    note("ordering: flood bitmap of bridge domain 5, low half, in mid-traffic");
+    change_in_traffic(4, 5, bitmap('{21, 23, 24}), "flood bd 5, 20 21 22 to 21 23 24");
+    change_in_traffic(4, 5, bitmap('{20, 24}), "flood bd 5, 21 23 24 to 20 24");
+  endtask
+
+  // Case 3: core reset in mid-traffic
+  function automatic bit stages_full();
+    if (READ_STAGES) return stage_read && stage_entry && stage_next;
+    return stage_next && stage_copy;
+  endfunction
+
+  task automatic reset_case();
+    int lengths [6] = '{1, 2, 3, 5, 17, 64};
+    int offsets [6] = '{0, 1, 4, 9, 2, 15};
+    int hit = 0;
+    int rises;
+    configure();
+    wait_idle();
+    reset_stages.delete();
+    note("core reset: long floods in flight, reset once the copy stages are full");
+    for (int r = 0; r < 6; r++) begin
+      longint deadline;
+      bit [3:0] stages;
+      for (int i = 0; i < 24; i++) begin
+        if (i % 4 == 3) send_packet(sid_packet('h0001, 200 + $urandom_range(100)), "DX2 before reset");
+        else send_packet(sid_packet('h0003, 400 + $urandom_range(300)), "flood before reset");
+      end
+      deadline = cycle + 3000;
+      if (reset_when_idle) wait_idle();
+      else while (!stages_full() && cycle < deadline) core_cycles(1);
+      core_cycles(offsets[r]);
+      rises = restart_rises;
+      core_reset(lengths[r]);
+      wait_core_ready();
+      wait (!restart_high);
+      if (restart_rises == rises) fail($sformatf("reset %0d: out_restart did not rise", r + 1));
+      stages = (reset_stages.size() > r) ? reset_stages[r] : 4'h0;
+      if (READ_STAGES ? (stages[3] && stages[2]) : (stages[1] && stages[0])) hit++;
+      $display("RESET %s reset %0d of %0d cycles: tokens in read %0d, entry %0d, next %0d, copy %0d", revision,
+               r + 1, lengths[r], stages[3], stages[2], stages[1], stages[0]);
+
+      // A token left in a stage would send a copy that nothing expects
+      for (int i = 0; i < 16; i++) begin
+        case (i % 4)
+          0: send_packet(sid_packet('h0001, 60 + $urandom_range(200)), "DX2 after reset");
+          1: send_packet(sid_packet('h0003, 16 + $urandom_range(300), {}, 8'h01), "flood after reset");
+          2: send_packet(sid_packet('h0004, 100 + $urandom_range(600), '{24}), "DT2M after reset");
+          default: send_packet(build({8'h5A, 120'($urandom)}, {}, 90), "pass-through after reset");
+        endcase
+      end
+      wait_idle(500);
+    end
+    if (reset_stages.size() != 6) fail($sformatf("bench: %0d core resets seen by the probe, 6 made", reset_stages.size()));
+    if (hit == 0)
+      fail($sformatf("bench: no core reset met tokens in the %s stages", READ_STAGES ? "read and entry" : "next and copy"));
+  endtask
+
+  // Case 4: stray odd-bank writes (C0's mutant 12)
+  int stray_start;
+  int stray_partner_start;
+  int stray_full_start;
+
+  function automatic void stray_mark();
+    stray_start = stray_cycles;
+    stray_partner_start = partner_stray;
+    stray_full_start = full_stray;
+    window_use = 0;
+  endfunction
+
+  function automatic void stray_report(string scenario);
+    $display("STRAY %s %s: %0d stray cycles (%0d with 253 or more beats in use), %0d pair reads whose unused second beat held a stray write, largest use %0d beats",
+             revision, scenario, stray_cycles - stray_start, full_stray - stray_full_start,
+             partner_stray - stray_partner_start, window_use);
+  endfunction
+
+  // An even number of beats written since reset leaves the pointer even
+  task automatic make_pointer_odd();
+    if (model.buffer_beats % 2 == 0) send_packet(sid_packet('h0002, 20), "one beat to make the pointer odd");
+    wait_idle();
+  endtask
+
+  // Idle cycles before each packet, so that every copy of the one before
+  // has read its last pair while the next beat is still unwritten
+  localparam int TAIL_IDLE = 60;
+
+  task automatic stray_tails();
+    int offsets [5] = '{40, 64, 88, 104, 136};
+    int lengths [12] = '{16, 20, 23, 60, 61, 64, 100, 124, 127, 128, 129, 191};
+    int headers[$];
+    stray_mark();
+    foreach (offsets[o])
+      foreach (lengths[n]) begin
+        offset_chain(offsets[o], headers);
+        send_packet(sid_packet('h0003, lengths[n], headers), $sformatf("flood at %0d of %0d bytes", offsets[o],
+                                                                       lengths[n]), TAIL_IDLE);
+        send_packet(sid_packet('h0001, lengths[n], headers), $sformatf("DX2 at %0d of %0d bytes", offsets[o],
+                                                                       lengths[n]), TAIL_IDLE);
+        send_packet(build({8'h5A, 120'($urandom)}, headers, lengths[n]), "pass-through", TAIL_IDLE);
+      end
+    wait_idle();
+    stray_report("last beat, then a pair read");
+  endtask
+
+  task automatic stray_gaps();
+    stray_mark();
+    for (int i = 0; i < 24; i++) begin
+      packet_track track = track_for((i % 2 == 0) ? sid_packet('h0003, 500 + $urandom_range(900))
+                                                  : sid_packet('h0001, 300 + $urandom_range(1200)),
+                                     "packet with ingress gaps", model);
+      for (int b = 0; b < track.packet.beats(); b++)
+        track.gaps.push_back(($urandom_range(99) < 30) ? $urandom_range(8, 1) : 0);
+      send(track);
+    end
+    wait_idle();
+    stray_report("ingress gaps in mid-packet");
+  endtask
+
+  task automatic stray_resets();
+    stray_mark();
+    for (int r = 0; r < 4; r++) begin
+      int stray_beat;
+      make_pointer_odd();
+      stray_beat = model.buffer_beats % 256;
+      core_cycles(20);
+      core_reset(1 + r);
+      wait_core_ready();
+      wait (!restart_high);
+
+      // Up to the beat before the stray one, then floods that read it as a tail partner
+      while (model.buffer_beats + 4 < stray_beat) send_packet(sid_packet('h0002, 200), "filler after reset");
+      while (model.buffer_beats + 1 < stray_beat) send_packet(sid_packet('h0002, 16), "one beat after reset");
+      send_packet(sid_packet('h0003, 16), "flood ending before the stray beat", 8);
+      send_packet(sid_packet('h0003, 100), "flood over the stray beat", 8);
+      wait_idle();
+    end
+
+    // A reset while a packet waits in a gap with the pointer odd
+    for (int r = 0; r < 3; r++) begin
+      packet_track track;
+      make_pointer_odd();
+      track = track_for(sid_packet('h0003, 700), "cut by a reset in a gap", model);
+      for (int b = 0; b < track.packet.beats(); b++) track.gaps.push_back((b == 2 + 2 * r) ? 200 : 0);
+      send(track);
+      wait (drive_track == track && gap_left > 100);
+      core_reset(2);
+      wait_core_ready();
+      wait (!restart_high);
+      for (int i = 0; i < 8; i++) send_packet(sid_packet('h0003, 100 + 64 * i), "flood after the cut");
+      wait_idle();
+    end
+    stray_report("core resets with the pointer odd");
+  endtask
+
+  task automatic stray_full();
+    int sizes [4] = '{2900, 2964, 3300, 4100};
+    stray_mark();
+    foreach (sizes[s]) begin
+      credit_hold = 1;
+      for (int i = 0; i < 20; i++) send_packet(sid_packet((i % 2) ? 'h0001 : 'h0003, sizes[s] + 64 * (i % 3)),
+                                               $sformatf("packet of about %0d bytes, credits held", sizes[s]));
+      core_cycles(1500);
+
+      // Held credits come back at once or one every six cycles, so that the
+      // ingress also presses against the limit while the buffer drains
+      credit_trickle = (s % 2) ? 6 : 0;
+      credit_hold = 0;
+      wait_idle();
+      credit_trickle = 0;
+    end
+    stray_report("buffer nearly full");
+  endtask
+
+  task automatic stray_lengths();
+    decap_packet p;
+    stray_mark();
+    for (int i = 0; i < 6; i++) begin
+      p = sid_packet('h0003, 150 + 40 * i);
+      set_payload(p, p.data.size() - 40 + 200);
+      send_packet(p, "shortened flood", TAIL_IDLE);
+      p = sid_packet('h0003, 150 + 40 * i);
+      resize(p, p.data.size() + 130 + 17 * i);
+      send_packet(p, "capped flood", TAIL_IDLE);
+      p = sid_packet('h0003, 200 + 30 * i);
+      resize(p, 64 * ((p.data.size() + 63) / 64));
+      p.open_end = 1;
+      send_packet(p, "flood closed by a start beat", TAIL_IDLE);
+      send_packet(sid_packet('h0002, 60), "closing packet", TAIL_IDLE);
+      p = sid_packet('h0003, 300);
+      set_payload(p, MAX_PAYLOAD + 1 + i);
+      send_packet(p, "dropped at beat 0", TAIL_IDLE);
+      send_packet(sid_packet('h0003, 16 + 20 * i), "flood after the drop");
+    end
+    wait_idle();
+    stray_report("length errors");
+  endtask
+
+  task automatic stray_case();
+    configure();
+    wait_idle();
+    note("stray writes: reads of rows that a stray odd-bank write can reach");
+    if (!skip_stray) begin
+      stray_tails();
+      stray_gaps();
+      stray_lengths();
+      stray_full();
+      stray_resets();
+    end
+    if (stray_cycles == 0 || partner_stray == 0)
+      fail($sformatf("bench: the stray cases read no row that a stray write had reached (%0d stray cycles)",
+                     stray_cycles));
+    if (largest_use < 253) fail($sformatf("bench: the buffer held at most %0d beats", largest_use));
+  endtask
+
+  // Main
+  initial begin
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("revision=%s", revision));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("fail_limit=%d", fail_limit));
+    crowded_latency = $test$plusargs("crowded_latency");
+    preloaded_change = $test$plusargs("preloaded_change");
+    reset_when_idle = $test$plusargs("reset_when_idle");
+    skip_stray = $test$plusargs("skip_stray");
+    void'($urandom(seed));
+    model = new();
+    $display("d0_bench_tb: %s, case %s, seed %0d, core period %.4f ns, read and entry stages %0d", revision, case_name,
+             seed, core_period, READ_STAGES);
+    fork
+      run_core_clock();
+      run_fabric_clock(1.3);
+    join_none
+
+    rst_n = 0;
+    ahb_hresetn = 0;
+    core_cycles(20);
+    @(negedge ahb_hclk);
+    ahb_hresetn = 1;
+    @(negedge clk);
+    rst_n = 1;
+    rst_rise_cycle = cycle + 1;
+    fabric_cycles(CORE_READY_HCLK + 1);
+
+    if (!(case_name inside {"latency", "ordering", "reset", "stray"})) fail($sformatf("unknown case %s", case_name));
+    else if (case_name == "latency") latency_case();
+    else if (case_name == "ordering") ordering_case();
+    else if (case_name == "reset") reset_case();
+    else stray_case();
+
+    wait_idle();
+    core_cycles(100);
+    if (expect_queue.size() > 0 || rx_active) fail("copies still expected at the end");
+    if (errors == 0 && failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors, %0d stray-write check failures", errors, failures);
+    $finish;
+  end
+
+  initial begin
+    real limit_us;
+    limit_us = 2000.0;
+    void'($value$plusargs("limit_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run longer than %.0f us", limit_us));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
