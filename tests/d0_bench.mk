@@ -1,13 +1,20 @@
 # D0 bench, included by the top Makefile
 # Directed cases of first-copy latency, table writes and core resets in
 # mid-traffic, and the stray odd-bank writes of C0's mutant 12, on C0's RTL
-# and on D0's, with the stray-write checks bound in. Each planted fault must
+# and on D0's, with the stray-write checks bound in. Further cases time
+# urgent table accesses, core and fabric resets against the copy stages and
+# measure copies back to back and skipped circuits. Each planted fault must
 # make its case fail with its own message.
 
 .PHONY: d0-bench d0-bench-c0 d0-bench-mutant12 d0-bench-faults
 
 D0_BENCH_DIR := build/d0_bench
 D0_BENCH_CASES := latency ordering reset stray
+
+# Cases that stage configuration accesses, resets and floods against the
+# copy stages. Only D0 has the read stage that urgent_write needs.
+D0_REVIEW_CASES := urgent_read reset_access fabric_reset back_to_back skip_latency
+D0_ONLY_CASES := urgent_write
 D0_BENCH_FILES := tests/d0_bench_pkg.sv tests/c0_stray_write_checks.sv tests/d0_stage_probes.sv tests/d0_bench_tb.sv
 C0_BENCH_PERIOD = $(shell python3 -c 'print($(B0_PERIOD_PS) / 1000)')
 D0_BENCH_PERIOD = $(shell python3 -c 'print($(D0_PERIOD_PS) / 1000)')
@@ -21,28 +28,34 @@ d0_bench = $(call simulate,d0_bench_tb,1,$(5) $(2) $(1)/gated_models/*.sv $(1)/t
   +revision=$(3) +period_ns=$(4) $(8)) > $(7) 2>&1
 
 # Every case once, then the figures of all of them. A case that does not end
-# in BENCH PASS fails the target, after the others have run.
-# $(call d0_bench_cases,SOURCE_DIR,RTL_FILES,REVISION,PERIOD,DEFINES,LOG_DIR)
+# in BENCH PASS fails the target, after the others have run. A case that
+# ends in BENCH OVER ran clean but lists figures over a bound that it does
+# not check, and is shown as OVER without failing the target.
+# $(call d0_bench_cases,SOURCE_DIR,RTL_FILES,REVISION,PERIOD,DEFINES,LOG_DIR,CASES)
 define d0_bench_cases
 @mkdir -p $(6)
 @failed=; \
-for case in $(D0_BENCH_CASES); do \
-  start=$$(date +%s); \
-  if $(call d0_bench,$(1),$(2),$(3),$(4),$(5),$$case,$(6)/$$case.log) && grep -q 'BENCH PASS' $(6)/$$case.log; then \
+for case in $(7); do \
+  start=$$(date +%s); log=$(6)/$$case.log; \
+  if $(call d0_bench,$(1),$(2),$(3),$(4),$(5),$$case,$$log); then ran=1; else ran=0; fi; \
+  if [ $$ran = 1 ] && grep -q '^BENCH PASS' $$log; then \
     echo "PASS  $(3) $$case, $$(( $$(date +%s) - start )) s"; \
+  elif [ $$ran = 1 ] && grep -q '^BENCH OVER' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+    echo "OVER  $(3) $$case, $$(( $$(date +%s) - start )) s: $$(sed -n 's/^BENCH OVER //p' $$log)"; \
   else \
-    echo "FAIL  $(3) $$case"; grep -m 5 'BENCH FAIL' $(6)/$$case.log; failed="$$failed $$case"; \
+    echo "FAIL  $(3) $$case"; grep -m 5 'BENCH FAIL' $$log; failed="$$failed $$case"; \
   fi; \
 done; \
-grep -h -E '^(LATENCY|ORDERING|RESET|STRAY|stray-write)' $(addprefix $(6)/,$(addsuffix .log,$(D0_BENCH_CASES))); \
+grep -h -E '^(LATENCY|ORDERING|RESET|STRAY|stray-write|URGENT|READBACK|FABRIC|GAPLESS)|^ACCESS [A-Z0-9]*:' \
+  $(addprefix $(6)/,$(addsuffix .log,$(7))); \
 [ -z "$$failed" ]
 endef
 
 d0-bench-c0: $(C0_DESIGN)
-	$(call d0_bench_cases,$(C0_SRC_DIR),$(C0_RTL_FILES),C0,$(C0_BENCH_PERIOD),,$(D0_BENCH_DIR)/c0)
+	$(call d0_bench_cases,$(C0_SRC_DIR),$(C0_RTL_FILES),C0,$(C0_BENCH_PERIOD),,$(D0_BENCH_DIR)/c0,$(D0_BENCH_CASES) $(D0_REVIEW_CASES))
 
 d0-bench: $(D0_DESIGN)
-	$(call d0_bench_cases,$(D0_SRC_DIR),$(D0_RTL_FILES),D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),$(D0_BENCH_DIR)/d0)
+	$(call d0_bench_cases,$(D0_SRC_DIR),$(D0_RTL_FILES),D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),$(D0_BENCH_DIR)/d0,$(D0_BENCH_CASES) $(D0_REVIEW_CASES) $(D0_ONLY_CASES))
 
 # Mutant 12 of C0 (tests/faults/c0_stray_write.patch), the same with a marker
 # in every stray write (c0_stray_write_marked.patch), and C0 itself, each
@@ -121,6 +134,20 @@ D0_FAULT_MESSAGES_latency_crowded := 'could not be timed'
 D0_FAULT_MESSAGES_change_preloaded := 'ended before the write began, with the new entry'
 D0_FAULT_MESSAGES_reset_when_idle := 'no core reset met tokens in the read and entry stages'
 D0_FAULT_MESSAGES_stray_skipped := 'the stray cases read no row that a stray write had reached'
+D0_FAULT_MESSAGES_d0_urgent_same_circuit := 'in the read stage at the grant, left with the old entry, expected the new one'
+D0_FAULT_MESSAGES_d0_readback_taken := 'read-back of rewrite 200, copy [0-9]*: expected: .*got port 121 circuit'
+D0_FAULT_MESSAGES_d0_ack_data_reset := 'acknowledged by the core [0-9.]* ns before rst_n fell ended in OKAY with 00000000'
+D0_FAULT_MESSAGES_d0_error_late := 'fabric cycles after rst_n rose got ERROR after [0-9]* wait states, not at once'
+D0_FAULT_MESSAGES_d0_hold_retrigger := 'read of ID 2[4-9].[0-9] fabric cycles after rst_n rose got ERROR$$'
+D0_FAULT_MESSAGES_d0_abandon_keeps_request := 'rewrite entry 40 reads [0-9a-f]*, neither its old entry [0-9a-f]* nor the write in flight'
+D0_FAULT_MESSAGES_d0_next_bubble := 'End.DT2M of 1 beat to 256 circuits: [0-9]* idle cycles between the first copy'
+D0_FAULT_MESSAGES_d0_skip_sends := 'lowest member not valid, copy 0: expected: beat 0: expected port [0-9]* circuit 51 kind 1, got port [0-9]* circuit 50'
+D0_FAULT_MESSAGES_urgent_late_credits := 'no urgent write met a token for its circuit leaving the read stage'
+D0_FAULT_MESSAGES_readback_when_idle := 'no urgent read-back came while the entry stage was held'
+D0_FAULT_MESSAGES_access_late := 'no access in the first cycles after a core reset got ERROR' 'no access completed within 24 fabric cycles'
+D0_FAULT_MESSAGES_fabric_reset_late := 'no fabric reset met a table write waiting'
+D0_FAULT_MESSAGES_credits_slow := 'could not be judged, credits ran out'
+D0_FAULT_MESSAGES_skip_crowded := 'every member valid could not be timed'
 
 d0-bench-faults: $(C0_DESIGN) $(D0_DESIGN)
 	$(call d0_fault_run,$(D0_SRC_DIR),$(D0_RTL_FILES),d0_late_egress,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),latency)
@@ -139,3 +166,17 @@ d0-bench-faults: $(C0_DESIGN) $(D0_DESIGN)
 	$(call d0_stimulus_run,$(D0_SRC_DIR),$(D0_RTL_FILES),change_preloaded,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),ordering,+preloaded_change)
 	$(call d0_stimulus_run,$(D0_SRC_DIR),$(D0_RTL_FILES),reset_when_idle,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),reset,+reset_when_idle)
 	$(call d0_stimulus_run,$(C0_SRC_DIR),$(C0_RTL_FILES),stray_skipped,C0,$(C0_BENCH_PERIOD),,stray,+skip_stray)
+	$(call d0_fault_run,$(D0_SRC_DIR),$(D0_RTL_FILES),d0_urgent_same_circuit,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),urgent_write)
+	$(call d0_fault_run,$(D0_SRC_DIR),$(D0_RTL_FILES),d0_readback_taken,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),urgent_read)
+	$(call d0_fault_run,$(D0_SRC_DIR),$(D0_RTL_FILES),d0_ack_data_reset,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),reset_access)
+	$(call d0_fault_run,$(D0_SRC_DIR),$(D0_RTL_FILES),d0_error_late,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),reset_access)
+	$(call d0_fault_run,$(D0_SRC_DIR),$(D0_RTL_FILES),d0_hold_retrigger,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),reset_access)
+	$(call d0_fault_run,$(D0_SRC_DIR),$(D0_RTL_FILES),d0_abandon_keeps_request,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),fabric_reset)
+	$(call d0_fault_run,$(D0_SRC_DIR),$(D0_RTL_FILES),d0_next_bubble,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),back_to_back)
+	$(call d0_fault_run,$(D0_SRC_DIR),$(D0_RTL_FILES),d0_skip_sends,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),skip_latency)
+	$(call d0_stimulus_run,$(D0_SRC_DIR),$(D0_RTL_FILES),urgent_late_credits,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),urgent_write,+late_credits)
+	$(call d0_stimulus_run,$(D0_SRC_DIR),$(D0_RTL_FILES),readback_when_idle,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),urgent_read,+idle_readback)
+	$(call d0_stimulus_run,$(D0_SRC_DIR),$(D0_RTL_FILES),access_late,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),reset_access,+late_access)
+	$(call d0_stimulus_run,$(D0_SRC_DIR),$(D0_RTL_FILES),fabric_reset_late,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),fabric_reset,+late_fabric_reset)
+	$(call d0_stimulus_run,$(D0_SRC_DIR),$(D0_RTL_FILES),credits_slow,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),back_to_back,+slow_credits)
+	$(call d0_stimulus_run,$(D0_SRC_DIR),$(D0_RTL_FILES),skip_crowded,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),skip_latency,+crowded_latency)

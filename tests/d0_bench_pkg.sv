@@ -65,9 +65,10 @@ package d0_bench_pkg;
   longint        request_cycle = -1;
   request_record request_outcomes [$];
 
-  // Configuration acknowledges raised by the core, and their count at the
-  // start of each core reset
-  int ack_rises = 0;
-  int reset_ack_rises [$];
+  // Configuration acknowledges raised by the core, the time of the edge
+  // that raised the last, and their count at the start of each core reset
+  int  ack_rises = 0;
+  real ack_time = -1.0;
+  int  reset_ack_rises [$];
 
 endpackage

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// Directed bench of revisions C0 and D0: first-copy latency, table writes and
-// core resets in mid-traffic, and the stray odd-bank writes of C0's mutant 12
+// Directed bench of revisions C0 and D0: copy latency and throughput, table
+// accesses and resets against the copy stages, and C0's stray odd-bank writes
 module d0_bench_tb;
 
   import decap_model_pkg::*;
@@ -1193,6 +1193,513 @@ module d0_bench_tb;
     if (largest_use < 253) fail($sformatf("bench: the buffer held at most %0d beats", largest_use));
   endtask
 
+  // Set-up and records for cases 5 to 10
+  task automatic write_free_sid(bit [31:0] func, int behavior, int target);
+    for (int way = 0; way < 4; way++)
+      if (model.tables[way][decap_model::sid_index(way, 3'd0, func)][63] == 1'b0) begin
+        write_sid(way, func, behavior, target);
+        return;
+      end
+    fail($sformatf("bench: no free SID way for function %h", func));
+  endtask
+
+  function automatic string stage_text(bit valid, bit [7:0] circuit, bit free);
+    if (!valid) return "empty";
+    return $sformatf("circuit %0d, %s", circuit, free ? "free to move" : "held");
+  endfunction
+
+  function automatic int find_grant(int start, bit write, int index);
+    for (int g = start; g < table_grants.size(); g++)
+      if (table_grants[g].write == write && table_grants[g].index == 8'(index)) return g;
+    return -1;
+  endfunction
+
+  // Case 5: urgent rewrite table write against a token leaving the read stage (D0 only)
+  // Credits are held until the stages are full of one-beat End.DX2 tokens for
+  // circuit 12, and come back so that the flow resumes around the cycle in
+  // which the write turns urgent. The grant's record tells how many copies
+  // read the table before it, so every packet's entry is known exactly.
+  localparam int URGENT_CIRCUIT = 12;
+  localparam int URGENT_AFTER = 16;
+  localparam int URGENT_PACKETS = 60;
+
+  // A credit sent in cycle k lets a beat go in cycle k + 3: out_credit
+  // changes at the next falling edge, then credit_in and the count register it.
+  localparam int CREDIT_TO_ISSUE = 3;
+
+  task automatic urgent_write_case();
+    int offsets [6] = '{-6, -3, -1, 0, 1, 3};
+    int hits = 0;
+    if (!READ_STAGES) begin
+      fail("bench: the urgent_write case needs the read stage of D0");
+      return;
+    end
+    configure();
+    wait_idle();
+    note("urgent write: rewrite entry 12 written as its tokens leave the read stage");
+    foreach (offsets[a]) begin
+      table_change change = new;
+      decap_model old_model = new model;
+      decap_model new_model = new model;
+      bit [127:0] value = rewrite(1, 110 + a, (a + 1) % 4, {16'h8100, 16'(16'h0A00 + a)});
+      packet_track tracks[$];
+      int offset = late_credits ? offsets[a] + 7 : offsets[a];
+      int reads_start;
+      int grants_start;
+      int requests_start;
+      int g;
+      int first_new;
+      longint deadline;
+      grant_record grant;
+      bit hit;
+
+      change.label = $sformatf("rewrite %0d, urgent write %0d", URGENT_CIRCUIT, a + 1);
+      new_model.tables[8][URGENT_CIRCUIT] = value;
+      new_model.table_known[8][URGENT_CIRCUIT] = 1;
+      reads_start = table_reads[URGENT_CIRCUIT];
+      credit_hold = 1;
+      for (int i = 0; i < URGENT_PACKETS; i++) begin
+        packet_track track = track_for(sid_packet('h000C, 16 + $urandom_range(8)),
+                                       $sformatf("one-beat End.DX2 %0d across %s", i, change.label), old_model,
+                                       new_model, change);
+        tracks.push_back(track);
+        send(track);
+      end
+      deadline = cycle + 3000;
+      while (!(credit_mirror == 0 && stage_read && stage_entry && stage_next) && cycle < deadline) core_cycles(1);
+      core_cycles(20);
+
+      grants_start = table_grants.size();
+      requests_start = table_requests;
+      fork
+        table_write(8, URGENT_CIRCUIT, value, change);
+        begin
+          wait (table_requests > requests_start);
+          credit_release = request_cycle + URGENT_AFTER - CREDIT_TO_ISSUE + offset;
+        end
+      join
+      if (credit_hold) begin
+        fail($sformatf("bench: %s: credits still held after the write", change.label));
+        credit_hold = 0;
+      end
+      wait_idle();
+      model = new_model;
+
+      g = find_grant(grants_start, 1, URGENT_CIRCUIT);
+      if (g < 0) begin
+        fail($sformatf("bench: %s: the probe saw no grant", change.label));
+        continue;
+      end
+      grant = table_grants[g];
+      first_new = grant.reads_before - reads_start;
+      hit = grant.urgent && grant.read_valid && grant.read_copy && grant.read_circuit == URGENT_CIRCUIT
+            && grant.fetch_free && grant.fetch_valid && grant.fetch_circuit == URGENT_CIRCUIT;
+      hits += hit;
+      $display("URGENT %s write %0d, credits back at request + %0d: granted%s in cycle %0d (request + %0d), read stage %s, entry stage %s; %0d copies read the table first%s",
+               revision, a + 1, URGENT_AFTER - CREDIT_TO_ISSUE + offset, grant.urgent ? " urgent" : "", grant.cycle,
+               grant.cycle - request_cycle, stage_text(grant.read_valid, grant.read_circuit, grant.fetch_free),
+               stage_text(grant.fetch_valid, grant.fetch_circuit, grant.next_take || !grant.next_valid), first_new,
+               hit ? $sformatf(", so packet %0d was held and packet %0d ahead of it", first_new, first_new - 1) : "");
+
+      // Tokens never pass one another, so the grant splits the packets in order
+      foreach (tracks[i]) begin
+        int expected = (i < first_new) ? 0 : 1;
+        if (!tracks[i].alive[expected])
+          fail($sformatf("%s: %s the %s entry, expected the %s one (%0d copies read the table before the grant)",
+                         tracks[i].label, (i == first_new && hit) ? "in the read stage at the grant, left with" :
+                         (i == first_new - 1 && hit) ? "in the entry stage at the grant, left with" : "left with",
+                         expected ? "old" : "new", expected ? "new" : "old", first_new));
+      end
+    end
+    $display("URGENT %s: %0d of %0d urgent writes to circuit %0d came in the cycle in which a token for it would leave the read stage, with another in the entry stage",
+             revision, hits, $size(offsets), URGENT_CIRCUIT);
+    if (hits == 0)
+      fail("bench: no urgent write met a token for its circuit leaving the read stage with another in the entry stage");
+  endtask
+
+  // Case 6: urgent read-back while the entry stage is held by a long copy
+  // A flood of 139 beats to circuits 3 and 9 sends its second copy from the
+  // buffer while the floods behind it wait, so the entry stage (D0) or the
+  // next-copy stage (C0) holds a token throughout.
+  task automatic urgent_read_case();
+    int circuits [4] = '{200, 40, 0, 255};
+    int stalled = 0;
+    configure();
+    wait_idle();
+    note("urgent read-back: rewrite entries read while a long copy holds the stages");
+    foreach (circuits[r]) begin
+      string label = $sformatf("flood behind the read-back of rewrite %0d", circuits[r]);
+      int grants_start;
+      int g;
+      longint deadline;
+      grant_record grant;
+      bit held;
+      send_packet(sid_packet('h0004, 8800), "long flood to circuits 3 and 9");
+      for (int i = 0; i < 8; i++) send_packet(sid_packet('h0006, 16 + $urandom_range(100)), label);
+      deadline = cycle + 4000;
+      if (idle_readback) wait_idle();
+      else while (!((READ_STAGES ? entry_held && read_blocks : next_held && find_blocks) && stage_copy)
+                  && cycle < deadline) core_cycles(1);
+      grants_start = table_grants.size();
+      table_check(8, circuits[r]);
+      g = find_grant(grants_start, 0, circuits[r]);
+      if (g < 0) begin
+        fail($sformatf("bench: the probe saw no grant for the read-back of rewrite %0d", circuits[r]));
+        wait_idle();
+        continue;
+      end
+      grant = table_grants[g];
+      held = grant.urgent && grant.copy_valid && (READ_STAGES ? grant.fetch_valid && !grant.fetch_free
+                                                              : grant.next_valid && !grant.next_take);
+      stalled += held;
+      $display("READBACK %s rewrite %0d: granted%s in cycle %0d, read stage %s, entry stage %s, next stage %s, copy %s",
+               revision, circuits[r], grant.urgent ? " urgent" : "", grant.cycle,
+               stage_text(grant.read_valid, grant.read_circuit, grant.fetch_free),
+               stage_text(grant.fetch_valid, grant.fetch_circuit, grant.next_take || !grant.next_valid),
+               grant.next_valid ? (grant.next_take ? "moving" : "held") : "empty",
+               grant.copy_valid ? "in progress" : "idle");
+      wait_idle();
+    end
+    $display("READBACK %s: %0d of %0d urgent read-backs came while the %s stage was held behind a copy", revision,
+             stalled, $size(circuits), READ_STAGES ? "entry" : "next-copy");
+    if (stalled == 0)
+      fail($sformatf("bench: no urgent read-back came while the %s stage was held", READ_STAGES ? "entry" : "next-copy"));
+  endtask
+
+  // Case 7: AHB-Lite accesses across a core reset with the stages full
+  // One read of ID is in flight at each reset, and new reads follow from
+  // the first fabric cycle after rst_n rises. The fabric learns of the reset
+  // through two synchronizer flops and two plain ones, and of the
+  // acknowledge through two, and the slave takes the reset first when both
+  // arrive at one edge. So a read acknowledged less than a fabric cycle
+  // before rst_n fell may end either way, and those are listed. A read that
+  // starts five fabric cycles after rst_n fell must get ERROR at once.
+  localparam int CORE_AVAILABLE_HCLK = 24;
+  localparam int FABRIC_RESET_SEEN = 5;
+
+  real rst_fall_time = 0.0;
+
+  always @(negedge rst_n) rst_fall_time = $realtime;
+
+  task automatic reset_access_case();
+    real delays [$];
+    int lengths [5] = '{2, 5, 1, 17, 3};
+    int acked_ok = 0;
+    int refused = 0;
+    int close_error = 0;
+    int close_ok = 0;
+    int early_error = 0;
+    int early_ok = 0;
+    int full_hits = 0;
+    for (real d = 0.0; d <= 16.0; d += 1.0) delays.push_back(d);
+    configure();
+    wait_idle();
+    reset_stages.delete();
+    reset_ack_rises.delete();
+    note("reset access: reads of ID across core resets with the copy stages full");
+    foreach (delays[r]) begin
+      bit flight_error;
+      bit [31:0] flight_data;
+      bit error;
+      bit [31:0] rdata;
+      real start_time;
+      real done_time;
+      int acks_before;
+      real margin;
+      int length = lengths[r % $size(lengths)];
+      string acked;
+      bit [3:0] stages;
+      longint deadline;
+      real first_ok = -1.0;
+      int errors_after = 0;
+
+      for (int i = 0; i < 24; i++) begin
+        if (i % 4 == 3) send_packet(sid_packet('h0001, 200 + $urandom_range(100)), "DX2 before reset");
+        else send_packet(sid_packet('h0003, 400 + $urandom_range(300)), "flood before reset");
+      end
+      deadline = cycle + 3000;
+      while (!stages_full() && cycle < deadline) core_cycles(1);
+      acks_before = ack_rises;
+      fork
+        ahb_access(0, ADDR_ID, 0, flight_error, flight_data, start_time, done_time);
+        begin
+          @(ahb_address_taken);
+          #(delays[r]);
+          core_reset(length);
+        end
+      join
+
+      // Acknowledged a fabric cycle before rst_n fell, closer to it, or not at all
+      margin = rst_fall_time - ack_time;
+      if (reset_ack_rises.size() <= r || reset_ack_rises[r] <= acks_before) begin
+        acked = "not acknowledged";
+        refused++;
+        if (!flight_error)
+          fail($sformatf("reset %0d: read of ID that the core had not acknowledged before its reset ended in OKAY with %h",
+                         r + 1, flight_data));
+      end else if (margin >= fabric_period) begin
+        acked = $sformatf("acknowledged %.2f ns before rst_n fell", margin);
+        acked_ok++;
+        if (flight_error || flight_data !== ID_VALUE)
+          fail($sformatf("reset %0d: read of ID acknowledged by the core %.2f ns before rst_n fell ended in %s", r + 1,
+                         margin, flight_error ? "ERROR" : $sformatf("OKAY with %h", flight_data)));
+      end else begin
+        acked = $sformatf("acknowledged %.2f ns %s rst_n fell, within a fabric cycle", (margin < 0.0) ? -margin : margin,
+                          (margin < 0.0) ? "after" : "before");
+        close_error += flight_error;
+        close_ok += !flight_error;
+        if (!flight_error && flight_data !== ID_VALUE)
+          fail($sformatf("reset %0d: read of ID across the reset returned %h", r + 1, flight_data));
+      end
+
+      // New reads from the first fabric cycles after rst_n rose
+      if (late_access) fabric_cycles(CORE_AVAILABLE_HCLK + 2);
+      while ($realtime - rst_rise_time < (CORE_AVAILABLE_HCLK + 6) * fabric_period) begin
+        real offset;
+        real since_fall;
+        ahb_access(0, ADDR_ID, 0, error, rdata, start_time, done_time);
+        offset = (start_time - rst_rise_time) / fabric_period;
+        since_fall = (start_time - rst_fall_time) / fabric_period;
+        if (!error && rdata !== ID_VALUE)
+          fail($sformatf("reset %0d: read of ID %.1f fabric cycles after rst_n rose returned %h", r + 1, offset, rdata));
+        else if (error && offset >= CORE_AVAILABLE_HCLK)
+          fail($sformatf("reset %0d: read of ID %.1f fabric cycles after rst_n rose got ERROR", r + 1, offset));
+        else if (error && since_fall >= FABRIC_RESET_SEEN && ahb_waits > 1)
+          fail($sformatf("reset %0d: read of ID %.1f fabric cycles after rst_n rose got ERROR after %0d wait states, not at once",
+                         r + 1, offset, ahb_waits));
+        if (!error && first_ok < 0.0) first_ok = offset;
+        errors_after += error;
+        early_error += error && offset < CORE_AVAILABLE_HCLK;
+        early_ok += !error && offset < CORE_AVAILABLE_HCLK;
+      end
+
+      stages = (reset_stages.size() > r) ? reset_stages[r] : 4'h0;
+      if (READ_STAGES ? (stages[3] && stages[2] && stages[1]) : (stages[1] && stages[0])) full_hits++;
+      $display("ACCESS %s reset %0d of %0d cycles, %.0f ns after the read's address phase: tokens in read %0d, entry %0d, next %0d, copy %0d; read in flight %s, %s; then %0d reads with ERROR, first OKAY %.1f fabric cycles after rst_n rose",
+               revision, r + 1, length, delays[r], stages[3], stages[2], stages[1], stages[0], acked,
+               flight_error ? "ERROR" : "OKAY", errors_after, first_ok);
+
+      wait_core_ready();
+      wait (!restart_high);
+      table_check(8, 12);
+      for (int i = 0; i < 16; i++) begin
+        case (i % 4)
+          0: send_packet(sid_packet('h0001, 60 + $urandom_range(200)), "DX2 after reset");
+          1: send_packet(sid_packet('h0003, 16 + $urandom_range(300), {}, 8'h01), "flood after reset");
+          2: send_packet(sid_packet('h0004, 100 + $urandom_range(600), '{24}), "DT2M after reset");
+          default: send_packet(build({8'h5A, 120'($urandom)}, {}, 90), "pass-through after reset");
+        endcase
+      end
+      wait_idle(500);
+    end
+    $display("ACCESS %s: %0d of %0d resets met tokens in the %s stages; reads in flight: %0d acknowledged a fabric cycle or more before rst_n fell, %0d acknowledged closer to it (%0d of them ended in ERROR), %0d not acknowledged; %0d reads with ERROR and %0d with OKAY in the first %0d fabric cycles after rst_n rose",
+             revision, full_hits, delays.size(), READ_STAGES ? "read, entry and next" : "next and copy", acked_ok,
+             close_error + close_ok, close_error, refused, early_error, early_ok, CORE_AVAILABLE_HCLK);
+    if (full_hits == 0)
+      fail($sformatf("bench: no core reset met tokens in the %s stages", READ_STAGES ? "read, entry and next" : "next and copy"));
+    if (acked_ok == 0) fail("bench: no read in flight was acknowledged before rst_n fell");
+    if (refused == 0) fail("bench: no read in flight waited through a core reset");
+    if (early_error == 0) fail("bench: no access in the first cycles after a core reset got ERROR");
+    if (early_ok == 0) fail($sformatf("bench: no access completed within %0d fabric cycles of a core reset",
+                                      CORE_AVAILABLE_HCLK));
+  endtask
+
+  // Case 8: fabric reset while a table write waits behind the copy stages
+  // Credits are held so that a token stays in the read stage (D0) or the
+  // find stays busy (C0), and the fabric reset comes a few fabric cycles
+  // after the write's request reached the core. The staging word written
+  // first after the reset reads as a write command to entry 200, so a core
+  // that took it for the abandoned command would change that entry.
+  localparam int FABRIC_ENTRY = 40;
+  localparam int FABRIC_AFTER = 128;
+  localparam int FABRIC_SPARE = 200;
+
+  task automatic fabric_reset(int length);
+    @(negedge ahb_hclk);
+    ahb_hresetn = 0;
+    ahb_hsel = 0;
+    ahb_htrans = 2'd0;
+    ahb_hwrite = 0;
+    repeat (length) @(negedge ahb_hclk);
+    ahb_hresetn = 1;
+  endtask
+
+  task automatic fabric_reset_case();
+    int delays [5] = '{0, 1, 0, 2, 0};
+    int abandoned = 0;
+    int completed = 0;
+    configure();
+    wait_idle();
+    note("fabric reset: a rewrite table write waiting behind the copy stages");
+    foreach (delays[a]) begin
+      bit [127:0] value = rewrite(1, 70 + a, a % 4, {16'h88A8, 16'(16'h0B00 + a)});
+      bit [127:0] after = rewrite(1, 80 + a, (a + 2) % 4, {1'b1, 19'h0, 4'd8, 8'(FABRIC_SPARE)});
+      bit [127:0] old_entry = model.tables[8][FABRIC_ENTRY];
+      bit [127:0] entry;
+      int delay = late_fabric_reset ? delays[a] + 8 : delays[a];
+      int requests_start;
+      int outcomes_start;
+      longint deadline;
+      request_record request;
+      bit blocked;
+
+      credit_hold = 1;
+      for (int i = 0; i < 40; i++)
+        send_packet((i % 4 == 3) ? sid_packet('h0001, 100 + $urandom_range(200))
+                                 : sid_packet('h0006, 16 + $urandom_range(120)), "traffic across the fabric reset");
+      deadline = cycle + 3000;
+      while (!(credit_mirror == 0 && (READ_STAGES ? read_blocks : find_blocks)) && cycle < deadline) core_cycles(1);
+      core_cycles(10);
+      for (int w = 0; w < 4; w++) reg_write(ADDR_TBL_DATA + 16'(4 * w), value[32 * w +: 32]);
+
+      requests_start = table_requests;
+      outcomes_start = request_outcomes.size();
+      fork
+        begin
+          bit error;
+          bit [31:0] rdata;
+          real start_time;
+          real done_time;
+          ahb_access(1, ADDR_TBL_COMMAND, {1'b1, 19'h0, 4'd8, 8'(FABRIC_ENTRY)}, error, rdata, start_time, done_time);
+        end
+        begin
+          wait (table_requests > requests_start);
+          repeat (delay) @(negedge ahb_hclk);
+          fabric_reset(2);
+        end
+      join
+      deadline = cycle + 200;
+      while (request_outcomes.size() == outcomes_start && cycle < deadline) core_cycles(1);
+      if (request_outcomes.size() == outcomes_start) begin
+        fail($sformatf("fabric reset %0d: the write's request to the rewrite table never fell", a + 1));
+        request = '{rise_cycle: -1, granted: 1'b1, waited: 0, read_blocked: 0, find_blocked: 0};
+      end else begin
+        request = request_outcomes[outcomes_start];
+      end
+      blocked = request.waited > 0 && (READ_STAGES ? request.read_blocked : request.find_blocked) == request.waited;
+      completed += request.granted;
+      abandoned += !request.granted && blocked;
+
+      // First access after the reset, then the rest of a new entry
+      for (int w = 0; w < 4; w++) reg_write(ADDR_TBL_DATA + 16'(4 * w), after[32 * w +: 32]);
+      credit_hold = 0;
+      wait_idle();
+      table_write(8, FABRIC_AFTER, after);
+
+      table_read(8, FABRIC_ENTRY, entry);
+      if (entry !== old_entry && entry !== value)
+        fail($sformatf("fabric reset %0d: rewrite entry %0d reads %h, neither its old entry %h nor the write in flight %h",
+                       a + 1, FABRIC_ENTRY, entry, old_entry, value));
+      else if ((entry === value) != request.granted)
+        fail($sformatf("fabric reset %0d: rewrite entry %0d reads the %s entry, but the write in flight was %s", a + 1,
+                       FABRIC_ENTRY, (entry === value) ? "new" : "old", request.granted ? "granted" : "abandoned"));
+      if (entry === value) model.tables[8][FABRIC_ENTRY] = value;
+      table_check(8, FABRIC_AFTER);
+      table_check(8, FABRIC_SPARE);
+      $display("FABRIC %s reset %0d, %0d fabric cycles after the request: write to rewrite %0d %s after %0d cycles of waiting, %0d of them with %s",
+               revision, a + 1, delay, FABRIC_ENTRY, request.granted ? "completed" : "abandoned", request.waited,
+               READ_STAGES ? request.read_blocked : request.find_blocked,
+               READ_STAGES ? "a token in the read stage" : "the find busy or a result waiting");
+
+      for (int i = 0; i < 12; i++)
+        send_packet((i % 3 == 2) ? sid_packet('h0010, 60 + $urandom_range(200))
+                                 : sid_packet('h0003, 16 + $urandom_range(300)), "traffic after the fabric reset");
+      wait_idle();
+    end
+    $display("FABRIC %s: %0d of %0d writes abandoned while waiting, %0d completed", revision, abandoned, $size(delays),
+             completed);
+    if (abandoned == 0)
+      fail($sformatf("bench: no fabric reset met a table write waiting behind %s",
+                     READ_STAGES ? "a token in the read stage" : "a busy find or a waiting result"));
+  endtask
+
+  // Case 9: copies of one packet back to back
+  localparam int FLOOD_ALL = 10;
+
+  task automatic back_to_back_case();
+    int lengths [6] = '{16, 20, 24, 100, 128, 300};
+    configure();
+    for (int c = 0; c < 256; c++)
+      if (!(c inside {configured_circuits})) table_write(8, c, standard_rewrite(c));
+    write_bitmap(4, FLOOD_ALL, '1);
+    write_free_sid('h0040, 1, FLOOD_ALL);
+    if (slow_credits) rx_latency = 40;
+    wait_idle();
+    note("back to back: End.DT2M to all 256 circuits, every credit");
+    foreach (lengths[n]) begin
+      int beats = (40 + lengths[n] + 63) / 64;
+      string label = $sformatf("End.DT2M of %0d beat%s to 256 circuits", beats, (beats == 1) ? "" : "s");
+      packet_track track;
+      int expected_beats = 0;
+      wait (credit_mirror == CREDITS);
+      track = track_for(sid_packet('h0040, lengths[n]), label, model);
+      foreach (track.results[0].copies[k]) expected_beats += (track.results[0].copies[k].data.size() + 63) / 64;
+      send(track);
+      wait_idle();
+      if (track.beats_out != expected_beats)
+        fail($sformatf("%s: %0d beats received, %0d expected", label, track.beats_out, expected_beats));
+      else if (track.credit_short > 0)
+        fail($sformatf("bench: %s could not be judged, credits ran out in %0d idle cycles", label, track.credit_short));
+      else if (track.idle_out > 0)
+        fail($sformatf("%s: %0d idle cycles between the first copy's first beat and the last copy's last beat", label,
+                       track.idle_out));
+      $display("GAPLESS %s %s: %0d copies of %0d bytes of inner frame, %0d beats in cycles %0d to %0d, %0d idle",
+               revision, label, track.results[0].copies.size(), lengths[n], track.beats_out, track.first_out,
+               track.last_out, track.idle_out);
+    end
+    rx_latency = 2;
+  endtask
+
+  // Case 10: first-copy latency with circuits skipped ahead of the first copy
+  // The figures are listed against the 16-cycle bound and not checked. The
+  // specification gives a skipped circuit a cycle but no bound for them.
+  task automatic skip_latency_case();
+    int six[$] = '{8, 8, 8, 8, 8, 8};
+    string labels [3] = '{"End.DT2M after six extension headers, every member valid",
+                          "End.DT2M after six extension headers, lowest member not valid",
+                          "End.DT2M after six extension headers, lowest two members not valid"};
+    bit [15:0] functions [3] = '{'h0030, 'h0031, 'h0032};
+    bit [31:0] skipped;
+    configure();
+    for (int c = 48; c <= 50; c++) table_write(8, c, rewrite(0, c, OP_PUSH, 32'h8100_0F00 + c));
+    for (int c = 51; c <= 53; c++) table_write(8, c, standard_rewrite(c));
+    write_bitmap(4, 8, bitmap('{51, 52, 53}));
+    write_bitmap(4, 9, bitmap('{50, 51, 52, 53}));
+    write_bitmap(4, 11, bitmap('{48, 49, 51, 52}));
+    write_free_sid(functions[0], 1, 8);
+    write_free_sid(functions[1], 1, 9);
+    write_free_sid(functions[2], 1, 11);
+    wait_idle();
+    note("skip latency: each packet alone with every credit, once through each header engine");
+    foreach (labels[which]) begin
+      string each = "";
+      int worst = -1;
+      for (int engine = 0; engine < HEADER_ENGINES; engine++) begin
+        packet_track track;
+        wait_idle(20);
+        wait (credit_mirror == CREDITS);
+        if (crowded_latency) send_packet(sid_packet('h0003, 600), "flood in the way");
+        track = track_for(sid_packet(functions[which], 60, six), labels[which], model);
+        send(track);
+        wait_idle(20);
+        if (!track.alone || !track.consecutive || track.latency < 0) begin
+          fail($sformatf("bench: %s could not be timed (alone %0d, beats back to back %0d)", track.label,
+                         track.alone, track.consecutive));
+          continue;
+        end
+        each = {each, $sformatf(" %0d", track.latency)};
+        if (track.latency > worst) worst = track.latency;
+      end
+      $display("LATENCY %s %s: %0d cycles (each engine:%s), %s the %0d-cycle bound%s", revision, labels[which], worst,
+               each, (worst > LATENCY_LIMIT) ? "OVER" : "within", LATENCY_LIMIT,
+               (worst > LATENCY_LIMIT) ? ", listed and not checked" : "");
+      if (worst > LATENCY_LIMIT) figures_over++;
+    end
+    reg_read(ADDR_COPY_SKIP, skipped);
+    if (skipped !== model.counters[CNT_COPY_SKIP])
+      fail($sformatf("COPY_SKIP reads %0d, expected %0d", skipped, model.counters[CNT_COPY_SKIP]));
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("case=%s", case_name));
@@ -1204,6 +1711,11 @@ module d0_bench_tb;
     preloaded_change = $test$plusargs("preloaded_change");
     reset_when_idle = $test$plusargs("reset_when_idle");
     skip_stray = $test$plusargs("skip_stray");
+    late_credits = $test$plusargs("late_credits");
+    idle_readback = $test$plusargs("idle_readback");
+    late_access = $test$plusargs("late_access");
+    late_fabric_reset = $test$plusargs("late_fabric_reset");
+    slow_credits = $test$plusargs("slow_credits");
     void'($urandom(seed));
     model = new();
     $display("d0_bench_tb: %s, case %s, seed %0d, core period %.4f ns, read and entry stages %0d", revision, case_name,
@@ -1223,16 +1735,27 @@ module d0_bench_tb;
     rst_rise_cycle = cycle + 1;
     fabric_cycles(CORE_READY_HCLK + 1);
 
-    if (!(case_name inside {"latency", "ordering", "reset", "stray"})) fail($sformatf("unknown case %s", case_name));
-    else if (case_name == "latency") latency_case();
-    else if (case_name == "ordering") ordering_case();
-    else if (case_name == "reset") reset_case();
-    else stray_case();
+    case (case_name)
+      "latency": latency_case();
+      "ordering": ordering_case();
+      "reset": reset_case();
+      "stray": stray_case();
+      "urgent_write": urgent_write_case();
+      "urgent_read": urgent_read_case();
+      "reset_access": reset_access_case();
+      "fabric_reset": fabric_reset_case();
+      "back_to_back": back_to_back_case();
+      "skip_latency": skip_latency_case();
+      default: fail($sformatf("unknown case %s", case_name));
+    endcase
 
     wait_idle();
     core_cycles(100);
     if (expect_queue.size() > 0 || rx_active) fail("copies still expected at the end");
-    if (errors == 0 && failures == 0) $display("BENCH PASS");
+    if (errors == 0 && failures == 0 && figures_over > 0)
+      $display("BENCH OVER %0d figure%s over the bound, listed and not checked", figures_over,
+               (figures_over == 1) ? "" : "s");
+    else if (errors == 0 && failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors, %0d stray-write check failures", errors, failures);
     $finish;
   end

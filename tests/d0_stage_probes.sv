@@ -111,13 +111,16 @@ module d0_config_probe (
 
   logic rst_last = 1'b0;
   logic ack_last = 1'b0;
+  real  edge_last = 0.0;
 
   // An acknowledge seen at the same edge as the reset was raised before it
   always @(posedge clk) begin
     if (ack === 1'b1 && ack_last !== 1'b1) begin
       ack_rises++;
+      ack_time = edge_last;
     end
     ack_last = ack;
+    edge_last = $realtime;
     if (rst === 1'b1 && rst_last !== 1'b1) begin
       reset_ack_rises.push_back(ack_rises);
     end
