@@ -1,4 +1,4 @@
-# Electrical repair of slider_decap on the routed database: slew, load and fanout misses of the extracted wires
+# Electrical repair of slider_decap on the routed database: slew, load and fanout misses of the extracted wires, and hold misses where a revision asks
 
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $thread_count
@@ -52,11 +52,24 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 set_dont_use $dont_use_cells
-set_dont_use *_ASAP7_75t_SL
+bar_slvt
 set_global_routing_layer_adjustment M3 0.05
 
-proc extract {} {
-  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+# A revision that sets signoff_like_timing has OpenROAD extract the DEF as
+# sign-off does, into 5_repair.spef, and its timer read as sign-off's.
+set signoff_like [expr {[info exists signoff_like_timing] && $signoff_like_timing}]
+if {$signoff_like} {
+  source $flow_dir/signoff_timing.tcl
+  time_as_signoff
+}
+
+proc extract {def} {
+  if {$::signoff_like} {
+    extract_as_signoff $def $::build_dir/5_repair.spef
+    read_spef $::build_dir/5_repair.spef
+  } else {
+    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+  }
 }
 
 # Violators of Liberty's and the constraints' limits, over every scene
@@ -91,10 +104,28 @@ proc instance_states {} {
   return $states
 }
 
-extract
+extract $build_dir/4_route.def
 set found [electrical_violators]
 timing_summary [expr {[llength $found] ? "before" : "routed"}]
 puts "Electrical violators on the extracted wires: [llength $found] [lrange $found 0 9]"
+
+# Hold misses on the extracted wires
+# Where a revision sets routed_hold_margin, the hold ends that miss it at
+# either corner and in either mode after detailed routing are mended here
+# too. On D0's first layouts with sign-off's extraction, detailed routing
+# took up to 10 ps from ends that the routing stage had left at its margin.
+set hold_misses 0
+if {[info exists routed_hold_margin]} {
+  set test_inputs [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_inputs
+  foreach scene {fast shift_fast slow shift_slow} {
+    if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] < $routed_hold_margin} {
+      incr hold_misses
+    }
+  }
+  set_case_analysis 0 $test_inputs
+  puts "Scenes with hold under $routed_hold_margin ps on the extracted wires: $hold_misses"
+}
 
 # Repair
 # The global routes price some long wires lower than the router lays them,
@@ -105,12 +136,23 @@ set changed 0
 set rerouted 0
 set violations 0
 set congested 0
-if {[llength $found]} {
+set hold_added 0
+if {[llength $found] || $hold_misses} {
   set before [instance_states]
   set test_inputs [get_ports {scan_en scan_mode}]
   global_route -start_incremental
   unset_case_analysis $test_inputs
-  repair_design -slew_margin 10 -cap_margin 10
+  if {[llength $found]} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  if {$hold_misses} {
+    set count_before [llength [$block getInsts]]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
+    set_dont_use $hold_cells
+    set hold_added [expr {[llength [$block getInsts]] - $count_before}]
+    puts "Hold repair on the extracted wires added $hold_added cells"
+  }
   set_case_analysis 0 $test_inputs
 
   set held {}
@@ -175,8 +217,8 @@ write_db $build_dir/5_repair.odb
 write_def $build_dir/5_repair.def
 
 # Reports on the wires as written
-if {[llength $found]} {
-  extract
+if {[llength $found] || $hold_misses} {
+  extract $build_dir/5_repair.def
   timing_summary routed
 }
 set left [electrical_violators]
@@ -196,8 +238,14 @@ puts $summary [join $timing_lines "\n"]
 puts $summary "electrical_found [llength $found]"
 puts $summary "electrical_violations [llength $left]"
 puts $summary "cells_changed $changed"
+if {[info exists routed_hold_margin]} {
+  puts $summary "hold_cells_added $hold_added"
+}
 puts $summary "nets_rerouted $rerouted"
 puts $summary "overflow $congested"
 puts $summary "drc_violations $violations"
+if {$signoff_like} {
+  puts $summary [join [check_corners_as_signoff $build_dir/5_repair.odb $build_dir/5_repair.spef $report_dir/5_repair_signoff] \n]
+}
 close $summary
 puts "Stage done after [expr {[clock seconds] - $stage_start}] s"

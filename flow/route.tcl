@@ -59,7 +59,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # and M9 carry the chip's grid.
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 set_dont_use $dont_use_cells
-set_dont_use *_ASAP7_75t_SL
+bar_slvt
 
 # Capacity held back for detailed routing
 # Without adjustment the global routes fill M4 to 37% and M6 to 36%, and
@@ -163,7 +163,7 @@ repair_timing -setup -setup_margin 0
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} {
   unset_dont_use *_ASAP7_75t_SL
   repair_timing -setup -sequence vt_swap
-  set_dont_use *_ASAP7_75t_SL
+  bar_slvt
 }
 unset_case_analysis $test_inputs
 unset_dont_use $hold_cells
@@ -271,8 +271,17 @@ write_def $build_dir/4_route.def
 # Parasitics are extracted from the wires, after the database is written,
 # because extraction drops the router's patches. Shorts left by the router
 # would stop a full extraction, so the timer gets the plain one, and
-# sign-off extracts afresh.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# sign-off extracts afresh. A revision that sets signoff_like_timing has
+# OpenROAD extract the DEF as sign-off does, and its timer read as sign-off's.
+set signoff_like [expr {[info exists signoff_like_timing] && $signoff_like_timing}]
+if {$signoff_like} {
+  source $flow_dir/signoff_timing.tcl
+  extract_as_signoff $build_dir/4_route.def $build_dir/4_route.spef
+  time_as_signoff
+  read_spef $build_dir/4_route.spef
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
 timing_summary routed
 set wire_report $report_dir/4_route_wire.rpt
 with_output_to_variable wire_text {report_wire_length -summary -detailed_route}
@@ -324,6 +333,9 @@ set failing [llength [late_instances 0]]
 set b0_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 puts [format "B0 readiness: %d instances on paths failing at %.1f ps (WNS %.1f ps)" $failing $b0_period $b0_wns]
 puts $summary [format "b0_failing_instances %d\nb0_wns_ps %.1f" $failing $b0_wns]
+if {$signoff_like} {
+  puts $summary [join [check_corners_as_signoff $build_dir/4_route.odb $build_dir/4_route.spef $report_dir/4_route_signoff] \n]
+}
 close $summary
 
 # Picture of the routed layout
