@@ -292,6 +292,16 @@ set decap_masters {
   DECAPx1_ASAP7_75t_L 1
 }
 
+# SLVT is barred from repair, except as a swap of threshold alone, unless a
+# revision frees it (slvt_in_repair)
+set slvt_in_repair 0
+
+proc bar_slvt {} {
+  if {!$::slvt_in_repair} {
+    set_dont_use *_ASAP7_75t_SL
+  }
+}
+
 # A revision's own settings, read over these
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)

@@ -43,7 +43,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 set_dont_use $dont_use_cells
-set_dont_use *_ASAP7_75t_SL
+bar_slvt
 
 # The platform prices clock wires at 51 ohm/um, nearly three times what M5
 # has. The trees are routed from M4 up, so M5 stands for them.
@@ -706,6 +706,20 @@ foreach role {flood_low flood_high mask_low mask_high} {
   lset hangers $index [dict set hanger lead $lead]
 }
 
+# Table lags
+# Where a revision sets table_lags, the tables it names are clocked that much
+# after their registers instead. On D0 the SID-to-flood chain ends at the
+# flood tables' address pins, while the paths out of the flood tables had
+# 146 ps of setup slack and their inputs 103 ps of hold slack at SS.
+if {[info exists table_lags]} {
+  dict for {role lag} $table_lags {
+    set index [hanger_of [dict get $tables $role]]
+    set hanger [lindex $hangers $index]
+    puts [format "Table %s: lag %.1f ps" $role $lag]
+    lset hangers $index [dict set hanger lead [expr {-$lag}]]
+  }
+}
+
 # Write leads
 # A buffer SRAM's write inputs come from the ingress registers over short
 # paths and need hold cells against the macro's 50 ps hold, while its read
@@ -815,7 +829,7 @@ repair_timing -setup -setup_margin $setup_margin
 if {[lindex [corner_timing slow] 0] < 0} {
   unset_dont_use *_ASAP7_75t_SL
   repair_timing -setup
-  set_dont_use *_ASAP7_75t_SL
+  bar_slvt
 }
 
 # The routing stage repairs hold again on the global routes, so the margin

@@ -10,7 +10,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 set_dont_use $dont_use_cells
-set_dont_use *_ASAP7_75t_SL
+bar_slvt
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -316,8 +316,99 @@ unset_case_analysis $test_ports
 buffer_ports -inputs -buffer_cell BUFx4f_ASAP7_75t_L
 buffer_ports -outputs
 set_case_analysis 0 $test_ports
+set clock_port_buffer [expr {[info exists clock_port_cell] ? $clock_port_cell : "BUFx6f_ASAP7_75t_L"}]
 foreach port [list $core_clock_port $fabric_clock_port] {
-  insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell BUFx6f_ASAP7_75t_L
+  insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $clock_port_buffer
+}
+
+# Core clock root mux
+# Synthesis builds each root mux as one OA222 with the consensus term, about
+# 50 ps at SS on the clock's way. Where a revision names root_mux_cell, the
+# core domain's mux becomes that cell, one AO22, or two levels of a NAND2
+# with the functional clock through both. The select is static in every
+# mode, so the consensus term is not needed. The fabric domain keeps its
+# OA222: made faster too, its tree came 105 ps ahead of the core's, and the
+# shift skew between the two domains rose from 37 to 114 ps at SS.
+proc net_driver_inst {net} {
+  set driver [$net getFirstOutput]
+  expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}
+}
+
+proc rebuild_root_mux {mux_net_name func_port} {
+  global block db root_mux_cell
+  set mux_net [$block findNet $mux_net_name]
+  if {$mux_net eq "NULL"} {
+    error "No root mux output net $mux_net_name"
+  }
+  set mux [net_driver_inst $mux_net]
+  set func_net [[[lindex [[[$block findBTerm $func_port] getNet] getITerms] 0] getInst] findITerm Y]
+  set func_net [$func_net getNet]
+  set test_net [[[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst] findITerm Y]
+  set test_net [$test_net getNet]
+  set select_net [[[lindex [[[$block findBTerm scan_mode] getNet] getITerms] 0] getInst] findITerm Y]
+  set select_net [$select_net getNet]
+  set inputs {}
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set inputs [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  set others [lmap name [dict keys $inputs] {
+    set net [dict get $inputs $name]
+    expr {$net in [list $func_net $select_net] ? [continue] : $net}
+  }]
+  # The test clock reaches the mux through its repeaters, so it is the input
+  # that is neither the functional clock, the select nor the select inverted.
+  set inverted_net ""
+  foreach net $others {
+    set driver [net_driver_inst $net]
+    if {$driver ne "NULL" && [string match INV* [[$driver getMaster] getName]]
+        && [[$driver findITerm A] getNet] eq $select_net} {
+      set inverted_net $net
+    }
+  }
+  set test_nets [lmap net $others {expr {$net eq $inverted_net ? [continue] : $net}}]
+  if {![dict exists $inputs [$func_net getName]] || $inverted_net eq "" || [llength $test_nets] != 1} {
+    error "Root mux [$mux getName] on $mux_net_name is not select ? test : functional clock"
+  }
+  set test_net [lindex $test_nets 0]
+  lassign [$mux getLocation] x y
+  set master [$db findMaster $root_mux_cell]
+  set name [$mux getName]
+  odb::dbInst_destroy $mux
+  if {[string match AO22* $root_mux_cell]} {
+    set cell [odb::dbInst_create $block $master ${name}_out]
+    foreach {pin net} [list A1 $func_net A2 $inverted_net B1 $test_net B2 $select_net] {
+      [$cell findITerm $pin] connect $net
+    }
+    [$cell findITerm Y] connect $mux_net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    puts "Root mux $name rebuilt as one $root_mux_cell"
+    return
+  }
+  set stages {}
+  foreach {suffix a b} [list func $func_net $inverted_net test $test_net $select_net] {
+    set stage [odb::dbInst_create $block $master ${name}_$suffix]
+    set net [odb::dbNet_create $block ${name}_${suffix}_n]
+    [$stage findITerm A] connect $a
+    [$stage findITerm B] connect $b
+    [$stage findITerm Y] connect $net
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    lappend stages $net
+  }
+  set output [odb::dbInst_create $block $master ${name}_out]
+  [$output findITerm A] connect [lindex $stages 0]
+  [$output findITerm B] connect [lindex $stages 1]
+  [$output findITerm Y] connect $mux_net
+  $output setLocation $x $y
+  $output setPlacementStatus PLACED
+  puts "Root mux $name rebuilt as three $root_mux_cell"
+}
+
+if {[info exists root_mux_cell]} {
+  rebuild_root_mux u_core_clk_mux.clk_out $core_clock_port
 }
 set scan_clock_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
 $scan_clock_buffer swapMaster [$db findMaster BUFx12f_ASAP7_75t_L]
@@ -436,6 +527,24 @@ proc place_at_pins {pins} {
 }
 place_at_pins $port_pins
 
+# A root mux's input stages go back beside its output stage, which placement
+# leaves at the tree's root. Drawn apart, the test stage's output wire was
+# 65 ps long in shift mode on D0's first try.
+if {[info exists root_mux_cell]} {
+  foreach mux {_func _test} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string match *$mux $name] && [[$inst getMaster] getName] eq $root_mux_cell} {
+        set output [$block findInst [string range $name 0 end-[string length $mux]]_out]
+        if {$output ne "NULL"} {
+          lassign [$output getLocation] x y
+          $inst setLocation $x $y
+        }
+      }
+    }
+  }
+}
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $b0_margin
 detailed_placement
@@ -464,7 +573,7 @@ proc swap_to_slvt {margin} {
       $inst setDoNotTouch 1
     }
   }
-  set_dont_use *_ASAP7_75t_SL
+  bar_slvt
 }
 
 # The A0 margin comes first. The swap towards the B0 step follows on its own,
