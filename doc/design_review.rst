@@ -914,3 +914,144 @@ These are its findings, with what was done and what covers each.
        frozen table for ports, pins, pin order, outline and the V7 to M9
        grid only.
      - Sign-off frozen of C0.
+
+Review of revision D0
+---------------------
+
+The plan of revision D0 (the specification, section Revision D0, with the
+latency section it relies on, the architecture plan and the copy
+sequencer's change) was reviewed against the requirements alone, after D0's
+first layout. The first pass stopped partway through its findings, so a
+second pass was made the same way over the plan as revised for the first
+pass's two findings. Both passes found sound that the read, entry and
+next stages keep tokens in order and never let a copy mix two entries, that
+a token's read and a configuration access never share the table's port on
+one edge, that the interface's ordering rules hold (a packet whose beat 0
+comes after a write's completion reads the table at least 8 cycles later),
+that the design has no bypass and needs none, that an urgent access costs
+one idle cycle as in C0, that one token moves a cycle so one-beat copies
+follow each other without a gap, and the counts of added flops (116) and
+the power estimate (101.2 mW). These are their findings, numbered on from
+the review of C0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 77
+     - The latency table and the measured figures disagree by one (the
+       table puts C0's egress register in cycle 12, the test measures 11),
+       and the six-header case measures 13 on C0 where the latency section
+       said 13 by its own numbering. Counted as the table counts, D0's
+       six-header copy reaches cycle 16, the bound itself, and the claimed
+       cycle in hand is not shown.
+     - moderate
+     - The specification now states the count (the locked testbench's,
+       one less than the cycle of the egress register in the table),
+       corrects the six-header case to cycle 14 on C0, and gives both
+       numberings for D0: 15 by the testbench's count, cycle 16 by the
+       table's, against a bound of 16.
+     - The locked bench's latency test; ``make d0-bench-c0 d0-bench``
+       (minimum End.DX2, End.DT2M with split horizon, six headers, each
+       through every engine).
+   * - 78
+     - The evidence that D0 meets rests on placed runs with ideal clocks
+       that cannot be reconciled: the SID-to-flood chain moved from -29.2
+       to +43 ps and the header engine from -2.5 to +47 ps between C0's
+       measurement and D0's placement, with no RTL change on either path.
+     - serious, if it held
+     - It held for the figures as first written. C0's measurement had
+       left C0's B0 step in its settings, so repair aimed at -81.7 ps, and
+       D0's figures came from a trial with SLVT free in every repair (17%
+       of cells). The measurement now aims repair at 625 ps (run
+       d0_measure_01), and the specification quotes D0's placement with its
+       own settings (+9.1 ps at worst, the chain at +14.6 ps).
+     - Run d0_measure_01; sign-off of D0's layouts.
+   * - 79
+     - A skipped circuit costs a cycle. End.DT2M after six extension
+       headers whose lowest pruned member has an invalid rewrite entry
+       reaches 16 in D0 by the testbench's count, and with two such members
+       17, with nothing older in the way. The plan's second urgent stall on
+       one packet cannot happen, since accesses are serialized by the
+       handshake and each waits 16 cycles before it is urgent.
+     - moderate
+     - Not changed in the RTL. C0 had the same property with three skipped
+       members in hand, D0 has one. The specification states the bound for
+       a first copy with no skipped circuit ahead of it, and the
+       sentence on a second urgent stall is withdrawn.
+     - The skipped-circuit latency case of D0's bench: 13, 14 and 15 cycles
+       on C0 with none, one and two skipped members, 15, 16 and 17 on D0.
+       D0's 17 is over the bound and is listed, not passed.
+   * - 80
+     - The rewrite table's clock gate enable now ends the whole
+       backpressure chain (read stage, entry stage, next copy's take,
+       credits, written-beat compare), and a gate's enable is checked
+       earlier than a register's data.
+     - moderate
+     - No change. The enable met with room on every D0 layout (the find
+       gate's enable, on the same chain, +20.7 ps on the global routes of
+       run d0_route_02), and sign-off times every gate's enable.
+     - Sign-off slack (gating checks) of D0.
+   * - 81
+     - The egress outputs have 43.8 ps less inside the block than in C0,
+       and with an insertion of 250 ps or more they would fail.
+     - minor
+     - It does not hold as stated, because the port budgets count from the
+       mean clock arrival at the registers, not from the clock pin. The
+       outputs are timed by sign-off with the rest.
+     - Sign-off slack (output items) of D0.
+   * - 82
+     - The decap is sized from the power averaged over the whole workload
+       run, more than half of which is configuration with the data path
+       idle, so it is about half of what a flood at 1.6 GHz draws.
+     - moderate
+     - The current step at the start of traffic is measured cycle by cycle
+       from a gate-level run with D0's parasitics and set against the decap
+       placed (run d0_current_01).
+     - Run d0_current_01.
+   * - 83
+     - The read stage's hazards have no stated test: an urgent write to
+       circuit c granted in the cycle a token for c would leave the read
+       stage, an urgent read while the entry stage is stalled, a core reset
+       with every new stage full followed by an AHB-Lite access, a fabric
+       reset while a core access waits behind a full read stage, and a
+       flood of one-beat copies checked for idle cycles. A mutant that
+       drops the grant from the read stage's move would go unseen.
+     - moderate
+     - Each is a case of D0's bench (urgent write on the read stage's
+       cycle, urgent read-back behind a held entry stage, 17 core resets with
+       every stage full and an access in flight, fabric resets behind a full
+       read stage, 256 copies of one packet with no idle cycle), and the
+       mutant is a planted fault (``tests/faults/d0_urgent_no_hold.patch``)
+       that the ordering case must catch. The core-reset case found that an
+       access acknowledged less than one fabric cycle before ``rst_n`` fell
+       may end in ERROR, on C0 as on D0, and the interface document now
+       says so.
+     - ``make d0-bench d0-bench-c0 d0-bench-faults``.
+   * - 84
+     - The review saw only the first part of the copy sequencer's change.
+       If the unchanged rest still used the find's signals or the removed
+       ``next_fresh``, a copy would take another token's geometry, or the
+       buffer gate would fire out of step with its address.
+     - minor
+     - It does not hold. The rest of the sequencer reads only the
+       next-copy registers, which load with the entry on one edge, and the
+       removed signal is nowhere else.
+     - Sign-off design and bench of D0 on its RTL and both netlists; the
+       gated buffer model's checks in every run.
+   * - 85
+     - The SID-to-flood chain was met only at placement with ideal
+       clocks, and its SRAM delays come from typical-only views.
+     - moderate
+     - It held on D0's second layout, where the chain was the worst path
+       (-3.5 ps at SS) with the flood tables clocked 24 ps ahead of the SID
+       ways once routed. The flood tables are now clocked 30 ps late, which
+       their outputs (146 ps of setup slack) and input holds (103 ps) pay
+       for. The SRAM figures stay estimates, as the specification says for
+       every SRAM path.
+     - Runs d0_route_02 and d0_route_03; sign-off slack of D0.

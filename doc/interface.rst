@@ -23,7 +23,7 @@ its data bus, byte 63 in bits 511:504.
    * - ``clk``
      - in
      - core_clk
-     - Core clock, 1.35 GHz in A0 and A1, 1.41 GHz in B0, B1 and C0.
+     - Core clock, 1.35 GHz in A0 and A1, 1.41 GHz in B0, B1 and C0, 1.6 GHz in D0.
    * - ``rst_n``
      - in
      - async
@@ -182,7 +182,7 @@ payload-length drop and cap apply to IP version 6 only.
    * - 6
      - The chain meets a next header other than 0, 43, 60 or 143, or a routing
        header whose routing type is not 4 and whose Segments Left is not zero.
-       In A0 and B0, and in A1, B1 and C0 with ``CONTROL.RH_STRICT`` at 1, every
+       In A0 and B0, and in A1, B1, C0 and D0 with ``CONTROL.RH_STRICT`` at 1, every
        routing header whose routing type is not 4 gives code 6, whatever its
        Segments Left.
    * - 7
@@ -192,7 +192,7 @@ payload-length drop and cap apply to IP version 6 only.
    * - 3
      - The SID entry's behavior is neither End.DX2 nor End.DT2M.
 
-*Routing headers by revision.* In A1, B1 and C0 with ``CONTROL.RH_STRICT`` at 0
+*Routing headers by revision.* In A1, B1, C0 and D0 with ``CONTROL.RH_STRICT`` at 0
 (the reset value), a routing header (next header 43) whose routing type (its
 byte 2) is not 4 and whose Segments Left (its byte 3) is zero is walked like
 the other extension headers, as "Internet Protocol, Version 6 (IPv6)
@@ -202,12 +202,12 @@ extension header of code 4, and its bytes 0 to 3 must lie inside the window
 and the packet (code 5). Such a header never gives code 7, which belongs to
 routing type 4. A routing header of any type other than 4 with Segments Left
 not zero gives code 6, and an SRH with Segments Left not zero code 7, in every
-revision. A0 and B0, and A1, B1 and C0 with ``RH_STRICT`` at 1, end the walk with
+revision. A0 and B0, and A1, B1, C0 and D0 with ``RH_STRICT`` at 1, end the walk with
 code 6 at every routing header whose type is not 4.
 
 Note that every revision walks a hop-by-hop header (next header 0) wherever
 it appears in the chain, where RFC 8200, section 4.1, allows it only right
-after the IPv6 header. With ``RH_STRICT`` at 0, A1, B1 and C0 therefore also
+after the IPv6 header. With ``RH_STRICT`` at 0, A1, B1, C0 and D0 therefore also
 decapsulate a chain such as a type 0 routing header with Segments Left 0
 followed by a hop-by-hop header.
 
@@ -217,8 +217,8 @@ followed by a hop-by-hop header.
 
    * - routing header at the walk position
      - A0, B0
-     - A1, B1, C0, ``RH_STRICT`` = 0
-     - A1, B1, C0, ``RH_STRICT`` = 1
+     - A1, B1, C0, D0, ``RH_STRICT`` = 0
+     - A1, B1, C0, D0, ``RH_STRICT`` = 1
    * - type 4, Segments Left 0
      - walked
      - walked
@@ -291,17 +291,17 @@ get a zero-wait OKAY response.
        [16] ``CLEAR``: writing 1 starts writing zero to every entry of the
        nine tables. It reads as 1 until the last entry is written (about
        4,900 core cycles, two to three cycles an entry), then as 0. Writing 0 has no effect.
-       [17] ``RH_STRICT`` (A1, B1 and C0; read-write, reset 0): at 1 a routing
+       [17] ``RH_STRICT`` (A1, B1, C0 and D0; read-write, reset 0): at 1 a routing
        header whose routing type is not 4 gives code 6 whatever its Segments
        Left, as in A0 and B0; at 0 one with Segments Left zero is walked
        (section Pass-through reason codes). It is written with the rest of
        ``CONTROL`` and reads back what was written. In A0 and B0 the bit does
        not exist: it reads 0 and writing it has no effect, so software tells
-       A1, B1 or C0 from A0 or B0 by writing 1 and reading it back. The
+       A1, B1, C0 or D0 from A0 or B0 by writing 1 and reading it back. The
        probe should run before traffic is admitted and after ``CLEAR`` reads
        0, and write the ``PASS_PORT`` that it read with ``CLEAR`` as 0. A1,
-       B1 and C0 differ only in their clock and power, and no register
-       tells them apart (``ID`` is the same in every revision).
+       B1, C0 and D0 differ only in their clock, power and timing, and no
+       register tells them apart (``ID`` is the same in every revision).
    * - 0x0008
      - ``STATUS``
      - RO
@@ -503,11 +503,11 @@ Ordering where requests meet
      - A packet whose beat 0 is taken after the write's completion uses the
        new ``PASS_PORT``. An earlier one may use either.
    * - A ``CONTROL`` write that changes ``RH_STRICT`` and a packet in flight
-       (A1, B1, C0)
+       (A1, B1, C0, D0)
      - A packet whose beat 0 is taken after the write's completion is walked
        with the new ``RH_STRICT``. An earlier one may be walked with either,
        and a walk may meet two routing headers on either side of the change.
-   * - A core reset and ``RH_STRICT`` (A1, B1, C0)
+   * - A core reset and ``RH_STRICT`` (A1, B1, C0, D0)
      - The core reset clears ``RH_STRICT`` with the rest of ``CONTROL``. A
        read of ``CONTROL`` after the core side is available again returns 0
        in bit 17 until software writes it.
@@ -525,7 +525,10 @@ Ordering where requests meet
    * - Core reset and an AHB-Lite access
      - An access to registers or tables that waits while the core is, or has
        just been, in reset gets an ERROR response, unless the core had already
-       acknowledged it, in which case it completes normally with its data. The
+       acknowledged it, in which case it completes normally with its data.
+       An acknowledge that reaches the slave on the same fabric edge as the
+       reset does not count, so an access that the core acknowledged less
+       than one ``ahb_hclk`` cycle before ``rst_n`` fell may end either way. The
        core reset never changes the acknowledge, read data or error flag on its
        way to the fabric, so a completed read always returns the value read. A write that ends so may or
        may not have taken effect. A new access in that time gets ERROR at once.

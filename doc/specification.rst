@@ -198,8 +198,9 @@ is given below, with cycle 0 the edge at which beat 0 is taken at the pins.
    * - 12
      - Egress register, first beat on the bus.
 
-A chain of six extension headers ends its walk in cycle 8, so its copy leaves
-by cycle 13. Each engine is busy for at most 8 cycles per packet, so four
+A chain of six extension headers ends its walk a cycle later than the table
+allows for, and its copy leaves in cycle 14 (``make d0-bench-c0``). Each
+engine is busy for at most 8 cycles per packet, so four
 engines take a new packet every 2 cycles. That is line rate for the smallest
 encapsulated frame, a 40-byte IPv6 header and a 60-byte inner frame in 2
 beats. The workload run of the testbench measures it.
@@ -1409,8 +1410,13 @@ a packet whose beat 0 is taken after a write's completion reaches the read
 stage at least seven cycles later, so it reads the new entry.
 
 *Latency.* Each stage adds a cycle to every first copy, and nothing else
-moves. The locked testbench's latency test measures, in cycles from the
-first beat in to the first beat out:
+moves. The bound is counted as the locked testbench counts it, from the
+cycle in which beat 0 is taken to the cycle in which the first beat is on
+the egress bus, less one, so a figure here is one less than the cycle of
+the egress register in the table of section Latency and throughput. The
+locked testbench's latency test and the directed cases of D0's own bench
+(``make d0-bench-c0 d0-bench``, each packet alone with 32 credits, once
+through each engine) give:
 
 .. list-table::
    :header-rows: 1
@@ -1424,32 +1430,107 @@ first beat in to the first beat out:
      - 11
      - 13
      - 16
-   * - worst End.DX2 of the test
-     - 13
-     - 15
-     - 16
-   * - worst End.DT2M of the test
+   * - End.DT2M whose split-horizon mask prunes circuits
      - 11
      - 13
      - 16
-   * - worst pass-through of the test
+   * - End.DX2 after six extension headers
+     - 13
+     - 15
+     - 16
+   * - worst End.DX2 of the locked latency test
+     - 13
+     - 15
+     - 16
+   * - worst pass-through of the locked latency test
      - 13
      - 15
      - 16
 
-The cycle table of section Latency and throughput holds for D0 up to
-cycle 7, where the found circuit is registered (cycle 7) and the table read
-(cycle 8). The entry is registered in cycle 9 and every later step comes
-two cycles later, so the egress register takes the first beat in cycle 14.
-The worst case, End.DX2 after six extension headers, leaves in cycle 15,
-a cycle inside the bound. A third stage on the first copy's path would
-reach the bound exactly, so D0 takes no other cut there.
+The split-horizon read runs beside the SID read in cycle 4, so it adds
+nothing. In D0 the found circuit is registered in cycle 7, the table is read
+in cycle 8 and the entry registered in cycle 9, and every later step comes
+two cycles after C0's. A third stage on the first copy's path would bring
+the six-header case to the bound, so D0 takes no other cut there.
+
+The six-header case is 15 by the testbench's count and reaches the egress
+register in cycle 16 by the table's numbering. The bound holds for a first
+copy with nothing in the way and no skipped circuit ahead of it. A skipped
+circuit (one whose rewrite entry is not valid) costs a cycle, so a
+six-header End.DT2M packet whose lowest member is skipped comes to 16 by
+the testbench's count, and with two skipped members to 17. C0 had three
+such cycles in hand, D0 has one. An urgent table access (one that has
+waited 16 cycles) that meets a first copy on its way also holds it for a
+cycle. Accesses are serialized by the handshake and each waits 16 cycles
+before it is urgent, so urgent accesses come more than 16 cycles apart.
 
 *Paths left to the layout.* After the cuts, D0's RTL synthesized at 625 ps
 and placed with D0's settings meets with ideal clocks at +9.1 ps (run
 d0_route_01). The worst paths are the find into the read stage (+9.1 ps),
 the SID-to-flood chain (+14.6 ps), the header engines (+16.6 ps) and the
 strip pipeline (+45.1 ps). The strip network needs no stage.
+
+*Floorplan.* The outline, pins, SRAM places, channels and grid are C0's.
+The cuts removed the paths that would have called for a move: the rewrite
+table's address now comes from a register beside it and its output goes to
+registers, so the table no longer needs to stand between the sequencer and
+the buffer row, and the SID-to-flood chain meets at placement with the
+tables where they stand. D0's first layout (run d0_route_01) signed off at
++15.1 ps of setup at SS with C0's floorplan.
+
+*Clock tree.* The tree is C0's (LVT buffers, a 40 ps skew bound, every SRAM
+hung on the register tree by a feeder) with two changes. On C0's tree the
+core clock spends about 85 ps before the root: the port buffer (25 ps) and
+the root mux, which synthesis builds as one OA222 with the consensus term
+(50 ps at SS, the clock through two of its inputs). The select is static in
+both modes, so D0's placement stage rebuilds the core domain's mux as one
+AO22 (the functional clock with the inverted select, the scan clock with the
+select). That took the mean arrival at SS from 355.6 to 318.6 ps at the
+clock tree stage. The fabric domain keeps its OA222, because with both
+muxes made faster the fabric tree came 105 ps ahead of the core's and the
+shift skew between the domains rose from 37 to 114 ps at SS. It is 55 ps
+with the core mux alone. The aim of 250 ps is missed. What remains is the
+port buffer, the trunk of about 95 um from A0's pin at the middle of the
+north edge, five to seven buffer levels and the subtrees behind the 140
+clock gates, and a shorter tree needs a pin nearer the registers' centre,
+which the drop-in forbids (run d0_route_01).
+
+The second change is at the flood tables. The SID-to-flood chain stays one
+read after the other, SRAM to SRAM in one cycle, and on D0's second layout
+it was the worst path (-3.5 ps at SS), with the flood tables clocked 24 ps
+ahead of the SID ways once routed. The paths out of the flood tables had
+146 ps of setup slack and their inputs 103 ps of hold slack, so the clock
+tree stage clocks the two flood tables 30 ps after their registers, where C0
+clocked them up to 40 ps early to save hold cells.
+
+*Hold and timing correlation.* On C0 the routing stage read at least 3.6 ps
+of hold where sign-off read +0.13 ps. The cause is the router's own
+extraction, which gives C0 8% more wire capacitance than sign-off's, and
+for setup its timer's reading of inputs that one net drives as switching
+together (run c0_correlation_01). D0's routing and repair stages extract the
+routed DEF with sign-off's rules, model and cut resistances, time it with
+sign-off's reading, and check each corner and mode in a session of its own.
+On C0's release layout that agrees with sign-off within 0.93 ps on the worst
+100 setup ends at SS and 0.17 ps on the worst 100 hold ends at FF. Port
+paths stay apart in the shared session, where the router's timer takes an
+output's reference from another register's early arrival (up to 53 ps on
+shift-mode outputs at 5.4 ns of slack).
+
+With the flow reading as sign-off does, D0's repair margins were set from
+what detailed routing took. The routing stage repairs hold on the global
+routes at 10 ps, mending only the ends that miss, as in C0. Detailed
+routing then took up to 10 ps of it at 15 ends (-5.2 ps at FF), so the
+repair stage mends the ends under 4 ps on the extracted wires, places only
+the new cells and routes only their nets again (68 hold cells on the release
+layout, run d0_route_05).
+
+*Spares, decap and thresholds.* The spare mix and the spare flops on the
+chains are C0's. The decap need follows D0's own power on the workload
+(clock tree 6.29, registers 10.50, logic 5.36 mW at 625 ps, from the
+sign-off of run d0_route_01). SLVT stays a threshold swap of the cells on
+failing paths, as in C0, and comes to 16.6% of cells against the cap of
+28%. D0's stages run on 4 threads, so that its layout fits beside A0's in
+continuous integration.
 
 *RTL changes.* D0's RTL is C0's with ``eco/d0_speed.patch`` on top:
 

@@ -278,9 +278,20 @@ beat in to the first beat out:
    [10418] latency: worst DX2 13, DT2M 11, pass-through 13 cycles
    [10905] latency: DX2 at 40 alone, 12 times: 11 cycles
 
-So C0 has 3 cycles in hand against the 16-cycle bound at its worst packet,
-and 5 at the minimum End.DX2 frame. The test's End.DT2M packets have no
-split-horizon mask. Two cuts on the first copy's path cost 2 cycles.
+The test's End.DT2M packets have no split-horizon mask, so D0's own bench
+(``make d0-bench-c0``, on C0's RTL) sends the cases that the cuts must be
+paid from, each alone with 32 credits, once through each engine:
+
+.. code-block:: text
+
+   LATENCY C0 minimum End.DX2, 40 + 60 bytes in two beats: 11 cycles (each engine: 11 11 11 11 11)
+   LATENCY C0 End.DT2M, mask 2 prunes circuits 0, 128 and 255: 11 cycles (each engine: 11 11 11 11 11)
+   LATENCY C0 End.DX2 after six extension headers: 13 cycles (each engine: 13 13 13 13 13)
+
+So C0 has 5 cycles in hand against the 16-cycle bound at the minimum
+End.DX2 frame and behind a split-horizon read, and 3 at its worst packet,
+End.DX2 after six extension headers. Two cuts on the first copy's path cost
+2 cycles and leave one.
 
 Not done here: the placed case was not taken through the clock tree, and
 neither case was timed at FF.

@@ -405,3 +405,48 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 72 passed, 0 failed in 1,516 s
+   * - c0_correlation_01
+     - C0's release layout timed as the routing stage does and as sign-off does, against sign-off's tables (``make timing-correlation-c0``)
+     - +39.7 (sign-off's way)
+     - 0
+     - +0.2 (sign-off's way, FF)
+     - n/a
+     - n/a
+     - 60,219
+     - hold 3.47 ps off sign-off at worst, 0.17 with OpenROAD's extraction; func setup 13.98, then 0.93 with joint inputs off
+   * - d0_measure_01
+     - C0 at D0's 625.0 ps: synthesized and placed at 625 ps, and C0's routed layout with its sign-off parasitics (``make measure-c0-at-d0``)
+     - -73.8 placed, -42.0 routed (625.0 ps)
+     - -7,701 placed
+     - not timed
+     - n/a
+     - n/a
+     - 58,055 placed
+     - both sides of the rewrite table short at once (-53.1 in, -73.8 out); first copy 11, 11 and 13 cycles
+   * - d0_route_01
+     - D0's first layout at 625.0 ps, C0's settings (8 threads), and its sign-off signoff_d0_try1
+     - +15.1 (sign-off)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0
+     - 62,349
+     - every sign-off check passed but the record; 101.07 mW; 9,910.1 um2; clock 355.6 ps at SS
+   * - d0_route_02 to d0_route_04
+     - AO22 core root mux, 4 threads, D0's decap; flood tables 30 ps late; timing as sign-off reads it
+     - -3.5, +13.9, +19.6 (as sign-off)
+     - 0
+     - +0.1, -5.1, -5.2 (as sign-off)
+     - 0
+     - 0
+     - 62,447 to 62,569
+     - clock 318.6 ps at SS; SID-to-flood chain from -3.5 to +13.9 ps
+   * - d0_route_05
+     - D0's release layout: hold mended on the extracted wires (``make d0``)
+     - +19.7 (as sign-off)
+     - 0
+     - +4.2 (as sign-off, FF)
+     - 0
+     - 0
+     - 62,447 and 68 hold cells
+     - 16.6% SLVT
