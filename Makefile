@@ -653,9 +653,10 @@ signoff-c0: gds-c0 c0-synth
 # split by class, and the power of the whole run, the traffic phases and
 # configuration from gate-level runs of the final netlist with the typical
 # corner's parasitics. Each reads the sign-off run of its revision.
-# $(call power_record,WORK,DESIGN,NETLIST,SIGNOFF_DIR,MODELS[,DUTY_OPTIONS])
+# $(call power_record,WORK,DESIGN,NETLIST,SIGNOFF_DIR,MODELS[,DUTY_OPTIONS[,RUN_OPTIONS]])
+# RUN_OPTIONS give the workload's plusargs and period where they are not C0's.
 define power_record
-python3 scripts/power_duty.py --design $(2) --models $(5) $(6) \
+python3 scripts/power_duty.py --design $(2) --models $(5) $(6) $(7) \
   --simulate '$(call simulate,{top},1,{sources},{plusargs})' --work $(1)/duty --self-test
 python3 scripts/power_breakdown.py --instances $(4)/power/instances.tsv --netlist $(3) \
   --edges $(1)/duty/edges_whole_run.json --models $(5) \
@@ -663,7 +664,7 @@ python3 scripts/power_breakdown.py --instances $(4)/power/instances.tsv --netlis
   --json $(1)/signoff_classes.json --self-test
 for window in whole traffic configuration; do \
   python3 scripts/power_window.py --netlist $(3) --spef $(4)/parasitics/TT.spef --design $(2) --models $(5) \
-    --duty $(1)/duty/duty.json --window $$window \
+    --duty $(1)/duty/duty.json --window $$window $(7) $(8) \
     --simulate '$(call simulate_gates,{top},{sources} {plusargs})' \
     --route '$(call place_and_route,{script},{log})' --work $(1)/$$window \
     $$([ $$window = whole ] && echo --self-test --reference-mw \
@@ -741,9 +742,15 @@ layout-check-d0: $(D0_DIR)/2_place.def
 	python3 scripts/check_layout.py --floorplan $(D0_DIR)/1_floorplan.def --placed $(D0_DIR)/2_place.def \
 	  --chains $(D0_DIR)/2_scan_chains.txt --spares-on-chains
 
+# D0's routing stage leaves the hold ends that detailed routing took below
+# the margin to the repair stage, which mends them on the extracted wires, so
+# only the repair stage's timing counts, as sign-off reads it too
 route-check-d0: $(D0_DIR)/5_repair.def
-	python3 scripts/check_route.py $(D0_DIR)/reports/4_route.txt
+	python3 scripts/check_route.py $(D0_DIR)/reports/4_route.txt --no-timing
 	python3 scripts/check_route.py $(D0_DIR)/reports/5_repair.txt --electrical
+	! python3 scripts/check_route.py tests/cases/bad_route_summary_signoff.txt --pending /dev/null --electrical \
+	  > build/checks_bad_route_signoff.log 2>&1
+	grep -q '^FAIL     route_signoff_hold_func_ff_ps' build/checks_bad_route_signoff.log
 
 scan-shift-d0: $(D0_DIR)/final.def $(D0_DESIGN)
 	@mkdir -p $(D0_DFT_DIR)
@@ -783,7 +790,8 @@ signoff-d0: gds-d0 d0-synth
 	  spare-check-d0 decap-check-d0 timing-correlation-d0 power-d0 current-step-d0 abstract-check-d0 port-timing-d0
 
 power-d0: $(D0_DESIGN)
-	$(call power_record,build/power_d0,$(D0_DESIGN),$(D0_DIR)/final.v,$(D0_SIGNOFF_DIR),$(D0_SRC_DIR)/gated_models,--gated)
+	$(call power_record,build/power_d0,$(D0_DESIGN),$(D0_DIR)/final.v,$(D0_SIGNOFF_DIR),$(D0_SRC_DIR)/gated_models,--gated,\
+	  --plusargs '+test=workload +period_ns=0.625',--core-period-ns 0.625)
 
 # The patched bench on D0's RTL with the buffer's gate checks bound in
 D0_GATE_CHECK_FILES = $(D0_RTL_FILES) $(D0_SRC_DIR)/gated_models/*.sv $(D0_SRC_DIR)/tb/decap_model_pkg.sv \
@@ -801,7 +809,9 @@ signoff-function-d0: $(D0_DESIGN)
 	signoff run $(D0_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_function_d0
 
 # D0's final layout timed as sign-off does, against D0's sign-off tables,
-# held to 1 ps on the worst 100 setup ends at SS and hold ends at FF
+# held to 1 ps on the worst 100 setup ends at SS and hold ends at FF. Port
+# paths over it stand as the open item of signoff/pending lists them, and
+# without that row the same tables must fail.
 D0_CORRELATION_DIR := build/correlation_d0
 
 timing-correlation-d0: $(D0_DIR)/final.def $(D0_SIGNOFF_DIR)/report.json
@@ -810,7 +820,11 @@ timing-correlation-d0: $(D0_DIR)/final.def $(D0_SIGNOFF_DIR)/report.json
 	  CORRELATION_THREADS=$(CHECK_THREADS) $(call place_and_route,scripts/timing_correlation.tcl,$(D0_CORRELATION_DIR)/signoff.log)
 	python3 scripts/timing_correlation.py $(D0_CORRELATION_DIR)/signoff $(D0_SIGNOFF_DIR)/timing --title "D0 timed as sign-off"
 	python3 scripts/timing_correlation.py $(D0_CORRELATION_DIR)/signoff $(D0_SIGNOFF_DIR)/timing --summary \
-	  --lists func:setup,func:hold,shift:hold --limit-ps 1.0 --title "D0 timed as sign-off, held to 1 ps"
+	  --lists func:setup,func:hold,shift:hold --limit-ps 1.0 --pending signoff/pending --key timing_correlation_d0 \
+	  --title "D0 timed as sign-off, held to 1 ps, port paths as listed"
+	! python3 scripts/timing_correlation.py $(D0_CORRELATION_DIR)/signoff $(D0_SIGNOFF_DIR)/timing --summary \
+	  --lists func:setup,func:hold,shift:hold --limit-ps 1.0 --pending /dev/null --key timing_correlation_d0 \
+	  > build/checks_bad_correlation_d0.log 2>&1
 
 # Supply current by core cycle at the start of traffic (review finding 71).
 # One gate-level run of D0's routed netlist over the first beats of the

@@ -144,6 +144,56 @@ For software nothing changes against A1 and B1. ``CONTROL[17]``
 ``RH_STRICT`` behaves as it does there, with the same reset value,
 read-back and ordering, and no register tells A1, B1 and C0 apart.
 
+Revision D0
+~~~~~~~~~~~
+
+D0 is the 1.6 GHz speed grade: new base layers with C0's function, clock
+gates and register map, and the core clock at 625.0 ps (the specification,
+section Revision D0). It drops into the place of A0, B0 and C0:
+
+- the outline, pins, pin order and the M8 and M9 grid are A0's. Its pin
+  table equals the other five revisions' (``make pin-table``), its abstract
+  equals C0's in outline, pins and routing blockages on M1 to M9 (``make
+  abstract-check-d0``), and sign-off holds its ports, pins, outline and V7
+  to M9 to A0's final layout;
+- the chip-level constraints take the new period: 3% of setup uncertainty
+  (18.75 ps), 40% of the period outside for the ingress and ``out_credit``
+  inputs (250.0 ps) and 45% for the egress and ``in_ready`` outputs
+  (281.25 ps), counted from the mean clock arrival at the block's
+  registers, as before. The AHB-Lite budgets, fabric clock and scan shift
+  are C0's. The ``rst_n`` wires are bounded to 600 ps, under one core
+  period;
+- the timing model is written anew from D0's layout and differs from C0's
+  at every arc. ``make port-timing-d0`` compares the two arc by arc at each
+  corner: the same 2,386 arcs, pin capacitance within 0.8 fF,
+  clock-to-output within 73 ps at SS (12 ps on average) and 36 ps at FF,
+  and the setup and hold constraints at the inputs within 160 ps at SS at
+  the corners of their tables (38 to 45 ps on average). A chip timing run
+  must take D0's models;
+- the core domain's root mux is an AO22 in D0, not synthesis's OA222 with
+  the consensus term, so in a timer the select alone removes the other
+  clock. The chip keeps the unused clocks low in each mode all the same;
+- the scan chain file is D0's own, with the spare flops on the chains as in
+  C0.
+
+What changes for the chip is the clock and, with it, power. On the workload
+at TT the block takes 101.3 mW against C0's 94.1 mW, 163.9 mW in the traffic
+phases alone (145.9 mW in C0), and 3.42 mW of it is leakage. The static drop
+is at most 0.81% of the supply, on VSS. The current steps when traffic
+starts, as in C0 but faster: from 20.6 mA to about 190 mA a rail in the
+mean by the 14th cycle (8.75 ns) after the first beat, with a rise of up
+to 133 mA from one cycle to the next. The block's 92.3 pF of decap holds
+the ripple within a cycle and only 1 to 3% of the step's charge over 4 to 8
+cycles, so the chip's supply network must carry the step on each pipe that
+starts at once (run d0_current_01). The mean core clock arrival at the
+registers is 321.7 ps at SS and 192.2 ps at FF. Every first copy leaves two
+cycles later than in C0, 13 cycles at the minimum End.DX2 frame and 15 at
+the worst packet of the test, against the bound of 16.
+
+For software nothing changes against C0. ``RH_STRICT`` and every register
+behave as there, and no register tells C0 and D0 apart. Table accesses keep
+their ordering rules.
+
 Clocks
 ------
 
@@ -678,10 +728,10 @@ Hand-off views
 --------------
 
 Each revision is handed over as its own set, built by the Makefile from the
-routed database. ``make handoff`` gathers the five sets, A0's into
+routed database. ``make handoff`` gathers the six sets, A0's into
 ``build/handoff/a0``, B0's into ``build/handoff/b0``, A1's into
-``build/handoff/a1``, B1's into ``build/handoff/b1`` and C0's into
-``build/handoff/c0``. Each folder carries
+``build/handoff/a1``, B1's into ``build/handoff/b1``, C0's into
+``build/handoff/c0`` and D0's into ``build/handoff/d0``. Each folder carries
 ``manifest.txt``, which gives every file's size, SHA-256 and the make target
 that builds it (``make gds``, ``make finish`` and ``make views`` for A0,
 ``make gds-b0``, ``make eco`` and ``make views-b0`` for B0, ``make gds-a1``,
@@ -694,7 +744,9 @@ the start revision (``masks.txt``). C0's set holds 19 files: the table's
 files, its RTL patches (``rtl.patch``, ``c0_power.patch``), the gated
 buffer model (``fakeregfile_128x64.sv``), the abstract comparison with B0's
 (``abstract.txt``) and the port timing comparison with B1's at each corner
-(``port_timing.slow.txt``, ``port_timing.fast.txt``).
+(``port_timing.slow.txt``, ``port_timing.fast.txt``). D0's set holds 20
+files: C0's kinds, with ``d0_speed.patch`` as a third RTL patch, and the
+abstract and port timing compared with C0's.
 
 .. list-table::
    :header-rows: 1

@@ -11,6 +11,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("summary", help="the routing stage's summary, reports/4_route.txt")
 parser.add_argument("--pending", default="signoff/pending")
 parser.add_argument("--electrical", action="store_true", help="the summary must also count no slew, load or fanout violator")
+parser.add_argument("--no-timing", action="store_true",
+                    help="hold the summary to routing alone, for a stage whose timing a later stage mends")
 args = parser.parse_args()
 
 # Pending rows of the project's own checks have keys without a colon
@@ -46,9 +48,17 @@ for name in ("overflow", "drc_violations") + (("electrical_violations",) if args
 routed = {corner: values for (stage, corner), values in timing.items() if stage == "routed"}
 if not routed:
     sys.exit(f"FAIL  {args.summary} has no routed timing")
-for corner, (setup, hold) in sorted(routed.items()):
-    items.append((f"route_setup_{corner}", setup >= 0, f"setup WNS {setup:.1f} ps at the {corner} corner"))
-    items.append((f"route_hold_{corner}", hold >= 0, f"hold WNS {hold:.1f} ps at the {corner} corner"))
+if not args.no_timing:
+    for corner, (setup, hold) in sorted(routed.items()):
+        items.append((f"route_setup_{corner}", setup >= 0, f"setup WNS {setup:.1f} ps at the {corner} corner"))
+        items.append((f"route_hold_{corner}", hold >= 0, f"hold WNS {hold:.1f} ps at the {corner} corner"))
+
+# A stage that times as sign-off does, one corner and mode a session, gives
+# those worst slacks too, and they count like the rest
+for name, value in sorted(figures.items()):
+    found = re.match(r"signoff_(setup|hold)_(\w+)_ps$", name)
+    if found and not args.no_timing:
+        items.append((f"route_{name}", value >= 0, f"{found.group(1)} WNS {value:.1f} ps as sign-off times it, {found.group(2)}"))
 
 failed = 0
 for key, good, text in items:

@@ -49,6 +49,13 @@ def read_signoff(path, side):
     return slacks
 
 
+PORT_STARTS = {}
+
+
+def is_pin(name):
+    return "/" in name
+
+
 def read_flow(path, mode, corner, side):
     """Worst slack in ps of each endpoint, from a table of scripts/timing_correlation.tcl."""
     slacks = {}
@@ -68,6 +75,8 @@ def read_flow(path, mode, corner, side):
             except ValueError:
                 fail(f"{path}:{number}: unparsed slack: {line.strip()}")
             endpoint = fields[4]
+            if endpoint not in slacks or slack < slacks[endpoint]:
+                PORT_STARTS[(mode, corner, SIDE_NAMES[side], endpoint)] = not is_pin(fields[6])
             slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
     if not header or not slacks:
         fail(f"{path}: no header or no endpoints")
@@ -102,6 +111,8 @@ def main():
     parser.add_argument("--summary", action="store_true", help="print the summary table only")
     parser.add_argument("--lists", default="func:setup,shift:setup,func:hold,shift:hold",
                         help="lists compared, as MODE:setup (at SS) or MODE:hold (at FF), comma-separated")
+    parser.add_argument("--pending", help="file of open items; a row KEY_ports lets port paths over the limit stand as listed")
+    parser.add_argument("--key", default="timing_correlation", help="the key of this comparison's rows in --pending")
     args = parser.parse_args()
     shown = args.limit_ps if args.limit_ps is not None else 1.0
 
@@ -149,9 +160,34 @@ def main():
     for mode, corner, check, endpoint in absent:
         print(f"timing_correlation: {endpoint} ({mode}, {check} at {corner}) is absent from the flow's table", file=sys.stderr)
         failed = True
-    if args.limit_ps is not None and largest > args.limit_ps:
-        print(f"timing_correlation: largest difference {largest:.2f} ps is over the limit of {args.limit_ps:g} ps", file=sys.stderr)
-        failed = True
+    # A port path is an end at an output port or a path from an input port.
+    # Where the open items list this comparison's port paths, those stand as
+    # listed and every other end must still be within the limit.
+    listed = None
+    if args.pending:
+        try:
+            for line in open(args.pending):
+                words = line.split(None, 1)
+                if words and words[0] == f"{args.key}_ports":
+                    listed = words[1].strip() if len(words) > 1 else ""
+        except OSError as error:
+            fail(f"{args.pending}: {error.strerror}")
+    if args.limit_ps is not None:
+        beyond = [row for row in over if abs(row[-1]) > args.limit_ps]
+        ports = [row for row in beyond if not is_pin(row[3]) or PORT_STARTS.get((row[0], row[1], row[2], row[3]))]
+        others = [row for row in beyond if row not in ports]
+        if listed is not None:
+            for mode, corner, check, endpoint, slack, mine, difference in ports:
+                print(f"PENDING  {endpoint} ({mode}, {check} at {corner}): {difference:+.2f} ps, a port path ({listed})")
+            if not ports:
+                print(f"timing_correlation: {args.key}_ports is listed in {args.pending} but no port path is over "
+                      f"{args.limit_ps:g} ps; remove the row", file=sys.stderr)
+                failed = True
+            beyond = others
+        if beyond:
+            worst = max(abs(row[-1]) for row in beyond)
+            print(f"timing_correlation: largest difference {worst:.2f} ps is over the limit of {args.limit_ps:g} ps", file=sys.stderr)
+            failed = True
     sys.exit(1 if failed else 0)
 
 
