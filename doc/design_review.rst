@@ -1012,7 +1012,10 @@ the review of C0.
      - moderate
      - The current step at the start of traffic is measured cycle by cycle
        from a gate-level run with D0's parasitics and set against the decap
-       placed (run d0_current_01).
+       placed: from 20.6 mA to about 190 mA a rail by cycle 14, which the
+       92.3 pF of decap holds only 1 to 3% of over 4 to 8 cycles. The decap
+       stays sized for the ripple within a cycle, and the step is left to
+       the chip's supply, as the integration notes say.
      - Run d0_current_01.
    * - 83
      - The read stage's hazards have no stated test: an urgent write to

@@ -1551,8 +1551,19 @@ continuous integration.
    * - only copy tokens read the table
      - a pass or drop token's read was never used
 
+*Sign-off.* ``signoff/slider_decap_d0.toml`` includes D0's locked limits
+(C0's, with the core clock at 625.0 ps, its uncertainty and port budgets, a
+longest crossing bound of 1.25 ns and the power goal of 110 mW) and signs
+off both modes with ``constraints/func.sdc`` and ``constraints/d0.sdc``.
+It takes the gated buffer model for the buffer macros, holds the ports,
+pins, pin order, outline and V7 to M9 to A0's final layout, and plants
+C0's three faults in D0's RTL. D0's release layout signed off at +20.0 ps
+of setup at SS, +4.1 ps of hold at FF and 101.27 mW (run signoff_d0_01).
+
 *Power.* C0 takes 94.07 mW on the workload run: 37.5 mW of fixed SRAM
 power, 3.3 mW of leakage and 53.2 mW that scales with the clock. At 625 ps
 the last part comes to 60.4 mW, so D0 is estimated at about 101 mW before
 the sizing that speed costs, inside the 110 mW goal. The two stages add 116
-flops (13,159 against C0's 13,043 after synthesis).
+flops (13,159 against C0's 13,043 after synthesis). D0 signed off at
+101.27 mW, with 60.35 mW of clocked power against the 60.4 mW of the
+estimate (run power_d0_01).

@@ -450,3 +450,48 @@ this table give the causes, fixes and report lines.
      - 0
      - 62,447 and 68 hold cells
      - 16.6% SLVT
+   * - bench_05
+     - D0's own bench on C0's and D0's RTL, 30 planted faults and bad stimuli, C0's mutant 12 (``make d0-bench-c0 d0-bench d0-bench-faults d0-bench-mutant12``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - first copy 13, 13 and 15 cycles on D0 (11, 11, 13 on C0); 17 with two skipped circuits, a miss
+   * - signoff_d0_01
+     - ``make signoff-d0 RECORD=--record`` at 80f62cd on the release layout d0_route_05
+     - +20.0 (625.0 ps)
+     - 0
+     - +4.1 (FF, shift)
+     - 0
+     - 0
+     - 62,515
+     - SIGNOFF PASS for slider_decap_d0 and its project checks; 101.27 mW; 9,906.7 um2; 0.81% drop
+   * - power_d0_01
+     - D0's power by class and phase against C0's (``make power-d0``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 101.27 mW (C0 94.07); traffic phases 163.9 mW (145.9); configuration 53.1 mW (51.1)
+   * - d0_current_01
+     - D0's supply current by cycle at the start of traffic against its decap (``make current-step-d0``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20.6 to about 190 mA by cycle 14; 133 mA in one cycle; decap holds 1 to 3% of the step over 4 to 8 cycles
+   * - d0_correlation_01
+     - D0's release layout timed as sign-off does, against its sign-off tables (``make timing-correlation-d0``)
+     - +19.7 (flow), +20.0 (sign-off)
+     - 0
+     - +4.1 (both)
+     - n/a
+     - n/a
+     - 62,515
+     - register ends within 0.34 ps (setup) and 0.16 ps (hold); port paths up to 22.9 ps, listed
