@@ -495,3 +495,12 @@ this table give the causes, fixes and report lines.
      - n/a
      - 62,515
      - register ends within 0.34 ps (setup) and 0.16 ps (hold); port paths up to 22.9 ps, listed
+   * - d0_compare_01
+     - D0 beside C0 at their own periods: worst paths, endpoint histogram by unit, cells by class
+     - +20.0 (D0), +39.7 (C0)
+     - 0
+     - +4.1 (D0), +0.1 (C0)
+     - n/a
+     - n/a
+     - n/a
+     - D0's tightest register path is the SID-to-flood chain; 1,213 clock cells against C0's 984
