@@ -504,3 +504,12 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - D0's tightest register path is the SID-to-flood chain; 1,213 clock cells against C0's 984
+   * - ci_10
+     - ``.ci/run`` on a clean clone at ff21d9b, with D0 through routing, proofs, checks and hand-off beside the other five
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 93 passed, 0 failed in 1,490 s; every final DEF byte-identical to the work tree's
