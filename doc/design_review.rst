@@ -986,7 +986,7 @@ the review of C0.
        sentence on a second urgent stall is withdrawn.
      - The skipped-circuit latency case of D0's bench: 13, 14 and 15 cycles
        on C0 with none, one and two skipped members, 15, 16 and 17 on D0.
-       D0's 17 is over the bound and is listed, not passed.
+       D0's 17 is over the bound and stands in ``signoff/pending``.
    * - 80
      - The rewrite table's clock gate enable now ends the whole
        backpressure chain (read stage, entry stage, next copy's take,

@@ -55,11 +55,18 @@ engine gave the same figure.
 
 .. code-block:: text
 
-   LATENCY D0 End.DT2M after six extension headers, lowest two members not valid: 17 cycles (each engine: 17 17 17 17 17), OVER the 16-cycle bound, listed and not checked
-   OVER  D0 skip_latency, 0 s: 1 figure over the bound, listed and not checked
+   LATENCY D0 End.DT2M after six extension headers, lowest two members not valid: 17 cycles (each engine: 17 17 17 17 17), OVER the 16-cycle bound
+   PENDING  D0 skip_latency, 0 s: 1 figure over the bound (a skipped circuit costs D0 a cycle, ...)
 
 The last row is a miss of D0 (review finding 79). A skipped circuit costs a
 cycle, C0 had three such cycles in hand at its worst packet and D0 has one.
+A case with a figure over its bound fails the target unless
+``signoff/pending`` lists it, and this one stands there as
+``d0_bench_D0_skip_latency``. Without the row ``make d0-bench`` fails:
+
+.. code-block:: text
+
+   FAIL  D0 skip_latency, 1 figure over the bound, not listed in signoff/pending
 
 Cases
 -----
@@ -121,7 +128,7 @@ Cases
    * - skip_latency
      - the skipped-circuit rows above
      - pass
-     - over, listed
+     - over, listed in ``signoff/pending``
 
 The reset_access case found that a read which the core acknowledged less
 than one fabric cycle before ``rst_n`` fell can end in ERROR, on C0 as on

@@ -29,8 +29,10 @@ d0_bench = $(call simulate,d0_bench_tb,1,$(5) $(2) $(1)/gated_models/*.sv $(1)/t
 
 # Every case once, then the figures of all of them. A case that does not end
 # in BENCH PASS fails the target, after the others have run. A case that
-# ends in BENCH OVER ran clean but lists figures over a bound that it does
-# not check, and is shown as OVER without failing the target.
+# ends in BENCH OVER ran clean but has figures over a bound. It fails too,
+# unless signoff/pending lists it as d0_bench_REVISION_CASE, and then shows
+# as a listed miss. A listed case that no longer goes over fails, so that
+# its row is removed.
 # $(call d0_bench_cases,SOURCE_DIR,RTL_FILES,REVISION,PERIOD,DEFINES,LOG_DIR,CASES)
 define d0_bench_cases
 @mkdir -p $(6)
@@ -38,10 +40,14 @@ define d0_bench_cases
 for case in $(7); do \
   start=$$(date +%s); log=$(6)/$$case.log; \
   if $(call d0_bench,$(1),$(2),$(3),$(4),$(5),$$case,$$log); then ran=1; else ran=0; fi; \
+  listed=$$(awk -v key=d0_bench_$(3)_$$case '$$1 == key { $$1 = ""; print substr($$0, 2) }' signoff/pending); \
   if [ $$ran = 1 ] && grep -q '^BENCH PASS' $$log; then \
     echo "PASS  $(3) $$case, $$(( $$(date +%s) - start )) s"; \
+    if [ -n "$$listed" ]; then echo "FAIL  $(3) $$case is listed in signoff/pending but met; remove the row"; failed="$$failed $$case"; fi; \
+  elif [ $$ran = 1 ] && grep -q '^BENCH OVER' $$log && ! grep -q 'BENCH FAIL' $$log && [ -n "$$listed" ]; then \
+    echo "PENDING  $(3) $$case, $$(( $$(date +%s) - start )) s: $$(sed -n 's/^BENCH OVER //p' $$log) ($$listed)"; \
   elif [ $$ran = 1 ] && grep -q '^BENCH OVER' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-    echo "OVER  $(3) $$case, $$(( $$(date +%s) - start )) s: $$(sed -n 's/^BENCH OVER //p' $$log)"; \
+    echo "FAIL  $(3) $$case, $$(sed -n 's/^BENCH OVER //p' $$log), not listed in signoff/pending"; failed="$$failed $$case"; \
   else \
     echo "FAIL  $(3) $$case"; grep -m 5 'BENCH FAIL' $$log; failed="$$failed $$case"; \
   fi; \

@@ -1692,7 +1692,7 @@ module d0_bench_tb;
       end
       $display("LATENCY %s %s: %0d cycles (each engine:%s), %s the %0d-cycle bound%s", revision, labels[which], worst,
                each, (worst > LATENCY_LIMIT) ? "OVER" : "within", LATENCY_LIMIT,
-               (worst > LATENCY_LIMIT) ? ", listed and not checked" : "");
+               "");
       if (worst > LATENCY_LIMIT) figures_over++;
     end
     reg_read(ADDR_COPY_SKIP, skipped);
@@ -1753,7 +1753,7 @@ module d0_bench_tb;
     core_cycles(100);
     if (expect_queue.size() > 0 || rx_active) fail("copies still expected at the end");
     if (errors == 0 && failures == 0 && figures_over > 0)
-      $display("BENCH OVER %0d figure%s over the bound, listed and not checked", figures_over,
+      $display("BENCH OVER %0d figure%s over the bound", figures_over,
                (figures_over == 1) ? "" : "s");
     else if (errors == 0 && failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors, %0d stray-write check failures", errors, failures);
