@@ -47,3 +47,13 @@ manifest.
 Not run here: the sign-off command's whole runs and the project checks that
 follow them (power, current step, timing correlation against sign-off's
 tables), which need a sign-off run of each level.
+
+Second run
+----------
+
+After the D0 bench's change that makes a figure over its bound fail unless
+``signoff/pending`` lists it, a clean clone at commit b01f4b7 ran
+``.ci/run`` again the same way (run ci_11): 93 passed, 0 failed in 1,421 s
+(23.7 minutes), with ``d0-bench`` showing the skipped-circuit case as a
+listed miss. Every final DEF was again the same, byte for byte, as the work
+tree's. Later commits change only the README.

@@ -513,3 +513,12 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 93 passed, 0 failed in 1,490 s; every final DEF byte-identical to the work tree's
+   * - ci_11
+     - ``.ci/run`` on a clean clone at b01f4b7, after the D0 bench's listed-miss rule (recorded in ci_10)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 93 passed, 0 failed in 1,421 s; every final DEF byte-identical
