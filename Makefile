@@ -53,6 +53,7 @@ define hash_inputs
   if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
+.PHONY: slvt-check slvt-check-b0 slvt-check-a1 slvt-check-b1 slvt-check-c0 slvt-check-d0 early-b0 early-a1 early-b1 early-c0 early-d0
 .PHONY: timing-correlation-d0 views-d0 abstract-check-d0 port-timing-d0 measure-c0-at-d0 layout-check-d0 route-check-d0 scan-shift-d0 reset-check-d0 equiv-d0 spare-check-d0 decap-check-d0 hold-classes-d0 signoff-d0 power-d0 gate-checks-d0 signoff-function-d0
 .PHONY: d0-src d0-synth equiv-d0-synth d0-floorplan d0-place d0-cts d0-route d0-repair d0 gds-d0
 .PHONY: timing-correlation-c0 timing-correlation-check
@@ -201,7 +202,7 @@ signoff-b0: gds-b0
 	signoff run $(B0_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD)
 	python3 scripts/ir_map.py build/signoff/slider_decap_b0/ir/VDD.voltage.csv --out $(B0_DIR)/reports/ir_vdd.png
 	python3 scripts/ir_map.py build/signoff/slider_decap_b0/ir/VSS.voltage.csv --ground --out $(B0_DIR)/reports/ir_vss.png
-	$(MAKE) eco-check equiv-b0 scan-shift-b0 reset-check-b0 spare-check-b0
+	$(MAKE) eco-check equiv-b0 scan-shift-b0 reset-check-b0 spare-check-b0 slvt-check-b0
 
 # A1 and B1: a functional fix in metal
 # The fix is made on copies of A0's and B0's routed databases. Its RTL and
@@ -338,13 +339,13 @@ signoff-a1: gds-a1 a1-synth
 	signoff run $(A1_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD)
 	python3 scripts/ir_map.py build/signoff/slider_decap_a1/ir/VDD.voltage.csv --out $(A1_DIR)/reports/ir_vdd.png
 	python3 scripts/ir_map.py build/signoff/slider_decap_a1/ir/VSS.voltage.csv --ground --out $(A1_DIR)/reports/ir_vss.png
-	$(MAKE) equiv-a1-synth equiv-a1 scan-shift-a1 reset-check-a1 spare-check-a1 masks-a1
+	$(MAKE) equiv-a1-synth equiv-a1 scan-shift-a1 reset-check-a1 spare-check-a1 masks-a1 slvt-check-a1
 
 signoff-b1: gds-b1 a1-synth
 	signoff run $(B1_SIGNOFF_CONFIG) -j $(THREADS) $(RECORD)
 	python3 scripts/ir_map.py build/signoff/slider_decap_b1/ir/VDD.voltage.csv --out $(B1_DIR)/reports/ir_vdd.png
 	python3 scripts/ir_map.py build/signoff/slider_decap_b1/ir/VSS.voltage.csv --ground --out $(B1_DIR)/reports/ir_vss.png
-	$(MAKE) equiv-a1-synth equiv-b1 scan-shift-b1 reset-check-b1 spare-check-b1 masks-b1
+	$(MAKE) equiv-a1-synth equiv-b1 scan-shift-b1 reset-check-b1 spare-check-b1 masks-b1 slvt-check-b1
 
 # Masks of A1 and B1: each GDS compared layer by layer with its start's
 # (A0's, B0's), flattened, by XOR. Every drawing layer but M1 to M7 and V1 to
@@ -646,7 +647,7 @@ signoff-c0: gds-c0 c0-synth
 	python3 scripts/ir_map.py build/signoff/slider_decap_c0/ir/VDD.voltage.csv --out $(C0_DIR)/reports/ir_vdd.png
 	python3 scripts/ir_map.py build/signoff/slider_decap_c0/ir/VSS.voltage.csv --ground --out $(C0_DIR)/reports/ir_vss.png
 	$(MAKE) model-check-c0 gate-checks-c0 equiv-c0-synth equiv-c0 layout-check-c0 route-check-c0 scan-shift-c0 reset-check-c0 \
-	  spare-check-c0 decap-check-c0 decap-need-c0 power-c0 abstract-check-c0 port-timing-c0
+	  spare-check-c0 decap-check-c0 decap-need-c0 power-c0 abstract-check-c0 port-timing-c0 slvt-check-c0
 
 # Power by class and phase
 # The duty of each SRAM port by phase from an RTL run, the sign-off figure
@@ -787,7 +788,8 @@ signoff-d0: gds-d0 d0-synth
 	python3 scripts/ir_map.py build/signoff/slider_decap_d0/ir/VDD.voltage.csv --out $(D0_DIR)/reports/ir_vdd.png
 	python3 scripts/ir_map.py build/signoff/slider_decap_d0/ir/VSS.voltage.csv --ground --out $(D0_DIR)/reports/ir_vss.png
 	$(MAKE) gate-checks-d0 d0-bench equiv-d0-synth equiv-d0 layout-check-d0 route-check-d0 scan-shift-d0 reset-check-d0 \
-	  spare-check-d0 decap-check-d0 timing-correlation-d0 power-d0 current-step-d0 abstract-check-d0 port-timing-d0
+	  spare-check-d0 decap-check-d0 timing-correlation-d0 power-d0 current-step-d0 abstract-check-d0 port-timing-d0 \
+	  slvt-check-d0
 
 power-d0: $(D0_DESIGN)
 	$(call power_record,build/power_d0,$(D0_DESIGN),$(D0_DIR)/final.v,$(D0_SIGNOFF_DIR),$(D0_SRC_DIR)/gated_models,--gated,\
@@ -1162,6 +1164,57 @@ early: $(PNR_DIR)/2_place.def
 early-synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $< --out build/signoff_early_synth
 
+# The same for the other revisions, each into a folder of its own. C0 and D0
+# run on their placed DEFs. B0, A1 and B1 are ECOs of routed databases and
+# are never placed, so each runs on the synthesized netlist that its
+# configuration names, where no tap is judged: A0's for B0, whose logic is
+# frozen as A0's, and the patched RTL's for A1 and B1.
+early-b0: $(NETLIST)
+	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $< --out build/signoff_early_b0
+
+early-a1: $(A1_NETLIST)
+	signoff run $(A1_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $< --out build/signoff_early_a1
+
+early-b1: $(A1_NETLIST)
+	signoff run $(B1_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $< --out build/signoff_early_b1
+
+early-c0: $(C0_DIR)/2_place.def
+	signoff run $(C0_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $< --out build/signoff_early_c0
+
+early-d0: $(D0_DIR)/2_place.def
+	signoff run $(D0_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $< --out build/signoff_early_d0
+
+# SLVT share of each revision's final DEF, at most 28% of cells. The bad
+# cases must fail: a share over the cap, a statement that is no component,
+# a DEF without cells and one without components.
+SLVT_CHECK = python3 scripts/check_slvt.py $(addprefix --macro ,$(call design_field,macros)) --max-pct 28
+
+slvt-check: $(PNR_DIR)/final.def
+	$(SLVT_CHECK) --name A0 $<
+	! $(SLVT_CHECK) tests/cases/bad_slvt_share.def > build/checks_bad_slvt_share.log 2>&1
+	grep -q '^FAIL  slvt_share: 3 SLVT of 10 cells' build/checks_bad_slvt_share.log
+	! $(SLVT_CHECK) tests/cases/bad_slvt_unparsed.def > build/checks_bad_slvt_unparsed.log 2>&1
+	grep -q '^FAIL  slvt_share: unread statement' build/checks_bad_slvt_unparsed.log
+	! $(SLVT_CHECK) tests/cases/bad_slvt_no_cells.def > build/checks_bad_slvt_no_cells.log 2>&1
+	grep -q '^FAIL  slvt_share: no cells' build/checks_bad_slvt_no_cells.log
+	! $(SLVT_CHECK) /dev/null > build/checks_bad_slvt_no_components.log 2>&1
+	grep -q '^FAIL  slvt_share: .* has no COMPONENTS section' build/checks_bad_slvt_no_components.log
+
+slvt-check-b0: $(B0_DIR)/final.def
+	$(SLVT_CHECK) --name B0 $<
+
+slvt-check-a1: $(A1_DIR)/final.def
+	$(SLVT_CHECK) --name A1 $<
+
+slvt-check-b1: $(B1_DIR)/final.def
+	$(SLVT_CHECK) --name B1 $<
+
+slvt-check-c0: $(C0_DIR)/final.def
+	$(SLVT_CHECK) --name C0 $<
+
+slvt-check-d0: $(D0_DIR)/final.def
+	$(SLVT_CHECK) --name D0 $<
+
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(NETLIST)
 	$(call prove_equal,$(SYNTH_DIR))
@@ -1259,7 +1312,7 @@ signoff-a0: gds
 	! python3 scripts/check_ir_b0.py tests/cases/bad_ir_report.json > build/checks_bad_ir.log 2>&1
 	python3 scripts/ir_map.py build/signoff/slider_decap/ir/VDD.voltage.csv --out $(PNR_DIR)/reports/ir_vdd.png
 	python3 scripts/ir_map.py build/signoff/slider_decap/ir/VSS.voltage.csv --ground --out $(PNR_DIR)/reports/ir_vss.png
-	$(MAKE) layout-check route-check scan-shift reset-check equiv-layout spare-check decap-check
+	$(MAKE) layout-check route-check scan-shift reset-check equiv-layout spare-check decap-check slvt-check
 
 # Continuous integration
 # CI runs 'make test', which runs every check below, goes on after a failure
@@ -1270,18 +1323,22 @@ signoff-a0: gds
 # layout checks take longest, so they start as soon as A0's last stage is
 # done, and the A1, B1 and C0 work follows in the time that they take. D0's
 # layout, on four threads of its own, runs in the background from the start
-# beside A0's. Once all of them are done, D0's checks and every revision's
-# views follow, the masks of A1 and B1 are compared with their starts', and
-# then the hand-off sets of the six revisions are built.
+# beside A0's. C0's early sign-off run goes beside C0's layout. After that
+# layout, a wait for D0's lets D0's early run start, and those of B0, A1 and
+# B1 go with it, in the time that D0's function checks take. Once all of
+# them are done, D0's checks and every revision's views follow, the masks
+# of A1 and B1 are compared with their starts', and then the hand-off sets
+# of the six revisions are built.
 TEST_TARGETS = +signoff-function model-check synth d0-src +d0 +equiv floorplan place +early layout-check cts route repair route-check \
-  finish +gds +layout-signoff +equiv-layout a1-src a1-synth +equiv-a1-synth a1 +equiv-a1 +gds-a1 spare-check decap-check scan-shift \
-  reset-check spare-check-a1 +scan-shift-a1 +reset-check-a1 views eco eco-check b1 +equiv-b1 +gds-b1 c0-src +signoff-function-c0 \
-  model-check-c0 gate-checks-c0 gate-checks-d0 d0-bench-c0 d0-bench d0-bench-faults d0-bench-mutant12 c0-synth +equiv-c0-synth \
-  c0-floorplan c0-place +layout-check-c0 c0-cts c0-route c0-repair +route-check-c0 timing-correlation-check c0 \
-  +gds-c0 +equiv-c0 spare-check-b0 spare-check-b1 spare-check-c0 decap-check-c0 +scan-shift-b1 +reset-check-b1 +scan-shift-c0 \
-  +reset-check-c0 +equiv-b0 +gds-b0 +signoff-function-d0 :wait +equiv-d0-synth +equiv-d0 +gds-d0 +scan-shift-d0 +reset-check-d0 \
-  layout-check-d0 route-check-d0 spare-check-d0 decap-check-d0 views-b0 views-a1 views-b1 views-c0 views-d0 pin-table sdc-check \
-  abstract-check-c0 port-timing-c0 abstract-check-d0 port-timing-d0 :wait +masks-a1 masks-b1 :wait handoff
+  finish +gds +layout-signoff +equiv-layout a1-src a1-synth +equiv-a1-synth a1 +equiv-a1 +gds-a1 spare-check decap-check slvt-check \
+  scan-shift reset-check spare-check-a1 slvt-check-a1 +scan-shift-a1 +reset-check-a1 views eco eco-check slvt-check-b0 b1 \
+  slvt-check-b1 +equiv-b1 +gds-b1 c0-src +signoff-function-c0 model-check-c0 gate-checks-c0 gate-checks-d0 d0-bench-c0 d0-bench \
+  d0-bench-faults d0-bench-mutant12 c0-synth +equiv-c0-synth c0-floorplan c0-place +layout-check-c0 +early-c0 c0-cts c0-route \
+  c0-repair +route-check-c0 timing-correlation-check c0 slvt-check-c0 :wait +early-d0 +early-b0 +early-a1 +early-b1 +gds-c0 +equiv-c0 \
+  spare-check-b0 spare-check-b1 spare-check-c0 decap-check-c0 +scan-shift-b1 +reset-check-b1 +scan-shift-c0 +reset-check-c0 +equiv-b0 \
+  +gds-b0 +signoff-function-d0 :wait +equiv-d0-synth +equiv-d0 +gds-d0 +scan-shift-d0 +reset-check-d0 layout-check-d0 route-check-d0 \
+  spare-check-d0 decap-check-d0 slvt-check-d0 views-b0 views-a1 views-b1 views-c0 views-d0 pin-table sdc-check abstract-check-c0 \
+  port-timing-c0 abstract-check-d0 port-timing-d0 :wait +masks-a1 masks-b1 :wait handoff
 
 test:
 	BACKGROUND_SETTINGS="SIGNOFF_THREADS=4 CHECK_THREADS=4" scripts/run_checks.sh $(TEST_TARGETS)
