@@ -772,7 +772,7 @@ equiv-d0: $(D0_DIR)/final.def $(D0_NETLIST)
 spare-check-d0: $(D0_DIR)/final.spares.txt
 
 $(D0_DIR)/final.spares.txt: $(D0_DIR)/final.def scripts/spare_cells.py flow/spare_fixes.txt
-	$(call spare_table,$<,$@,$(D0_DIR)/reports/spares.txt,--chains $(D0_DIR)/scan_chains.txt --no-misses)
+	$(call spare_table,$<,$@,$(D0_DIR)/reports/spares.txt,--chains $(D0_DIR)/scan_chains.txt --no-misses $(SRAM_LEFS) --macro-outline 1.0)
 
 decap-check-d0: $(D0_DIR)/final.def
 	python3 scripts/decap_map.py --def $< --report $(D0_DIR)/reports/4_route_decap.txt $(SPARE_LEFS) \
@@ -1111,6 +1111,7 @@ handoff: gds views gds-b0 views-b0 gds-a1 views-a1 gds-b1 views-b1 gds-c0 views-
 # so the other must fail the tie check while the listed one passes as used.
 # A1 and B1 list the spares that their fix took in reports/used_spares.txt.
 SPARE_LEFS := $(foreach flavour,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+SRAM_LEFS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
 # $(call spare_table,DEF,TABLE,SUMMARY[,OPTIONS])
 define spare_table

@@ -59,6 +59,11 @@ set spare_kinds {
 set spare_flops_on_chains 1
 set spare_unit_margin 3.0
 
+# The replication buffer has one logic cell and its clock gates of its own,
+# and in D0 other units' cells stand all round them, so its SRAMs count by
+# their outlines too
+set spare_macro_outline 1.0
+
 # Floorplan
 # The first global route of C0 overflowed by one M3 track at the flood
 # pair's channel mouth, where the tables' pin wires turn into the rows.

@@ -172,12 +172,34 @@ proc cluster_spot {x y width row_count} {
 # A place belongs to the unit of the nearest cell that carries a unit's name,
 # logic or register, so that a unit with few registers of its own, such as
 # the replication buffer, still counts by its logic.
+# Where a revision sets spare_macro_outline, an SRAM also counts by points
+# on its outline, that many um apart, so that a place beside the SRAMs of the
+# replication buffer belongs to it even where its few cells of its own have
+# other units' cells all round them.
+proc outline_points {inst step} {
+  set box [$inst getBBox]
+  set pitch [expr {$step * $::dbu}]
+  set points {}
+  for {set x [$box xMin]} {$x <= [$box xMax]} {set x [expr {$x + $pitch}]} {
+    lappend points [list $x [$box yMin]] [list $x [$box yMax]]
+  }
+  for {set y [expr {[$box yMin] + $pitch}]} {$y < [$box yMax]} {set y [expr {$y + $pitch}]} {
+    lappend points [list [$box xMin] $y] [list [$box xMax] $y]
+  }
+  return $points
+}
+
 set unit_cells {}
 foreach inst [$block getInsts] {
   set unit [spare_unit [$inst getName]]
   if {$unit ne ""} {
     lassign [cell_center $inst] x y
     lappend unit_cells [list $x $y $unit]
+    if {[info exists spare_macro_outline] && [[$inst getMaster] isBlock]} {
+      foreach point [outline_points $inst $spare_macro_outline] {
+        lappend unit_cells [list {*}$point $unit]
+      }
+    }
   }
 }
 

@@ -69,6 +69,8 @@ def read_lefs(paths):
                         pin = None
                     elif macro is None:
                         continue
+                    elif words[0] == "CLASS" and pin is None:
+                        masters[macro]["class"] = words[1].rstrip(";")
                     elif words[0] == "SIZE" and pin is None:
                         masters[macro]["size"] = (float(words[1]), float(words[3]))
                     elif words[0] == "PIN":
@@ -356,6 +358,8 @@ def main():
     parser.add_argument("--chains", help="scan chain file; spare flops on a chain take SI, SE and QN from it")
     parser.add_argument("--no-misses", action="store_true",
                         help="take the listed misses as fixes that the layout must meet")
+    parser.add_argument("--macro-outline", type=float,
+                        help="count a unit's SRAMs also by points this many um apart on their outlines, as the flow does")
     args = parser.parse_args()
 
     start = time.time()
@@ -457,6 +461,16 @@ def main():
         unit = unit_of(name)
         if unit:
             unit_cells.append((*centre(name), name, unit))
+            if args.macro_outline and masters[master].get("class") == "BLOCK":
+                left, bottom, right, top = box(name)
+                x = left
+                while x <= right:
+                    unit_cells += [(x, bottom, name, unit), (x, top, name, unit)]
+                    x += args.macro_outline
+                y = bottom + args.macro_outline
+                while y < top:
+                    unit_cells += [(left, y, name, unit), (right, y, name, unit)]
+                    y += args.macro_outline
     near_unit = Nearest(unit_cells, 5.0)
 
     def nearest_unit(x, y):
