@@ -55,8 +55,8 @@ workload = "test=workload +period_ns=0.625"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.req", "u_cfg_regs.ack"]
-reason = "the request and acknowledge lines of the four-phase configuration handshake, each into a two-stage synchronizer without reset"
+from = ["u_ahb_slave.req", "u_cfg_regs.ack", "u_cfg_regs.reset_report", "u_ahb_slave.reset_answer"]
+reason = "the request and acknowledge lines of the four-phase configuration handshake and the report and answer lines of the core reset handshake, each into a two-stage synchronizer without reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -71,4 +71,19 @@ package d0_bench_pkg;
   real ack_time = -1.0;
   int  reset_ack_rises [$];
 
+  // Bench core cycle in which each core reset began and ended
+  longint reset_starts [$];
+  longint reset_ends [$];
+
+  // PASS_PORT and word 0 of locator 3's prefix at the first edge of each
+  // core reset, and at each change outside reset
+  typedef struct {
+    longint      cycle;
+    bit [7:0]    pass_port;
+    bit [31:0]   locator_word;
+  } register_record;
+
+  register_record reset_registers [$];
+  register_record register_loads [$];
+
 endpackage

@@ -1,7 +1,13 @@
 `timescale 1ns/1ps
 
+`ifndef BENCH_ENGINES
+`define BENCH_ENGINES 5
+`endif
+
 // Directed bench of revisions C0 and D0: copy latency and throughput, table
-// accesses and resets against the copy stages, and C0's stray odd-bank writes
+// accesses and resets against the copy stages, table and register writes cut
+// by short core resets, fabric resets across the core's reset report, and
+// C0's stray odd-bank writes
 module d0_bench_tb;
 
   import decap_model_pkg::*;
@@ -14,7 +20,8 @@ module d0_bench_tb;
   localparam int RESTART_HOLD = 64;
   localparam int RESTART_SLACK = 8;
   localparam int CORE_READY_HCLK = 24;
-  localparam int HEADER_ENGINES = 5;
+  localparam int ENGINES = `BENCH_ENGINES;
+  localparam int HEADER_ENGINES = ENGINES;
   localparam int QUIET_LIMIT = 6000;
   localparam int AHB_WAIT_LIMIT = 3000;
 
@@ -67,7 +74,9 @@ module d0_bench_tb;
   // The block is the only slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
-  slider_decap dut (
+  slider_decap #(
+    .ENGINES (ENGINES)
+  ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .in_valid      (in_valid),
@@ -129,6 +138,8 @@ module d0_bench_tb;
   bit late_access = 0;
   bit late_fabric_reset = 0;
   bit slow_credits = 0;
+  bit late_cut = 0;
+  bit close_pulses = 0;
 
   // Figures that a case lists against a bound without failing on them
   int figures_over = 0;
@@ -153,10 +164,13 @@ module d0_bench_tb;
   event core_sample;
   event fabric_sample;
 
+  // The period is read every cycle, so that a case can change it
   task automatic run_core_clock();
-    real high = core_period / 2.0;
-    real low = core_period - high;
+    real high;
+    real low;
     forever begin
+      high = core_period / 2.0;
+      low = core_period - high;
       clk = 1;
       #(high);
       clk = 0;
@@ -594,9 +608,9 @@ module d0_bench_tb;
 
   task automatic ahb_access(input bit write, input bit [15:0] address, input bit [31:0] wdata, output bit error,
                             output bit [31:0] rdata, output real start_time, output real done_time,
-                            input table_change change = null);
+                            input table_change change = null, input bit at_once = 0);
     int waits = 0;
-    @(negedge ahb_hclk);
+    if (!at_once) @(negedge ahb_hclk);
     ahb_hsel = 1;
     ahb_htrans = 2'd2;
     ahb_hwrite = write;
@@ -1700,6 +1714,564 @@ module d0_bench_tb;
       fail($sformatf("COPY_SKIP reads %0d, expected %0d", skipped, model.counters[CNT_COPY_SKIP]));
   endtask
 
+  // Core reset handshake
+  // The report and answer lines, and the phase that they show. Both lines
+  // are low before the report of a reset and after its handshake, so the
+  // rise of the report since the cut began tells the two apart.
+`ifdef D0_REPORT
+  wire report_line = dut.cfg_reset_report;
+  wire answer_line = dut.cfg_reset_answer;
+  wire slave_report = dut.u_ahb_slave.reset_report;
+`else
+  wire report_line = 1'b0;
+  wire answer_line = 1'b0;
+  wire slave_report = 1'b0;
+`endif
+
+  typedef enum int {
+    PHASE_BEFORE,
+    PHASE_REPORTED,
+    PHASE_ANSWERED,
+    PHASE_WITHDRAWN,
+    PHASE_DONE
+  } report_phase;
+
+  string phase_labels [5] = '{"before the report", "with the report up before the answer", "with the answer up",
+                              "with the report down and the answer up", "after the handshake"};
+  bit report_seen = 0;
+  bit slave_report_seen = 0;
+
+  always @(posedge report_line) report_seen = 1;
+  always @(posedge slave_report) slave_report_seen = 1;
+
+  function automatic report_phase phase_now();
+    if (report_line === 1'b1) return (answer_line === 1'b1) ? PHASE_ANSWERED : PHASE_REPORTED;
+    if (answer_line === 1'b1) return PHASE_WITHDRAWN;
+    return report_seen ? PHASE_DONE : PHASE_BEFORE;
+  endfunction
+
+  // The same as the slave sees it, with the report through its synchronizer
+  function automatic report_phase slave_phase();
+    if (slave_report === 1'b1) return (answer_line === 1'b1) ? PHASE_ANSWERED : PHASE_REPORTED;
+    if (answer_line === 1'b1) return PHASE_WITHDRAWN;
+    return slave_report_seen ? PHASE_DONE : PHASE_BEFORE;
+  endfunction
+
+  function automatic string phase_counts_text(int counts [5]);
+    string text = "";
+    foreach (counts[k]) text = {text, (k == 0) ? "" : ", ", $sformatf("%0d %s", counts[k], phase_labels[k])};
+    return text;
+  endfunction
+
+  // Case 11: core reset pulses across a write
+  // Rewrite entry 0x83 holds the old entry and TBL_DATA the new one when a
+  // TBL_COMMAND write starts, and locator 3's first prefix word or CONTROL
+  // holds an old value when a register write starts. rst_n falls at the
+  // edge that takes the write's address phase or up to 31 thirds of a core
+  // cycle after it, and stays low for 0.3 ns, one core cycle or three
+  // fabric cycles, or falls twice for 0.3 ns with the second pulse 1.5 to
+  // 48 core cycles after the first, so that it meets the core's reset
+  // report at each step. The write's response is judged by its acknowledge
+  // as in case 7. The entry must then hold the old or the new entry, and
+  // the register its reset value, because the core reset clears it whether
+  // or not the write took effect before. A register write that ends in OKAY
+  // must have taken effect before the core reset began, and none may take
+  // effect after it. Every double pulse and every second single pulse is
+  // followed by reads of ID up to the cycle in which the core side must be
+  // available again, the others by a quiet bus, and then the entry or
+  // register is read back. The sweep runs at the bench's core period and
+  // again at the slowest that the integration notes allow.
+  localparam int CUT_ENTRY = 'h83;
+  localparam int CUT_LOCATOR = 3;
+  localparam int CUT_STEPS = 32;
+  localparam int CUT_RETRIES = 40;
+  localparam real CROSSING_BOUND = 1.0;
+
+  // The slowest core clock fits three of its cycles and the crossing bound
+  // into one fabric cycle
+  function automatic real slowest_core_period();
+    return (fabric_period - CROSSING_BOUND) / 3.0;
+  endfunction
+
+  typedef enum int {
+    CUT_TABLE,
+    CUT_LOCATOR_WORD,
+    CUT_CONTROL
+  } cut_target;
+
+  task automatic cut_pulse(real width);
+    rst_n = 0;
+    rst_fall_cycle = cycle + 1;
+    ignore_egress = 1;
+    model.core_reset();
+    #(width);
+    rst_n = 1;
+    rst_rise_cycle = cycle + 1;
+    rst_rise_time = $realtime;
+  endtask
+
+  // Reads of ID until two fabric cycles past the bound on availability
+  task automatic availability_reads(string pulse, output real first_ok, output int read_errors);
+    bit read_error;
+    bit [31:0] rdata;
+    real read_start;
+    real read_done;
+    first_ok = -1.0;
+    read_errors = 0;
+    while ($realtime - rst_rise_time < (CORE_AVAILABLE_HCLK + 2) * fabric_period) begin
+      real since_rise;
+      real since_fall;
+      ahb_access(0, ADDR_ID, 0, read_error, rdata, read_start, read_done);
+      since_rise = (read_start - rst_rise_time) / fabric_period;
+      since_fall = (read_start - rst_fall_time) / fabric_period;
+      if (!read_error && rdata !== ID_VALUE)
+        fail($sformatf("%s: read of ID %.1f fabric cycles after rst_n rose returned %h", pulse, since_rise, rdata));
+      else if (read_error && since_rise >= CORE_AVAILABLE_HCLK)
+        fail($sformatf("%s: read of ID %.1f fabric cycles after rst_n rose got ERROR", pulse, since_rise));
+      else if (read_error && since_fall >= FABRIC_RESET_SEEN && ahb_waits > 1)
+        fail($sformatf("%s: read of ID %.1f fabric cycles after rst_n rose got ERROR after %0d wait states, not at once",
+                       pulse, since_rise, ahb_waits));
+      read_errors += read_error;
+      if (!read_error && first_ok < 0.0) first_ok = since_rise;
+    end
+  endtask
+
+  task automatic cut_sweep(cut_target target);
+    bit [127:0] old_entry = rewrite(1, 77, OP_PUSH, 32'h8100_0383) | {64'h0083_0000_A5A5_0001, 64'h0};
+    bit [127:0] new_entry = rewrite(1, 78, OP_TRANSLATE, 32'h88A8_0F83) | {64'h0083_0000_5A5A_0002, 64'h0};
+    bit [31:0] read_command = {1'b0, 19'h0, 4'd8, 8'(CUT_ENTRY)};
+    real periods [2] = '{core_period, slowest_core_period()};
+    string width_labels [4] = '{"0.3 ns", "one core cycle", "three fabric cycles", "0.3 ns twice"};
+    bit [15:0] address;
+    string target_label;
+    bit [127:0] entry;
+    int all_in_flight = 0;
+    int all_unacked = 0;
+    int all_ok = 0;
+    int cuts = 0;
+
+    case (target)
+      CUT_TABLE: begin
+        address = ADDR_TBL_COMMAND;
+        target_label = "TBL_COMMAND";
+      end
+      CUT_LOCATOR_WORD: begin
+        address = ADDR_LOCATOR + 16'(32 * CUT_LOCATOR);
+        target_label = $sformatf("LOC_PREFIX0 of locator %0d", CUT_LOCATOR);
+      end
+      default: begin
+        address = ADDR_CONTROL;
+        target_label = "CONTROL";
+      end
+    endcase
+    if (target == CUT_TABLE) begin
+      table_write(8, CUT_ENTRY, old_entry);
+      entry = old_entry;
+    end
+
+    foreach (periods[p]) begin
+      real widths [4];
+      int sweep_cuts = 0;
+      int in_flight = 0;
+      int unacked = 0;
+      int ended_error = 0;
+      int ended_ok = 0;
+      int kept = 0;
+      int taken = 0;
+      int erased = 0;
+      int held = 0;
+      int cleared = 0;
+      int performed_after = 0;
+      int read_trains = 0;
+      int early_errors = 0;
+      int second_phases [5] = '{default: 0};
+      int answer_up = 0;
+      real latest_ok = -1.0;
+      real answer_up_ok = -1.0;
+
+      core_period = periods[p];
+      core_cycles(4);
+      widths = '{0.3, core_period, 3.0 * fabric_period, 0.3};
+      foreach (widths[w])
+        for (int step = 0; step < CUT_STEPS; step++) begin
+          real offset = step * core_period / 3.0;
+          real gap = (w == 3) ? (close_pulses ? 0.4 + step * 0.01 : (step + 1) * 1.5 * core_period) : 0.0;
+          string pulse = $sformatf("cut %swrite %0d, clk %.3f ns, rst_n low for %s%s from %.3f ns after the address phase",
+                                   (target == CUT_TABLE) ? "" : {target_label, " "}, cuts + 1, core_period,
+                                   width_labels[w], (w == 3) ? $sformatf(" %.3f ns apart", gap) : "", offset);
+          string acked;
+          bit error;
+          bit read_error;
+          bit [31:0] rdata;
+          bit [31:0] write_data;
+          bit [31:0] old_value;
+          real start_time;
+          real done_time;
+          real read_start;
+          real read_done;
+          real margin;
+          real cut_fall = -1.0;
+          real first_ok = -1.0;
+          int read_errors;
+          int acks_before;
+          int resets_before;
+          int grants_before;
+          int loads_before;
+          int tries = 0;
+          longint deadline;
+          bit write_ended = 0;
+          report_phase second_phase = PHASE_BEFORE;
+
+          // Old value in place, new one staged or on the bus
+          case (target)
+            CUT_TABLE: begin
+              write_data = {1'b1, 19'h0, 4'd8, 8'(CUT_ENTRY)};
+              if (entry !== old_entry) table_write(8, CUT_ENTRY, old_entry);
+              for (int word = 0; word < 4; word++) reg_write(ADDR_TBL_DATA + 16'(4 * word), new_entry[32 * word +: 32]);
+            end
+            CUT_LOCATOR_WORD: begin
+              old_value = 32'hA5A5_F00F;
+              write_data = {8'h5A, 8'(cuts), 16'h0C03};
+              reg_write(address, old_value);
+            end
+            default: begin
+              old_value = 32'h0000_00FF;
+              write_data = {24'h0, 8'(1 + cuts % 253)};
+              reg_write(address, old_value);
+            end
+          endcase
+          acks_before = ack_rises;
+          resets_before = reset_ack_rises.size();
+          grants_before = table_grants.size();
+          loads_before = register_loads.size();
+
+          fork
+            begin
+              ahb_access(1, address, write_data, error, rdata, start_time, done_time);
+              write_ended = 1;
+            end
+            begin
+              @(ahb_address_taken);
+              if (late_cut) wait (write_ended);
+              #(fabric_period / 4.0 + offset);
+              cut_fall = $realtime;
+              report_seen = 0;
+              cut_pulse(widths[w]);
+              if (gap > 0.0) begin
+                #(gap - widths[w]);
+                second_phase = phase_now();
+                cut_pulse(widths[w]);
+              end
+            end
+          join
+          deadline = cycle + 200;
+          while (reset_ends.size() <= resets_before && cycle < deadline) core_cycles(1);
+          cuts++;
+          sweep_cuts++;
+          in_flight += cut_fall >= start_time && cut_fall < done_time;
+          ended_error += error;
+          ended_ok += !error;
+          if (w == 3) second_phases[second_phase]++;
+
+          // Acknowledged a fabric cycle before rst_n fell, closer to it, or not at all
+          margin = cut_fall - ack_time;
+          if (reset_ack_rises.size() <= resets_before || reset_ends.size() <= resets_before
+              || reset_starts.size() <= resets_before) begin
+            fail($sformatf("bench: %s: the probes saw no core reset", pulse));
+            acked = "unknown";
+          end else if (reset_ack_rises[resets_before] <= acks_before) begin
+            acked = "not acknowledged";
+            unacked++;
+            if (!error)
+              fail($sformatf("%s: the write that the core had not acknowledged before its reset ended in OKAY", pulse));
+          end else if (margin >= fabric_period) begin
+            acked = $sformatf("acknowledged %.2f ns before rst_n fell", margin);
+            if (error)
+              fail($sformatf("%s: the write acknowledged by the core %.2f ns before rst_n fell ended in ERROR", pulse,
+                             margin));
+          end else begin
+            acked = $sformatf("acknowledged %.2f ns %s rst_n fell", (margin < 0.0) ? -margin : margin,
+                              (margin < 0.0) ? "after" : "before");
+          end
+
+          // Performed after the core reset, and held when it began
+          if (target == CUT_TABLE) begin
+            for (int g = grants_before; g < table_grants.size(); g++)
+              if (table_grants[g].write && table_grants[g].index == 8'(CUT_ENTRY) && reset_ends.size() > resets_before
+                  && table_grants[g].cycle > reset_ends[resets_before]) performed_after++;
+          end else if (reset_starts.size() > resets_before) begin
+            bit [31:0] at_reset = (target == CUT_CONTROL) ? 32'(reset_registers[resets_before].pass_port)
+                                                          : reset_registers[resets_before].locator_word;
+            for (int l = loads_before; l < register_loads.size(); l++) begin
+              bit [31:0] loaded = (target == CUT_CONTROL) ? 32'(register_loads[l].pass_port)
+                                                          : register_loads[l].locator_word;
+              if (register_loads[l].cycle > reset_starts[resets_before] && loaded === write_data) begin
+                performed_after++;
+                fail($sformatf("%s, %s, ended in %s: %s took the value written %0d core cycles after its core reset began",
+                               pulse, acked, error ? "ERROR" : "OKAY", target_label,
+                               register_loads[l].cycle - reset_starts[resets_before]));
+              end
+            end
+            if (!error && at_reset === write_data) held++;
+            else if (!error)
+              fail($sformatf("%s, %s: the write ended in OKAY, but %s held %h, not the value written %h, when the core reset began",
+                             pulse, acked, target_label, at_reset, write_data));
+          end
+
+          // Reads of ID from the end of the pulse, or a quiet bus
+          if (step % 2 == 1 || w == 3) begin
+            read_trains++;
+            availability_reads(pulse, first_ok, read_errors);
+            early_errors += read_errors;
+            if (first_ok > latest_ok) latest_ok = first_ok;
+            if (w == 3 && (second_phase == PHASE_ANSWERED || second_phase == PHASE_WITHDRAWN)) begin
+              answer_up++;
+              if (first_ok > answer_up_ok) answer_up_ok = first_ok;
+            end
+          end else if ($realtime < rst_rise_time + (CORE_AVAILABLE_HCLK - 0.5) * fabric_period) begin
+            #(rst_rise_time + (CORE_AVAILABLE_HCLK - 0.5) * fabric_period - $realtime);
+          end
+
+          // Read-back, whose first access must not be refused once the core side is available
+          if (target == CUT_TABLE) begin
+            do begin
+              ahb_access(1, ADDR_TBL_COMMAND, read_command, read_error, rdata, read_start, read_done);
+              if (read_error && tries == 0)
+                fail($sformatf("%s: the read command %.1f fabric cycles after rst_n rose got ERROR", pulse,
+                               (read_start - rst_rise_time) / fabric_period));
+            end while (read_error && ++tries < CUT_RETRIES);
+            model.write_register(ADDR_TBL_COMMAND, read_command);
+            for (int word = 0; word < 4; word++) begin
+              reg_read(ADDR_TBL_DATA + 16'(4 * word), rdata);
+              entry[32 * word +: 32] = rdata;
+            end
+            if (entry === old_entry) begin
+              kept++;
+            end else if (entry === new_entry) begin
+              taken++;
+              model.tables[8][CUT_ENTRY] = new_entry;
+            end else begin
+              erased++;
+              fail($sformatf("%s, %s, ended in %s: rewrite entry 83 reads %h, neither its old entry %h nor the write in flight %h",
+                             pulse, acked, error ? "ERROR" : "OKAY", entry, old_entry, new_entry));
+            end
+            if (!error && entry !== new_entry)
+              fail($sformatf("%s: the write ended in OKAY, but rewrite entry 83 reads %h", pulse, entry));
+          end else begin
+            do begin
+              ahb_access(0, address, 0, read_error, rdata, read_start, read_done);
+              if (read_error && tries == 0)
+                fail($sformatf("%s: the read of %s %.1f fabric cycles after rst_n rose got ERROR", pulse, target_label,
+                               (read_start - rst_rise_time) / fabric_period));
+            end while (read_error && ++tries < CUT_RETRIES);
+            if (read_error) begin
+              fail($sformatf("%s: %0d reads of %s all got ERROR", pulse, CUT_RETRIES, target_label));
+            end else if (rdata === 32'h0) begin
+              cleared++;
+            end else begin
+              erased++;
+              fail($sformatf("%s, %s, ended in %s: %s reads %h after the core reset, not its reset value 0 (old value %h, value written %h)",
+                             pulse, acked, error ? "ERROR" : "OKAY", target_label, rdata, old_value, write_data));
+            end
+          end
+          wait (!restart_high);
+        end
+
+      if (target == CUT_TABLE)
+        $display("CUTWRITE %s ENGINES=%0d clk %.3f ns: %0d cut writes, %0d erased; %0d with rst_n falling in flight, %0d not acknowledged before the core reset; %0d ended in ERROR, %0d in OKAY; entry old %0d times, new %0d times; %0d writes performed after their core reset; %0d reads of ID with ERROR after %0d pulses, first OKAY at most %.1f fabric cycles after rst_n rose; second pulses %s; first OKAY at most %.1f fabric cycles after rst_n rose over the %0d whose second pulse met the last answer up (bound %0d, derived %.1f)",
+                 revision, ENGINES, core_period, sweep_cuts, erased, in_flight, unacked, ended_error, ended_ok, kept,
+                 taken, performed_after, early_errors, read_trains, latest_ok, phase_counts_text(second_phases),
+                 answer_up_ok, answer_up, CORE_AVAILABLE_HCLK, 11.0 + 8.0 * core_period / fabric_period);
+      else
+        $display("CUTREGISTER %s ENGINES=%0d clk %.3f ns, %s: %0d cut writes, %0d not at the reset value afterwards; %0d with rst_n falling in flight, %0d not acknowledged before the core reset; %0d ended in ERROR, %0d in OKAY (%0d held when the core reset began); reset value afterwards %0d times; %0d writes performed after their core reset; %0d reads of ID with ERROR after %0d pulses, first OKAY at most %.1f fabric cycles after rst_n rose; second pulses %s; first OKAY at most %.1f fabric cycles after rst_n rose over the %0d whose second pulse met the last answer up (bound %0d, derived %.1f)",
+                 revision, ENGINES, core_period, target_label, sweep_cuts, erased, in_flight, unacked, ended_error,
+                 ended_ok, held, cleared, performed_after, early_errors, read_trains, latest_ok,
+                 phase_counts_text(second_phases), answer_up_ok, answer_up, CORE_AVAILABLE_HCLK,
+                 11.0 + 8.0 * core_period / fabric_period);
+`ifdef D0_REPORT
+      if (answer_up == 0)
+        fail($sformatf("bench: no second core reset met the last answer up across the %s write at clk %.3f ns",
+                       target_label, core_period));
+`endif
+      all_in_flight += in_flight;
+      all_unacked += unacked;
+      all_ok += ended_ok;
+    end
+    core_period = periods[0];
+
+    if (all_in_flight == 0) fail($sformatf("bench: no core reset met the %s write in flight", target_label));
+    if (all_unacked == 0) fail($sformatf("bench: no core reset came before the %s write's acknowledge", target_label));
+    if (target != CUT_TABLE && all_ok == 0)
+      fail($sformatf("bench: no cut %s write ended in OKAY, so none was acknowledged before its core reset",
+                     target_label));
+  endtask
+
+  task automatic reset_cut_write_case();
+    configure();
+    wait_idle();
+    note("reset cut write: rst_n pulses across a write of rewrite entry 0x83");
+    cut_sweep(CUT_TABLE);
+  endtask
+
+  task automatic reset_cut_register_case();
+    configure();
+    wait_idle();
+    note($sformatf("reset cut register: rst_n pulses across writes of LOC_PREFIX0 of locator %0d and of CONTROL",
+                   CUT_LOCATOR));
+    cut_sweep(CUT_LOCATOR_WORD);
+    cut_sweep(CUT_CONTROL);
+  endtask
+
+  // Case 12: fabric reset across the core's reset report (D0 only)
+  // A 0.3 ns pulse on rst_n at one of three points of the fabric cycle, and
+  // a fabric reset of one cycle 0 to 20 fabric cycles after it, so that the
+  // fabric reset meets each phase of the report handshake as the slave sees
+  // it, with the report through its synchronizer. The first access after
+  // both resets is a write of locator 3's first prefix word, with its
+  // address phase at the first edge after the fabric reset. It is repeated
+  // with a new value while it gets ERROR, which is allowed only where the
+  // fabric reset met the handshake before its end. An attempt that ends in
+  // OKAY must be acknowledged by the core once, one that ends in ERROR
+  // never, and the word must then read back as the value that ended in
+  // OKAY. At the bench's period, packets sent once out_restart falls run
+  // across the later fabric resets.
+  localparam int REPORT_RESET_DELAYS = 21;
+  localparam int REPORT_RESET_TRIES = 40;
+
+  task automatic fabric_reset_report_case();
+    real periods [2] = '{core_period, slowest_core_period()};
+    real points [3] = '{0.3, 0.4 * fabric_period, 0.73 * fabric_period};
+    bit [15:0] address = ADDR_LOCATOR + 16'(32 * CUT_LOCATOR);
+    string target_label = $sformatf("LOC_PREFIX0 of locator %0d", CUT_LOCATOR);
+    configure();
+    wait_idle();
+    note("fabric reset report: fabric resets across the core's reset report");
+
+    foreach (periods[p]) begin
+      int phases [5] = '{default: 0};
+      int first_error = 0;
+      int first_ok = 0;
+      int refused = 0;
+      int packets = 0;
+      int crossed = 0;
+      int resets = 0;
+      real worst_ok = -1.0;
+      real worst_met = -1.0;
+
+      core_period = periods[p];
+      core_cycles(4);
+      foreach (points[o])
+        for (int delay = 0; delay < REPORT_RESET_DELAYS; delay++) begin
+          int lag = late_fabric_reset ? delay + 20 : delay;
+          string label = $sformatf("clk %.3f ns, fabric reset %0d fabric cycles after a 0.3 ns rst_n pulse %.2f ns into the fabric cycle",
+                                   core_period, lag, points[o]);
+          int rises = restart_rises;
+          report_phase phase;
+
+          @(posedge ahb_hclk);
+          #(points[o]);
+          report_seen = 0;
+          slave_report_seen = 0;
+          cut_pulse(0.3);
+          fork
+            begin
+              int acks_at [$];
+              bit [31:0] values [$];
+              bit error;
+              bit [31:0] rdata;
+              real start_time;
+              real done_time;
+              real since_rise = -1.0;
+              bit ok = 0;
+
+              // Fabric reset of one cycle, taken at the edge after the phase is sampled
+              repeat (lag) @(negedge ahb_hclk);
+              @(negedge ahb_hclk);
+              ahb_hresetn = 0;
+              @(fabric_sample);
+              phase = slave_phase();
+              phases[phase]++;
+              crossed += send_queue.size() > 0 || drive_track != null || expect_queue.size() > 0;
+              @(negedge ahb_hclk);
+              ahb_hresetn = 1;
+              resets++;
+
+              // First access after both resets, repeated while it gets ERROR
+              while (!ok && values.size() < REPORT_RESET_TRIES) begin
+                bit [31:0] value = {4'hF, 4'(o), 8'(delay), 8'(values.size()), 8'(p + 1)};
+                acks_at.push_back(ack_rises);
+                values.push_back(value);
+                ahb_access(1, address, value, error, rdata, start_time, done_time, null, values.size() == 1);
+                since_rise = (start_time - rst_rise_time) / fabric_period;
+                if (values.size() == 1) begin
+                  first_error += error;
+                  first_ok += !error;
+                  if (error && phase == PHASE_DONE)
+                    fail($sformatf("%s, %s: the first write after both resets got ERROR, though the core side was available",
+                                   label, phase_labels[phase]));
+                end
+                if (error) begin
+                  refused++;
+                  if (since_rise >= CORE_AVAILABLE_HCLK)
+                    fail($sformatf("%s, %s: write of %s %.1f fabric cycles after rst_n rose got ERROR", label,
+                                   phase_labels[phase], target_label, since_rise));
+                end else begin
+                  ok = 1;
+                end
+              end
+              fabric_cycles(2);
+              acks_at.push_back(ack_rises);
+              if (!ok) begin
+                fail($sformatf("%s, %s: %0d writes after both resets all got ERROR", label, phase_labels[phase],
+                               values.size()));
+              end else begin
+                if (since_rise > worst_ok) worst_ok = since_rise;
+                if (phase != PHASE_DONE && since_rise > worst_met) worst_met = since_rise;
+                model.write_register(address, values[values.size() - 1]);
+              end
+              foreach (values[k]) begin
+                int acks = acks_at[k + 1] - acks_at[k];
+                bit last_ok = ok && k == values.size() - 1;
+                if (acks != (last_ok ? 1 : 0))
+                  fail($sformatf("%s, %s: write %0d after both resets ended in %s and was acknowledged by the core %0d times",
+                                 label, phase_labels[phase], k + 1, last_ok ? "OKAY" : "ERROR", acks));
+              end
+              if (ok) begin
+                reg_read(address, rdata);
+                if (rdata !== values[values.size() - 1])
+                  fail($sformatf("%s, %s: %s reads %h after the write of %h ended in OKAY", label, phase_labels[phase],
+                                 target_label, rdata, values[values.size() - 1]));
+              end
+            end
+
+            // Traffic from the fall of out_restart, at the bench's period only,
+            // because the buffer models measure their clock grid from their edges
+            if (p == 0) begin
+              wait (restart_rises > rises);
+              wait (!restart_high);
+              for (int i = 0; i < 4; i++) begin
+                send_packet(build({8'h5A, 120'($urandom)}, {}, 120 + $urandom_range(300)),
+                            "pass-through across a fabric reset");
+                packets++;
+              end
+            end
+          join
+          wait_idle();
+        end
+
+      $display("REPORT %s clk %.3f ns: %0d fabric resets 0 to %0d fabric cycles after a 0.3 ns rst_n pulse, as the slave saw the handshake %s; first write after both resets: %0d ERROR, %0d OKAY; %0d writes refused in all, each acknowledged once when OKAY and never when ERROR; first OKAY at most %.1f fabric cycles after rst_n rose, %.1f where the fabric reset met the handshake (bound %0d); %0d packets from the fall of out_restart, %0d fabric resets with packets in flight",
+               revision, core_period, resets, REPORT_RESET_DELAYS - 1, phase_counts_text(phases), first_error, first_ok,
+               refused, worst_ok, worst_met, CORE_AVAILABLE_HCLK, packets, crossed);
+      if (p == 0 && crossed == 0)
+        fail($sformatf("bench: no fabric reset met packets in flight at clk %.3f ns", core_period));
+      for (int k = PHASE_REPORTED; k <= PHASE_DONE; k++)
+        if (phases[k] == 0)
+          fail($sformatf("bench: no fabric reset met the core reset handshake %s at clk %.3f ns", phase_labels[k],
+                         core_period));
+    end
+    core_period = periods[0];
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("case=%s", case_name));
@@ -1716,10 +2288,12 @@ module d0_bench_tb;
     late_access = $test$plusargs("late_access");
     late_fabric_reset = $test$plusargs("late_fabric_reset");
     slow_credits = $test$plusargs("slow_credits");
+    late_cut = $test$plusargs("late_cut");
+    close_pulses = $test$plusargs("close_pulses");
     void'($urandom(seed));
     model = new();
-    $display("d0_bench_tb: %s, case %s, seed %0d, core period %.4f ns, read and entry stages %0d", revision, case_name,
-             seed, core_period, READ_STAGES);
+    $display("d0_bench_tb: %s, case %s, seed %0d, core period %.4f ns, read and entry stages %0d, %0d header engines",
+             revision, case_name, seed, core_period, READ_STAGES, ENGINES);
     fork
       run_core_clock();
       run_fabric_clock(1.3);
@@ -1746,6 +2320,9 @@ module d0_bench_tb;
       "fabric_reset": fabric_reset_case();
       "back_to_back": back_to_back_case();
       "skip_latency": skip_latency_case();
+      "reset_cut_write": reset_cut_write_case();
+      "reset_cut_register": reset_cut_register_case();
+      "fabric_reset_report": fabric_reset_report_case();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
 
