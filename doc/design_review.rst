@@ -1058,3 +1058,117 @@ the review of C0.
        for. The SRAM figures stay estimates, as the specification says for
        every SRAM path.
      - Runs d0_route_02 and d0_route_03; sign-off slack of D0.
+
+Review of D0's core reset report
+--------------------------------
+
+D0's core reset report and the clock range of the configuration handshake
+(the specification, sections Clocks, resets and modes and Revision D0, the
+interface's rows on resets and accesses, and the integration notes'
+sections Clocks and Resets) were reviewed against the requirements alone.
+The review worked a core reset through every phase of both handshakes and
+found sound that no access taken before a core reset is performed after
+it, at any clock ratio, that a stale answer never releases the core, that a
+reset while the report is up merges with it, that the slave drops the
+request at least two ``ahb_hclk`` cycles before the answer so the core
+cannot misorder the two synchronized lines, that no access ends in OKAY
+unperformed while the slave waits for the acknowledge to be low before a
+request, that the handshake cannot deadlock, and that the pair recovers on
+silicon from any start. These are its findings, numbered on from the review
+of D0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 86
+     - The report and answer flops have no reset. If the answer has none
+       either, a four-state power-up leaves report and answer unknown for
+       good, and ``ahb_hreadyout`` and ``ahb_hresp`` with them.
+     - serious
+     - It does not hold for the RTL: ``ahb_hresetn`` clears the answer, and
+       the core raises its report once it sees the answer low. The
+       specification now says so and when the lines settle.
+     - Case power_up of D0's bench: ten reset orders at 625 ps and 1.0 ns
+       from unknown flops, no unknown response after both releases, ID
+       within 24 cycles; planted faults power_up_known and
+       power_up_late_reads.
+   * - 87
+     - The clock bound, one third of ``ahb_hclk``'s period, leaves no
+       margin: with the request's wire delay the core's third sample of an
+       old request can meet the next access's address after a fabric
+       reset.
+     - serious
+     - The bound is now three ``clk`` cycles plus the 1,000 ps crossing
+       bound within one ``ahb_hclk`` cycle, 1.0 ns at 250 MHz (integration
+       notes, section Clocks), and the specification no longer claims the
+       fabric-reset rule at any ratio.
+     - Cases reset_cut_write, reset_cut_register and fabric_reset_report
+       at 1.0 ns; the metastable extra sample is argued, not simulated.
+   * - 88
+     - A short second reset can end before its report is raised, while the
+       last answer is still up. If the core only blocks accesses from the
+       report's fall, an access raised just before the second reset could
+       be performed after it.
+     - moderate
+     - The core blocks accesses from the cycle after every reset begins
+       until the report's own round trip ends, and the specification now
+       states the rules in that order.
+     - Double pulses of reset_cut_write and reset_cut_register, the second
+       0.3 ns pulse 1.5 to 48 core cycles after the first, 14 of them
+       meeting the last answer up at 625 ps.
+   * - 89
+     - What a fabric reset does to the report is not stated, and the
+       fabric-reset row's "the first access after the reset is performed
+       once and correctly" is false while a report is pending.
+     - moderate
+     - The specification says that a fabric reset clears the answer and the
+       handshake completes from any phase, and the interface row excepts a
+       core side that is not yet available again.
+     - Case fabric_reset_report: a one-cycle fabric reset 0 to 20 cycles
+       after a short core reset, 63 a clock, every phase hit as the slave
+       sees it; planted fault d0_startup_refuses.
+   * - 90
+     - "An access taken before a core reset ends with ERROR" contradicts
+       the interface row for an access already acknowledged, and with two
+       synchronizers that may go metastable the window in which an
+       acknowledged access may end either way is two ``ahb_hclk`` cycles,
+       not one.
+     - moderate
+     - The specification says that such an access ends with ERROR unless
+       the core acknowledged it before the reset, and the interface now
+       gives two cycles in every revision.
+     - Case reset_access, which holds the RTL to one cycle in simulation,
+       where no synchronizer goes metastable.
+   * - 91
+     - The availability figure lacks its derivation, and its worst case, a
+       second reset that meets a stale answer, is untested. It is also
+       stated in several places.
+     - minor
+     - The specification derives it (about 11 ``ahb_hclk`` and 8 ``clk``
+       cycles, 13.0 at the slowest ``clk``), and the interface states the
+       bound once, counted from the later of the two reset releases.
+     - reset_cut_write's summary, at most 11.7 cycles over the double
+       pulses that met the last answer up (run d0_reset_01).
+   * - 92
+     - D0 and its period are not in the requirements, and the
+       specification's clock table lacks D0's period.
+     - minor
+     - D0 is the speed grade that the release adds after A0 and B0; its
+       period is now in the table. D0 is new base layers, not an ECO, so
+       the ECO budgets do not apply.
+     - The specification, sections Clocks, resets and modes and Revision
+       D0.
+   * - 93
+     - Several rules are left to the reader: when the slave drops the
+       answer, the conditions for it to raise a request again, from when
+       the request must be seen low, and what "the crossing bounds" are.
+     - minor
+     - The specification's paragraph Core reset report now lists the rules
+       of each side and names section Crossings.
+     - The same cases as findings 88 and 89.

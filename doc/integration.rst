@@ -208,8 +208,8 @@ Clocks
      - use
    * - ``clk``
      - core_clk
-     - 740.7 ps (A0), 709.2 ps (B0)
-     - 8 ps, 22.2 ps (A0), 21.3 ps (B0)
+     - 740.7 ps (A0, A1), 709.2 ps (B0, B1, C0), 625.0 ps (D0)
+     - 8 ps, 22.2 ps (A0, A1), 21.3 ps (B0, B1, C0), 18.75 ps (D0)
      - Pipe clock, from the pipe spine.
    * - ``ahb_hclk``
      - fabric_clk
@@ -222,8 +222,18 @@ Clocks
      - 8 ps, 300 ps
      - Shift clock of both domains, used only while ``scan_mode`` is high.
 
-Both functional clocks may run slower than these figures. Each domain's clock
-root is a clock mux that passes ``scan_clk`` when ``scan_mode`` is high. The
+``ahb_hclk`` may run slower than this figure. ``clk`` may run slower too,
+as long as three ``clk`` cycles and the 1,000 ps crossing bound fit in one
+``ahb_hclk`` cycle, which is a ``clk`` period of at most 1.0 ns with
+``ahb_hclk`` at 4 ns. That is the slowest ``clk`` at which the configuration
+handshake keeps every rule of the interface document, and it comes from a
+fabric reset in mid-access. The slave drops the request at the reset and can
+take the next access's address one ``ahb_hclk`` cycle later, while the core
+can still act on the old request for three of its cycles (two synchronizer
+stages, and one more when the first stage goes metastable) after the
+request's fall has crossed.
+
+Each domain's clock root is a clock mux that passes ``scan_clk`` when ``scan_mode`` is high. The
 block was timed with ``scan_clk`` held low in functional mode and with
 ``clk`` and ``ahb_hclk`` held low in shift mode. Synthesis builds each mux
 with a consensus term, so the select alone does not remove the other clock in
@@ -299,8 +309,10 @@ Resets
 each clock, and clears both of them asynchronously. Each is released on the
 second edge of its clock and followed by two plain flops, so both edges of the
 reset reach the logic synchronously. The core synchronizer resets the core
-logic, and the fabric one tells the AHB-Lite slave that the core is, or has
-just been, in reset. Every core flop resets synchronously, so ``clk`` must
+logic, and the fabric one tells the AHB-Lite slave that ``rst_n`` is low. In
+A0 to C0 the slave also takes it as the end of the core's reset, and in D0
+the core reports each of its resets to the slave itself (specification,
+section Revision D0). Every core flop resets synchronously, so ``clk`` must
 run during and after every core reset. ``rst_n`` is not timed against a
 clock and may rise or fall at any time, but it must be free of glitches,
 because any low pulse resets the core.
@@ -310,7 +322,11 @@ and clears the locators, ``CONTROL``, the counters and the credit count. The
 table SRAMs keep their contents. While the core is in reset, and for up to 24
 ``ahb_hclk`` cycles after ``rst_n`` rises, every access to registers or tables
 ends with an ERROR response. A write that ends with ERROR may or may not have
-taken effect and should be repeated.
+taken effect and should be repeated. The reset clears ``TBL_DATA0`` to
+``TBL_DATA3``, so a ``TBL_COMMAND`` write is repeated with its staging writes,
+and in A0 to C0 the entry that it addressed is written again even if the
+write is not needed any more (interface, section Ordering where requests
+meet).
 
 ``ahb_hresetn`` resets the fabric domain. The block takes it as a synchronous
 reset, timed like any other AHB-Lite input, so it must be released

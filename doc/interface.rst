@@ -32,7 +32,7 @@ its data bus, byte 63 in bits 511:504.
    * - ``in_valid``
      - in
      - core_clk
-     - A beat is offered.
+     - A beat is offered. It may fall again before the beat is taken.
    * - ``in_ready``
      - out
      - core_clk
@@ -89,7 +89,7 @@ its data bus, byte 63 in bits 511:504.
      - out
      - core_clk
      - High on the last beat of every copy of a packet that was capped,
-       shortened or closed by a start beat.
+       shortened or closed by a start beat, and low on every other beat.
    * - ``out_restart``
      - out
      - core_clk
@@ -162,7 +162,7 @@ A pass-through packet leaves unchanged, whole, with ``out_kind`` 2, the port in
 ``CONTROL.PASS_PORT`` and one of these codes in ``out_circuit``. Where several
 apply, the first in the table is given. The header walk stops at its first
 failing step, so a later header never changes the code of an earlier one. The
-payload-length drop and cap apply to IP version 6 only.
+payload-length drop, cap and shortening apply to IP version 6 only.
 
 .. list-table::
    :header-rows: 1
@@ -249,17 +249,22 @@ until 64 cycles after the core leaves reset. While it is high, no beat is sent,
 the credit count is held at zero and ``out_credit`` is ignored. The receiver
 drops any open frame when ``out_restart`` rises, sends no credit while it is
 high, and returns all of its free space (up to 32 beats) as credits after it
-falls. The credit round trip must be under 60 cycles, so that a credit sent
-before the receiver saw ``out_restart`` rise arrives while it is still high and
-is not counted.
+falls. A credit that the receiver sent before it saw ``out_restart`` rise must
+reach ``out_credit`` within 60 cycles of the rise, so that it arrives while
+``out_restart`` is still high and is not counted.
 
 Bytes of the last beat above ``in_bytes`` are taken as zero by every rule of
 the block, and never reach the egress bus. ``in_ready`` falls within three
 cycles of ``rst_n`` falling, and beats taken in those cycles are dropped with
 the rest of the traffic.
 
-Full egress rate needs a credit round trip of at most 32 cycles, since the
-block holds at most 32 credits.
+The credit round trip is counted at the pins in ``clk`` edges, from the edge
+that drives a beat to the edge that takes ``out_credit`` high for it. The
+block needs 5 edges from taking a credit to driving the beat that spends it
+(credit register, count, buffer read, pair and coarse shift registers), and
+it holds at most 32 credits, so full egress rate needs a round trip of at most
+27 edges. With a longer round trip R the block sends 32 beats in every 5 + R
+edges.
 
 Registers
 ---------
@@ -375,7 +380,14 @@ Counters are 32 bits wide, wrap, and are cleared by a core reset only.
 ``TBL_DATA0`` to ``TBL_DATA3`` and ``TBL_COMMAND`` are cleared by a core reset
 too. Each
 register read returns the value at the cycle the core performs it, and reads
-of several counters are not taken at one instant. A packet dropped at beat 0
+of several counters are not taken at one instant. Against the pins, ``PKT_IN``
+and ``DROP_LENGTH`` count a packet two edges after the edge that takes its
+beat 0, or later when the start beat waits for an engine. ``PKT_ERROR`` counts
+two edges after the edge that takes the beat that ends, caps or closes the
+packet. ``COPIES`` counts a copy two edges before the edge that drives its
+first beat, and ``PKT_PASS`` counts a pass-through packet before that, when
+its copy is queued. ``DROP_EMPTY`` and ``COPY_SKIP`` have no event at the
+pins. A packet dropped at beat 0
 counts in ``DROP_LENGTH`` only, whatever else is wrong with it. Unused
 register bits read as zero.
 
@@ -527,19 +539,29 @@ Ordering where requests meet
        just been, in reset gets an ERROR response, unless the core had already
        acknowledged it, in which case it completes normally with its data.
        An acknowledge that reaches the slave on the same fabric edge as the
-       reset does not count, so an access that the core acknowledged less
-       than one ``ahb_hclk`` cycle before ``rst_n`` fell may end either way. The
+       reset does not count. The acknowledge and the slave's copy of ``rst_n``
+       each pass a synchronizer whose first stage may go metastable, so an
+       access that the core acknowledged less than two ``ahb_hclk`` cycles
+       before ``rst_n`` fell may end either way. The
        core reset never changes the acknowledge, read data or error flag on its
-       way to the fabric, so a completed read always returns the value read. A write that ends so may or
-       may not have taken effect. A new access in that time gets ERROR at once.
-       After ``rst_n`` rises the core side is available again within 24
-       ``ahb_hclk`` cycles.
+       way to the fabric, so a completed read always returns the value read. A
+       write that ends so may have taken effect before the reset or not at all,
+       so a register holds its reset value, and a table entry its old value or
+       the value staged in ``TBL_DATA0`` to ``TBL_DATA3``. This holds in D0. In
+       A0 to C0 the core can also perform the write just after the reset, so a
+       register may hold the value written, and a ``TBL_COMMAND`` write may
+       write the staged data as the reset left it, all zeros. A new access in
+       that time gets ERROR at once.
+       The core side is available again within 24 ``ahb_hclk`` cycles after
+       ``rst_n`` rises, or after ``ahb_hresetn`` rises if that is later, at
+       every ``clk`` period that the integration notes allow (section Clocks).
    * - Fabric reset and traffic
      - Traffic is not affected.
    * - Fabric reset and an AHB-Lite access
      - The slave idles. A write whose request was already raised completes in
        the core or is abandoned, but the core never performs it with another
        access's address or data. The first access after the reset is
-       performed once and correctly.
+       performed once and correctly, unless the core side is not yet
+       available again after a core reset, when it ends with ERROR.
    * - Credits and core reset
      - See Credits and restart.

@@ -160,9 +160,11 @@ read without waiting, and its bytes never reach the egress bus.
 Latency and throughput
 ----------------------
 
-The first copy of a packet leaves within 16 cycles of its first beat when
-nothing older is in the way and credits are available. The cycle of each step
-is given below, with cycle 0 the edge at which beat 0 is taken at the pins.
+Latency is counted at the pins in ``clk`` edges, from the edge that takes beat
+0 to the edge that drives the copy's first beat. The first copy of a packet
+leaves within 16 cycles when nothing older is in the way and credits are
+available. The table numbers the edges the same way, for C0 and the revisions
+before it.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +173,9 @@ is given below, with cycle 0 the edge at which beat 0 is taken at the pins.
    * - cycle
      - step
    * - 0
-     - Beat 0 taken at the pins.
+     - Beat 0 taken at the pins into the ingress register.
    * - 1
-     - Ingress register, buffer write, engine captures beat 0.
+     - Buffer write, engine captures beat 0.
    * - 2
      - Locator match.
    * - 3
@@ -192,18 +194,19 @@ is given below, with cycle 0 the edge at which beat 0 is taken at the pins.
    * - 9
      - Beat pair registered.
    * - 10
-     - Coarse shift.
+     - Coarse shift registered.
    * - 11
-     - Fine shift and VLAN edit.
-   * - 12
-     - Egress register, first beat on the bus.
+     - Fine shift, VLAN edit and byte mask into the egress register, which
+       drives the first beat.
 
-A chain of six extension headers ends its walk a cycle later than the table
-allows for, and its copy leaves in cycle 14 (``make d0-bench-c0``). Each
-engine is busy for at most 8 cycles per packet, so four
-engines take a new packet every 2 cycles. That is line rate for the smallest
-encapsulated frame, a 40-byte IPv6 header and a 60-byte inner frame in 2
-beats. The workload run of the testbench measures it.
+A chain of six extension headers ends its walk two cycles later than the
+table allows for, and its copy leaves in cycle 13 (``make d0-bench-c0``).
+Each engine is busy for at most 8 cycles per packet, and the ingress sees an
+engine free one cycle after it is, so one engine takes a packet at most
+every 9 cycles. With ENGINES at 5, the default, the engines take a packet
+every 1.8 cycles even then, which is line rate for the smallest encapsulated
+frame, a 40-byte IPv6 header and a 60-byte inner frame in 2 beats. The
+workload run of the testbench measures it.
 
 Copies of one packet follow each other with no idle cycle when credits allow,
 including one-beat copies, because the next circuit is found and its rewrite
@@ -227,7 +230,7 @@ Clocks, resets and modes
      - modes
    * - core_clk
      - ``clk``
-     - 0.7407 ns (A0), 0.7092 ns (B0)
+     - 0.7407 ns (A0, A1), 0.7092 ns (B0, B1, C0), 0.625 ns (D0)
      - 8 ps, 3%
      - func
    * - fabric_clk
@@ -251,7 +254,9 @@ take ``scan_en``.
 synchronizer in the core domain, followed by two plain flops, so that both of
 its edges reach the core logic synchronously and timed. A second synchronizer
 with its own two plain flops carries it into the fabric domain, where it tells
-the AHB-Lite slave that the core is, or has just been, in reset.
+the AHB-Lite slave that ``rst_n`` is low. In A0 to C0 the slave holds
+accesses off for 8 ``ahb_hclk`` cycles after it sees ``rst_n`` rise, and in
+D0 the core reports each of its resets instead (section Revision D0).
 ``ahb_hresetn`` is released synchronously, so the fabric domain takes it as a
 synchronous reset and leaves reset on the first edge. The reset
 synchronizers' flops are the only ones with an asynchronous reset and the only
@@ -1409,11 +1414,51 @@ rules of the interface document (section Ordering where requests meet) hold:
 a packet whose beat 0 is taken after a write's completion reaches the read
 stage at least seven cycles later, so it reads the new entry.
 
+*Core reset report.* The slave's copy of ``rst_n`` tells it that a reset
+has begun, but not when the core has left it, and at 625 ps a short pulse on
+``rst_n`` is over in the core before the slave sees it. So in D0 the core
+reports each of its resets through a second four-phase handshake, and the
+slave's fixed 8-cycle window after ``rst_n`` is gone. The rules are these:
+
+- From the cycle after its reset begins the core takes no access. It raises
+  ``reset_report`` from a flop of its own as soon as it sees the slave's
+  ``reset_answer`` low, keeps it up until its reset has ended and it has
+  seen the answer high, and then drops it. It takes accesses again once it
+  has seen the answer low and, after seeing the answer high, the request
+  low.
+- The slave ends every access that it holds with ERROR once it sees the
+  report, raises the answer once its request is low, and drops the answer
+  when it sees the report fall. It raises a request again only when it sees
+  the report low, the answer is low, its own copy of ``rst_n`` is high and
+  the acknowledge that it sees is low. A fabric reset clears the answer, and
+  the slave raises it again if it still sees the report, so the handshake
+  completes from any phase. Traffic never waits on it.
+
+An access that the slave took before a core reset is therefore never
+performed after it. It ends with ERROR unless the core acknowledged it
+before the reset (interface, section Ordering where requests meet). A reset
+that comes while the last answer is still up merges into a report that is
+up, or else waits for the answer to fall before it raises a new one, so a
+stale answer never releases the core. The handshake's flops have no reset,
+because a core reset must restart it wherever it stands. At power-up they
+settle within three cycles of each clock after ``ahb_hresetn`` has cleared
+the answer, which the power-up sequence gives. Its two lines pass
+two-stage synchronizers under the bounds of section Crossings. The slave
+still fails accesses from its own copy of ``rst_n``, which only makes ERROR
+come sooner.
+
+After ``rst_n`` rises the core side is available again once the core has
+left reset (four or five core cycles), the report's round trip has ended and
+the slave has seen the report withdrawn. The worst case is a second reset
+that finds the last answer still up: about 11 ``ahb_hclk`` and 8 ``clk``
+cycles, 13.0 ``ahb_hclk`` cycles at the slowest ``clk`` that the integration
+notes allow, against the bound of 24. D0's bench gives at most 11.7
+``ahb_hclk`` cycles for such resets and 4.1 to 9.0 for single resets at
+625 ps (run d0_reset_01).
+
 *Latency.* Each stage adds a cycle to every first copy, and nothing else
-moves. The bound is counted as the locked testbench counts it, from the
-cycle in which beat 0 is taken to the cycle in which the first beat is on
-the egress bus, less one, so a figure here is one less than the cycle of
-the egress register in the table of section Latency and throughput. The
+moves. Figures are counted in edges as in section Latency and throughput,
+which is also how the locked testbench counts them. The
 locked testbench's latency test and the directed cases of D0's own bench
 (``make d0-bench-c0 d0-bench``, each packet alone with 32 credits, once
 through each engine) give:
@@ -1453,12 +1498,11 @@ in cycle 8 and the entry registered in cycle 9, and every later step comes
 two cycles after C0's. A third stage on the first copy's path would bring
 the six-header case to the bound, so D0 takes no other cut there.
 
-The six-header case is 15 by the testbench's count and reaches the egress
-register in cycle 16 by the table's numbering. The bound holds for a first
+The six-header case drives its first beat at edge 15. The bound holds for a first
 copy with nothing in the way and no skipped circuit ahead of it. A skipped
 circuit (one whose rewrite entry is not valid) costs a cycle, so a
-six-header End.DT2M packet whose lowest member is skipped comes to 16 by
-the testbench's count, and with two skipped members to 17. C0 had three
+six-header End.DT2M packet whose lowest member is skipped comes to 16, and
+with two skipped members to 17. C0 had three
 such cycles in hand, D0 has one. An urgent table access (one that has
 waited 16 cycles) that meets a first copy on its way also holds it for a
 cycle. Accesses are serialized by the handshake and each waits 16 cycles
