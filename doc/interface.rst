@@ -261,7 +261,7 @@ the rest of the traffic.
 The credit round trip is counted at the pins in ``clk`` edges, from the edge
 that drives a beat to the edge that takes ``out_credit`` high for it. The
 block needs 5 edges from taking a credit to driving the beat that spends it
-(credit register, count, buffer read, pair and coarse shift registers), and
+(count, buffer read, pair and coarse shift registers, egress register), and
 it holds at most 32 credits, so full egress rate needs a round trip of at most
 27 edges. With a longer round trip R the block sends 32 beats in every 5 + R
 edges.

@@ -522,3 +522,21 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 93 passed, 0 failed in 1,421 s; every final DEF byte-identical
+   * - d0_reset_01
+     - D0's bench with cut writes, register cuts, fabric resets across the core reset report and power-up orders (``make d0-bench d0-bench-faults d0-bench-c0``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 of 128 cut table writes erased on D0 at 625 ps and 1.0 ns; 30 with the mend reversed, 21 on C0
+   * - d0_route_06
+     - D0's layout with the core reset report, spare clusters counting the SRAMs' outlines (``make gds-d0``)
+     - +15.5 (as sign-off)
+     - 0
+     - +5.1 (as sign-off, FF)
+     - 0
+     - 0
+     - 61,792 and 1 hold cell
+     - 20.21% SLVT
