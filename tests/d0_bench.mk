@@ -207,6 +207,8 @@ D0_FAULT_MESSAGES_fabric_reset_late := 'no fabric reset met a table write waitin
 D0_FAULT_MESSAGES_credits_slow := 'could not be judged, credits ran out'
 D0_FAULT_MESSAGES_skip_crowded := 'every member valid could not be timed'
 D0_FAULT_MESSAGES_cut_write_late := 'no core reset met the TBL_COMMAND write in flight'
+D0_FAULT_MESSAGES_d0_answer_with_request := 'the slave raised reset_answer with its request up'
+D0_FAULT_MESSAGES_d0_armed_before_answer := 'took the request as low in report state 1, before the answer was seen'
 D0_FAULT_MESSAGES_d0_report_ignored := 'rewrite entry 83 reads 0\{32\}, neither its old entry'
 D0_CUT_ERASED := 'after the address phase, not acknowledged, ended in ERROR: rewrite entry 83 reads 0\{32\}, neither its old entry' \
   'CUTWRITE [CD]0 ENGINES=5 clk 0.[67][0-9]* ns: 128 cut writes, [1-9][0-9]* erased'
@@ -261,6 +263,8 @@ d0-bench-faults: $(C0_DESIGN) $(D0_DESIGN)
 	$(call d0_stimulus_run,$(D0_SRC_DIR),$(D0_RTL_FILES),credits_slow,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),back_to_back,+slow_credits)
 	$(call d0_stimulus_run,$(D0_SRC_DIR),$(D0_RTL_FILES),skip_crowded,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),skip_latency,+crowded_latency)
 	$(call d0_fault_run,$(D0_SRC_DIR),$(D0_RTL_FILES),d0_report_ignored,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),reset_cut_write)
+	$(call d0_fault_run,$(D0_SRC_DIR),$(D0_RTL_FILES),d0_answer_with_request,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),reset_cut_write)
+	$(call d0_fault_run,$(D0_SRC_DIR),$(D0_RTL_FILES),d0_armed_before_answer,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),reset_cut_write)
 	$(call d0_stimulus_run,$(D0_SRC_DIR),$(D0_RTL_FILES),cut_write_late,D0,$(D0_BENCH_PERIOD),$(D0_BENCH_DEFINES),reset_cut_write,+late_cut)
 	$(call d0_stimulus_run,$(C0_SRC_DIR),$(C0_RTL_FILES),c0_reset_cut,C0,$(C0_BENCH_PERIOD),,reset_cut_write,+fail_limit=200)
 	$(call d0_unmended_run,d0_reset_unmended,reset_cut_write,+fail_limit=200)

@@ -86,4 +86,7 @@ package d0_bench_pkg;
   register_record reset_registers [$];
   register_record register_loads [$];
 
+  // Breaks of the core reset report's rules that the probes saw (D0 only)
+  int report_breaks = 0;
+
 endpackage

@@ -2329,11 +2329,12 @@ module d0_bench_tb;
     wait_idle();
     core_cycles(100);
     if (expect_queue.size() > 0 || rx_active) fail("copies still expected at the end");
-    if (errors == 0 && failures == 0 && figures_over > 0)
+    if (errors == 0 && failures == 0 && report_breaks == 0 && figures_over > 0)
       $display("BENCH OVER %0d figure%s over the bound", figures_over,
                (figures_over == 1) ? "" : "s");
-    else if (errors == 0 && failures == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d errors, %0d stray-write check failures", errors, failures);
+    else if (errors == 0 && failures == 0 && report_breaks == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors, %0d stray-write check failures, %0d report rule breaks", errors, failures,
+                  report_breaks);
     $finish;
   end
 
