@@ -813,7 +813,8 @@ signoff-function-d0: $(D0_DESIGN)
 # D0's final layout timed as sign-off does, against D0's sign-off tables,
 # held to 1 ps on the worst 100 setup ends at SS and hold ends at FF. Port
 # paths over it stand as the open item of signoff/pending lists them, and
-# without that row the same tables must fail.
+# other ends only where its ends row names them. Without those rows the
+# same tables must fail, and so must a row that names an end within 1 ps.
 D0_CORRELATION_DIR := build/correlation_d0
 
 timing-correlation-d0: $(D0_DIR)/final.def $(D0_SIGNOFF_DIR)/report.json
@@ -827,6 +828,10 @@ timing-correlation-d0: $(D0_DIR)/final.def $(D0_SIGNOFF_DIR)/report.json
 	! python3 scripts/timing_correlation.py $(D0_CORRELATION_DIR)/signoff $(D0_SIGNOFF_DIR)/timing --summary \
 	  --lists func:setup,func:hold,shift:hold --limit-ps 1.0 --pending /dev/null --key timing_correlation_d0 \
 	  > build/checks_bad_correlation_d0.log 2>&1
+	! python3 scripts/timing_correlation.py $(D0_CORRELATION_DIR)/signoff $(D0_SIGNOFF_DIR)/timing --summary \
+	  --lists func:setup,func:hold,shift:hold --limit-ps 1.0 --pending tests/cases/bad_correlation_ends_pending \
+	  --key timing_correlation_d0 > build/checks_bad_correlation_ends_d0.log 2>&1
+	grep -q 'timing_correlation_d0_ends is listed .* but no end that it names is over' build/checks_bad_correlation_ends_d0.log
 
 # Supply current by core cycle at the start of traffic (review finding 71).
 # One gate-level run of D0's routed netlist over the first beats of the

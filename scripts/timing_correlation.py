@@ -111,7 +111,8 @@ def main():
     parser.add_argument("--summary", action="store_true", help="print the summary table only")
     parser.add_argument("--lists", default="func:setup,shift:setup,func:hold,shift:hold",
                         help="lists compared, as MODE:setup (at SS) or MODE:hold (at FF), comma-separated")
-    parser.add_argument("--pending", help="file of open items; a row KEY_ports lets port paths over the limit stand as listed")
+    parser.add_argument("--pending", help="file of open items; a row KEY_ports lets port paths over the limit stand as "
+                        "listed, and a row KEY_ends the other ends that it names")
     parser.add_argument("--key", default="timing_correlation", help="the key of this comparison's rows in --pending")
     args = parser.parse_args()
     shown = args.limit_ps if args.limit_ps is not None else 1.0
@@ -163,13 +164,17 @@ def main():
     # A port path is an end at an output port or a path from an input port.
     # Where the open items list this comparison's port paths, those stand as
     # listed and every other end must still be within the limit.
+    # Other ends stand as listed only where a KEY_ends row names each of them.
     listed = None
+    listed_ends = None
     if args.pending:
         try:
             for line in open(args.pending):
                 words = line.split(None, 1)
                 if words and words[0] == f"{args.key}_ports":
                     listed = words[1].strip() if len(words) > 1 else ""
+                if words and words[0] == f"{args.key}_ends":
+                    listed_ends = words[1].strip() if len(words) > 1 else ""
         except OSError as error:
             fail(f"{args.pending}: {error.strerror}")
     if args.limit_ps is not None:
@@ -184,6 +189,16 @@ def main():
                       f"{args.limit_ps:g} ps; remove the row", file=sys.stderr)
                 failed = True
             beyond = others
+        if listed_ends is not None:
+            names = set(listed_ends.replace(",", " ").split())
+            named = [row for row in beyond if row[3] in names]
+            for mode, corner, check, endpoint, slack, mine, difference in named:
+                print(f"PENDING  {endpoint} ({mode}, {check} at {corner}): {difference:+.2f} ps, listed ({listed_ends})")
+            if not named:
+                print(f"timing_correlation: {args.key}_ends is listed in {args.pending} but no end that it names is over "
+                      f"{args.limit_ps:g} ps; remove the row", file=sys.stderr)
+                failed = True
+            beyond = [row for row in beyond if row not in named]
         if beyond:
             worst = max(abs(row[-1]) for row in beyond)
             print(f"timing_correlation: largest difference {worst:.2f} ps is over the limit of {args.limit_ps:g} ps", file=sys.stderr)
