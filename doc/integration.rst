@@ -165,11 +165,12 @@ section Revision D0). It drops into the place of A0, B0 and C0:
   period;
 - the timing model is written anew from D0's layout and differs from C0's
   at every arc. ``make port-timing-d0`` compares the two arc by arc at each
-  corner: the same 2,386 arcs, pin capacitance within 0.8 fF,
-  clock-to-output within 73 ps at SS (12 ps on average) and 36 ps at FF,
-  and the setup and hold constraints at the inputs within 160 ps at SS at
-  the corners of their tables (38 to 45 ps on average). A chip timing run
-  must take D0's models;
+  corner: the same 2,386 arcs, pin capacitance within 0.7 fF,
+  clock-to-output within 173 ps at SS (27 ps on average) and 91 ps at FF,
+  and the setup and hold constraints at the inputs within 194 ps at SS at
+  the corners of their tables (36 to 45 ps on average). The largest
+  differences are on the AHB-Lite ports, whose registers moved with D0's
+  change to the slave. A chip timing run must take D0's models;
 - the core domain's root mux is an AO22 in D0, not synthesis's OA222 with
   the consensus term, so in a timer the select alone removes the other
   clock. The chip keeps the unused clocks low in each mode all the same;
@@ -177,22 +178,25 @@ section Revision D0). It drops into the place of A0, B0 and C0:
   C0.
 
 What changes for the chip is the clock and, with it, power. On the workload
-at TT the block takes 101.3 mW against C0's 94.1 mW, 163.9 mW in the traffic
-phases alone (145.9 mW in C0), and 3.42 mW of it is leakage. The static drop
-is at most 0.81% of the supply, on VSS. The current steps when traffic
-starts, as in C0 but faster: from 20.6 mA to about 190 mA a rail in the
-mean by the 14th cycle (8.75 ns) after the first beat, with a rise of up
-to 133 mA from one cycle to the next. The block's 92.3 pF of decap holds
-the ripple within a cycle and only 1 to 3% of the step's charge over 4 to 8
-cycles, so the chip's supply network must carry the step on each pipe that
-starts at once (run d0_current_01). The mean core clock arrival at the
-registers is 321.7 ps at SS and 192.2 ps at FF. Every first copy leaves two
+at TT the block takes 101.9 mW against C0's 94.1 mW, 165.0 mW in the traffic
+phases alone (145.9 mW in C0), and 3.46 mW of it is leakage. The static drop
+is at most 0.77% of the supply. The current steps when traffic starts, as in
+C0 but faster: from 21.0 mA a rail at idle to about 257 mA in every other
+cycle from the 10th cycle after the first beat, when the buffer SRAMs' clocks
+switch, with a rise of up to 132.5 mA from one cycle to the next and a
+4-cycle mean of up to 172 mA over idle. The block's 91.7 pF of decap holds
+half of the first cycle's charge and only 1 to 3% of the step's charge over
+4 to 8 cycles, so the chip's supply network must carry the step on each pipe
+that starts at once (run signoff_d0_02). The mean core clock arrival at the
+registers is 311.5 ps at SS and 184.7 ps at FF. Every first copy leaves two
 cycles later than in C0, 13 cycles at the minimum End.DX2 frame and 15 at
 the worst packet of the test, against the bound of 16.
 
-For software nothing changes against C0. ``RH_STRICT`` and every register
-behave as there, and no register tells C0 and D0 apart. Table accesses keep
-their ordering rules.
+For software D0 behaves as C0 but after a core reset. ``RH_STRICT`` and
+every register behave as there, and no register tells C0 and D0 apart.
+Table accesses keep their ordering rules. A write that a core reset cuts is
+never performed after the reset in D0, and the core side is available again
+sooner (interface, section Ordering where requests meet).
 
 Clocks
 ------

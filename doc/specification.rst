@@ -1565,18 +1565,21 @@ what detailed routing took. The routing stage repairs hold on the global
 routes at 10 ps, mending only the ends that miss, as in C0. Detailed
 routing then took up to 10 ps of it at 15 ends (-5.2 ps at FF), so the
 repair stage mends the ends under 4 ps on the extracted wires, places only
-the new cells and routes only their nets again (68 hold cells on the release
-layout, run d0_route_05).
+the new cells and routes only their nets again (68 hold cells on the layout
+of run d0_route_05, one on the release layout of run d0_route_06).
 
 *Spares, decap and thresholds.* The spare mix and the spare flops on the
 chains are C0's. The decap need follows D0's own power on the workload
 (clock tree 6.29, registers 10.50, logic 5.36 mW at 625 ps, from the
 sign-off of run d0_route_01). SLVT stays a threshold swap of the cells on
-failing paths, as in C0, and comes to 16.6% of cells against the cap of
-28%. D0's stages run on 4 threads, so that its layout fits beside A0's in
+failing paths, as in C0, and comes to 20.2% of cells against the cap of
+28% (run d0_route_06). In D0 an SRAM counts for its unit's spare cluster by
+points on its outline as well as by its centre, because the replication
+buffer's few cells of its own have other units' cells all round them. D0's stages run on 4 threads, so that its layout fits beside A0's in
 continuous integration.
 
-*RTL changes.* D0's RTL is C0's with ``eco/d0_speed.patch`` on top:
+*RTL changes.* D0's RTL is C0's with ``eco/d0_speed.patch`` and then
+``eco/d0_reset.patch`` on top:
 
 .. list-table::
    :header-rows: 1
@@ -1594,6 +1597,10 @@ continuous integration.
      - the table's port moves from the find to the read stage
    * - only copy tokens read the table
      - a pass or drop token's read was never used
+   * - the core reports each of its resets to the slave, which drops its
+       fixed window after ``rst_n`` (``eco/d0_reset.patch``)
+     - a write that the slave took before a short core reset could be
+       performed after it (run d0_reset_01)
 
 *Sign-off.* ``signoff/slider_decap_d0.toml`` includes D0's locked limits
 (C0's, with the core clock at 625.0 ps, its uncertainty and port budgets, a
@@ -1601,13 +1608,13 @@ longest crossing bound of 1.25 ns and the power goal of 110 mW) and signs
 off both modes with ``constraints/func.sdc`` and ``constraints/d0.sdc``.
 It takes the gated buffer model for the buffer macros, holds the ports,
 pins, pin order, outline and V7 to M9 to A0's final layout, and plants
-C0's three faults in D0's RTL. D0's release layout signed off at +20.0 ps
-of setup at SS, +4.1 ps of hold at FF and 101.27 mW (run signoff_d0_01).
+C0's three faults in D0's RTL. D0's release layout signed off at +15.4 ps
+of setup at SS, +5.2 ps of hold at FF and 101.94 mW (run signoff_d0_02).
 
 *Power.* C0 takes 94.07 mW on the workload run: 37.5 mW of fixed SRAM
 power, 3.3 mW of leakage and 53.2 mW that scales with the clock. At 625 ps
 the last part comes to 60.4 mW, so D0 is estimated at about 101 mW before
 the sizing that speed costs, inside the 110 mW goal. The two stages add 116
-flops (13,159 against C0's 13,043 after synthesis). D0 signed off at
-101.27 mW, with 60.35 mW of clocked power against the 60.4 mW of the
-estimate (run power_d0_01).
+flops (13,159 against C0's 13,043 after synthesis), and the core reset
+report four more. D0 signed off at 101.94 mW, with 60.98 mW of clocked power
+against the 60.4 mW of the estimate (run signoff_d0_02).
