@@ -540,3 +540,30 @@ this table give the causes, fixes and report lines.
      - 0
      - 61,792 and 1 hold cell
      - 20.21% SLVT
+   * - signoff_d0_02
+     - D0's sign-off of the layout of run d0_route_06 and its project checks, at 96f3bf6 (``signoff run``, then D0's checks)
+     - +15.4 (sign-off, SS)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0
+     - 9,836.1 um2 cells
+     - all checks passed but the record check (figures of the layout before the mend); 101.94 mW
+   * - d0_correlation_02
+     - D0's routed timing against sign-off on the layout of run d0_route_06 (``make timing-correlation-d0``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - one SRAM address end 1.06 ps and three shift-mode port paths up to 1.22 ps apart, listed
+   * - ci_12
+     - ``.ci/run`` on a clean clone at 3146abf, with the SLVT cap and every level's early run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 104 passed, 0 failed in 1,725 s; every final DEF byte-identical
