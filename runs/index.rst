@@ -567,3 +567,12 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 104 passed, 0 failed in 1,725 s; every final DEF byte-identical
+   * - signoff_full_8
+     - ``make signoff RECORD=--record`` of all six levels at 3146abf in the clean clone of run ci_12, release 1.4
+     - +15.4 (D0) to +39.7 (C0)
+     - 0
+     - +0.1 (C0) to +8.2 (A0, B0)
+     - 0
+     - 0
+     - n/a
+     - SIGNOFF PASS for all six and every project check passed, in 9,597 s; A0 to C0 rows unchanged

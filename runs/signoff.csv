@@ -70,16 +70,16 @@ slider_decap_c0,synth_cells,49277
 slider_decap_c0,timed_endpoints,58286
 slider_decap_c0,wire_length_um,805008
 slider_decap_d0,bench_cycles_per_packet,2
-slider_decap_d0,cell_area_um2,9906.67
+slider_decap_d0,cell_area_um2,9836.13
 slider_decap_d0,core_area_um2,38220.6
 slider_decap_d0,die_area_um2,40030.8
-slider_decap_d0,excepted_endpoints,3192
+slider_decap_d0,excepted_endpoints,3196
 slider_decap_d0,exceptions,13
-slider_decap_d0,hold_slack_ns,0.004076
+slider_decap_d0,hold_slack_ns,0.005184
 slider_decap_d0,max_delays_ns,1.6
 slider_decap_d0,period_ns,0.625
-slider_decap_d0,power_mw,101.269
-slider_decap_d0,setup_slack_ns,0.020023
-slider_decap_d0,synth_cells,49754
-slider_decap_d0,timed_endpoints,58750
-slider_decap_d0,wire_length_um,943178
+slider_decap_d0,power_mw,101.937
+slider_decap_d0,setup_slack_ns,0.015396
+slider_decap_d0,synth_cells,49745
+slider_decap_d0,timed_endpoints,58770
+slider_decap_d0,wire_length_um,980051
