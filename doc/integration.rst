@@ -324,13 +324,13 @@ because any low pulse resets the core.
 A core reset drops every packet in the block, a copy in mid-frame included,
 and clears the locators, ``CONTROL``, the counters and the credit count. The
 table SRAMs keep their contents. While the core is in reset, and for up to 24
-``ahb_hclk`` cycles after ``rst_n`` rises, every access to registers or tables
-ends with an ERROR response. A write that ends with ERROR may or may not have
-taken effect and should be repeated. The reset clears ``TBL_DATA0`` to
-``TBL_DATA3``, so a ``TBL_COMMAND`` write is repeated with its staging writes,
-and in A0 to C0 the entry that it addressed is written again even if the
-write is not needed any more (interface, section Ordering where requests
-meet).
+``ahb_hclk`` cycles after ``rst_n`` rises, or after ``ahb_hresetn`` rises if
+that is later, every access to registers or tables ends with an ERROR
+response. A write that ends with ERROR may or may not have taken effect and
+should be repeated. The reset clears ``TBL_DATA0`` to ``TBL_DATA3``, so a
+``TBL_COMMAND`` write is repeated with its staging writes, and in A0 to C0 the
+entry that it addressed is written again even if the write is not needed any
+more (interface, section Ordering where requests meet).
 
 ``ahb_hresetn`` resets the fabric domain. The block takes it as a synchronous
 reset, timed like any other AHB-Lite input, so it must be released
@@ -464,11 +464,13 @@ section Credits and restart:
 * send no credit while ``out_restart`` is high,
 * return all of its free space, up to 32 beats, as credits after
   ``out_restart`` falls,
-* keep the credit round trip under 60 ``clk`` cycles.
+* return a credit that it sent before ``out_restart`` rose within 60 ``clk``
+  cycles of the rise.
 
 ``out_restart`` stays high until 64 cycles after the core leaves reset, so a
 credit that was on its way when the reset began arrives while it is still high
-and is ignored. Full egress rate needs a round trip of at most 32 cycles.
+and is ignored. Full egress rate needs a credit round trip of at most 27
+edges (interface, section Credits and restart).
 
 Pins
 ----
