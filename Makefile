@@ -1330,17 +1330,18 @@ signoff-a0: gds
 # done, and the A1, B1 and C0 work follows in the time that they take. D0's
 # layout, on four threads of its own, runs in the background from the start
 # beside A0's. C0's early sign-off run goes beside C0's layout, and D0's
-# function checks beside C0's routing. After that layout, a wait for D0's
-# lets D0's early run start, and those of B0, A1 and B1 go with it. Once all
-# of them are done, the masks of A1 and B1 are compared with their starts'
-# beside D0's checks and every revision's views, and then the hand-off sets
-# of the six revisions are built.
+# function checks start beside C0's routing. After that layout, a wait for
+# D0's layout alone lets D0's early run start, and those of B0, A1 and B1 go
+# with it, in the time that D0's function checks take. Once all of them are
+# done, the masks of A1 and B1 are compared with their starts' beside D0's
+# checks and every revision's views, and then the hand-off sets of the six
+# revisions are built.
 TEST_TARGETS = +signoff-function model-check synth d0-src +d0 +equiv floorplan place +early layout-check cts route repair route-check \
   finish +gds +layout-signoff +equiv-layout a1-src a1-synth +equiv-a1-synth a1 +equiv-a1 +gds-a1 spare-check decap-check slvt-check \
   scan-shift reset-check spare-check-a1 slvt-check-a1 +scan-shift-a1 +reset-check-a1 views eco eco-check slvt-check-b0 b1 \
   slvt-check-b1 +equiv-b1 +gds-b1 c0-src +signoff-function-c0 model-check-c0 gate-checks-c0 gate-checks-d0 d0-bench-c0 d0-bench \
   d0-bench-faults d0-bench-mutant12 c0-synth +equiv-c0-synth c0-floorplan c0-place +layout-check-c0 +early-c0 c0-cts \
-  +signoff-function-d0 c0-route c0-repair +route-check-c0 timing-correlation-check c0 slvt-check-c0 :wait +early-d0 +early-b0 +early-a1 \
+  +signoff-function-d0 c0-route c0-repair +route-check-c0 timing-correlation-check c0 slvt-check-c0 :wait=d0 +early-d0 +early-b0 +early-a1 \
   +early-b1 +gds-c0 +equiv-c0 spare-check-b0 spare-check-b1 spare-check-c0 decap-check-c0 +scan-shift-b1 +reset-check-b1 +scan-shift-c0 \
   +reset-check-c0 +equiv-b0 +gds-b0 :wait +masks-a1 +masks-b1 +equiv-d0-synth +equiv-d0 +gds-d0 +scan-shift-d0 +reset-check-d0 \
   layout-check-d0 route-check-d0 spare-check-d0 decap-check-d0 slvt-check-d0 views-b0 views-a1 views-b1 views-c0 views-d0 pin-table \

@@ -4,13 +4,14 @@
 # it, with BACKGROUND_SETTINGS on its make line. Such a target must need only
 # what the targets before it have built. The entry :wait waits for every
 # background target started so far, so that the targets after it may use
-# their results.
+# their results; :wait=NAME waits for the background target NAME alone.
 set -u
 
 mkdir -p build/checks
 background_settings=${BACKGROUND_SETTINGS:-}
 order=()
 pids=()
+declare -A pid_of
 run_start=$(date +%s)
 
 run_target() {
@@ -29,6 +30,21 @@ run_target() {
 }
 
 for entry in "$@"; do
+  if [ "${entry%%=*}" = ":wait" ] && [ "$entry" != ":wait" ]; then
+    name=${entry#:wait=}
+    if [ -z "${pid_of[$name]:-}" ]; then
+      echo "run_checks: $entry names no background target started before it" >&2
+      exit 2
+    fi
+    echo "=== waiting for $name"
+    wait "${pid_of[$name]}"
+    rest=()
+    for pid in "${pids[@]}"; do
+      [ "$pid" = "${pid_of[$name]}" ] || rest+=("$pid")
+    done
+    pids=("${rest[@]}")
+    continue
+  fi
   if [ "$entry" = ":wait" ]; then
     echo "=== waiting for the background targets"
     for pid in "${pids[@]}"; do
@@ -45,6 +61,7 @@ for entry in "$@"; do
     # shellcheck disable=SC2086
     run_target "$target" $background_settings &
     pids+=($!)
+    pid_of[$target]=$!
   else
     echo "=== $target"
     run_target "$target"
