@@ -576,3 +576,30 @@ this table give the causes, fixes and report lines.
      - 0
      - n/a
      - SIGNOFF PASS for all six and every project check passed, in 9,597 s; A0 to C0 rows unchanged
+   * - ci_13
+     - ``.ci/run`` on a clean clone at 195fb51 (integration notes corrected), order of run ci_12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 104 passed, 0 failed in 2,128 s, every check 20 to 30% slower than in run ci_12; over the 30-minute aim
+   * - ci_14
+     - ``.ci/run`` at 1a8a7af, D0's function checks beside C0's routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 104 passed, 0 failed in 2,020 s; the early runs waited for D0's function checks
+   * - ci_15
+     - ``.ci/run`` at 56cbebe, the wait after C0's layout for D0's layout alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 104 passed, 0 failed in 1,853 s on the machine of run ci_13; every final DEF byte-identical
