@@ -214,7 +214,8 @@ requirements, found five more cases.
      - serious
      - ``out_restart`` stays high for 64 cycles after the core leaves reset,
        credits are ignored while it is high, and the receiver rule is stated
-       in the interface (credit round trip under 60 cycles).
+       in the interface (a credit sent before ``out_restart`` rose reaches
+       ``out_credit`` within 60 cycles of the rise).
      - Testbench core-reset run, with resets of 3 and 100 cycles.
    * - 18
      - After a short fabric reset, the next access could change the address
@@ -343,8 +344,8 @@ findings.
      - 32 credits and a 50-cycle credit round trip give at most 0.64 beats a
        cycle.
      - moderate
-     - The interface states that full egress rate needs a round trip of at
-       most 32 cycles.
+     - The interface states that full egress rate needs a credit round trip
+       of at most 27 edges.
      - Interface text. No test.
    * - 31
      - The nearest-to-80,000 rule could choose three engines, below line
