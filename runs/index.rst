@@ -603,3 +603,12 @@ this table give the causes, fixes and report lines.
      - n/a
      - n/a
      - 104 passed, 0 failed in 1,853 s on the machine of run ci_13; every final DEF byte-identical
+   * - ci_16
+     - ``.ci/run`` at 237d2ec (design review and README wording), order of run ci_15
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 104 passed, 0 failed in 2,039 s, D0's layout 14% slower than in run ci_15; every final DEF byte-identical
